@@ -1,0 +1,167 @@
+=========================
+Microburst-XTC constraints
+=========================
+
+Each level has two SDC files in constraints/, in ps and fF as the ASAP7
+Liberty files are. xtc_lane.sdc and xtc_top.sdc hold the clocks, derates,
+port drivers and loads, interface delays and exceptions. xtc_lane.scan.sdc and
+xtc_top.scan.sdc hold the scan ports and are read after them, in every mode.
+
+Modes
+=====
+
+The variable SDC_MODE selects the mode. Sign-off sets it for each mode, and
+the flow leaves it unset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC_MODE
+     - clocks
+     - scan_en, scan_mode
+     - use
+   * - func
+     - core_clk and fwd_clk at 941 ps, pclk at 10 ns
+     - 0 by case analysis
+     - functional sign-off
+   * - shift
+     - every clock at 10 ns
+     - 1 by case analysis
+     - scan shift sign-off
+   * - unset
+     - as func
+     - free, with an input delay of half a core_clk period
+     - place and route, so that the shift paths get hold repair
+
+With TIMING_VIEWS set, set_driving_cell is left out. The lane's timing views
+must be written so, because write_timing_model counts the clock port's driver
+into every arc. Every other run sets it.
+
+Common settings
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clock uncertainty
+     - 28 ps setup, 8 ps hold, on every clock
+   * - derate
+     - 5% early and late on cell and net delays
+   * - SRAM derate
+     - 10% early and late on the cell delays of fakeregfile_128x64, which has
+       only a typical view
+   * - port driver
+     - BUFx4_ASAP7_75t_R on every input, clocks included
+   * - port load
+     - 2 fF, and 5 fF on fec_data, fec_valid and the APB outputs
+
+Port budgets
+============
+
+Budgets count from the mean core_clk or pclk arrival at the level's registers
+(at_mean_arrival), except the front-end inputs, which count from the edge at
+the fwd_clk pin. T is the clock period of the mode. Every minimum delay not
+named below is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - clock
+     - delay
+   * - both
+     - fe_data, fe_valid, fe_start
+     - fwd_clk (lane), fwd_clkN (top), at the pin
+     - input, min 300, max T - 300 (641 in func)
+   * - xtc_lane
+     - lane_rst_n, agg_live, agg_delayed, dl_rdata, cfg_*, tap_write,
+       tap_index, tap_wdata, align_go
+     - core_clk
+     - input, max T - 100 (841 in func)
+   * - xtc_lane
+     - live_out, dl_wdata, dl_wen, out_data, out_valid, tap_rdata, stat_*,
+       align_holding, align_running
+     - core_clk
+     - output, max T - 160 (781 in func)
+   * - xtc_lane
+     - scan_in[2:0], scan_out[2:0]; scan_in[3], scan_out[3]
+     - core_clk; fwd_clk
+     - as the other lane inputs and outputs
+   * - xtc_top
+     - fec_data, fec_valid
+     - core_clk
+     - output, max 425
+   * - xtc_top
+     - apb_addr, apb_sel, apb_enable, apb_write, apb_wdata; apb_rdata,
+       apb_ready, apb_slverr
+     - pclk
+     - input and output, max 5000
+   * - xtc_top
+     - scan_in, scan_out: bits 2 to 0, 3 + N, 7
+     - core_clk, fwd_clkN, pclk
+     - input and output, max T / 2
+   * - both
+     - scan_en, scan_mode
+     - core_clk
+     - input, max T / 2 (only the flow times them)
+
+Lane ports chain from lane to lane through the top, so the scan ports of a
+lane take the budgets of its other ports. The bus budget of 160 ps out, 500 ps
+across the top and 100 ps in is derived in the specification, section Timing
+budgets.
+
+Exceptions
+==========
+
+There is no clock group and no false path for setup. Every crossing keeps a
+bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - exception
+     - reason
+   * - both
+     - scan_en and scan_mode at 0 in func, at 1 in shift (case analysis)
+     - The scan muxes pass functional data in func. In shift only the chains
+       are timed, and every clock gate is held open.
+   * - xtc_lane
+     - fwd_clk to core_clk: set_max_delay -ignore_clock_latency T, and
+       set_false_path -hold
+     - The write pointer crosses Gray coded into a two-flop synchronizer. A
+       FIFO word is read only after that pointer shows it written. The clocks
+       have no fixed phase, so hold has no meaning.
+   * - xtc_lane
+     - core_clk to fwd_clk: set_max_delay -ignore_clock_latency T, and
+       set_false_path -hold
+     - Only the lane reset crosses, into the fwd_clk reset synchronizer, which
+       releases it two fwd_clk edges later. Removal is not checked against an
+       unrelated clock.
+   * - xtc_top
+     - from rst_n: set_max_delay -ignore_clock_latency T (core_clk), and
+       set_false_path -hold
+     - rst_n asserts at any time and is released through the core_clk reset
+       synchronizer, so only the wire to it is bounded.
+   * - xtc_top
+     - from presetn: set_max_delay -ignore_clock_latency 10 ns, and
+       set_false_path -hold
+     - As rst_n, into the pclk reset synchronizer.
+   * - xtc_top
+     - pclk to core_clk: set_max_delay -ignore_clock_latency T, and
+       set_false_path -hold
+     - The request crosses into a two-flop synchronizer. Address, write flag
+       and data are held from before it rises until the acknowledge returns.
+   * - xtc_top
+     - core_clk to pclk: set_max_delay -ignore_clock_latency 10 ns, and
+       set_false_path -hold
+     - Acknowledge and error cross into two-flop synchronizers. The read
+       snapshot is held from before acknowledge rises until the request falls.
+
+Each bound is one period of the destination clock. The crossings inside the
+lanes are not seen at the top, where the lanes are timed by their Liberty
+views, so a flat timing run must apply the lane's two crossing bounds to each
+lane instance.

@@ -1,0 +1,580 @@
+=============================
+Microburst-XTC specification
+=============================
+
+Microburst-XTC cancels the crosstalk between the four PAM4 lanes of an 800G
+direct-detection module DSP. The DSP deals whole codeword groups round-robin to
+25 copies of this macro, so each copy receives four 7-bit equalized samples per
+lane in every cycle of core_clk (1.0625 GHz, 941 ps). A cross-lane FIR subtracts
+the contribution of the three other lanes, a slicer decides the PAM4 symbols,
+and an extended Hamming (128,120) decoder corrects them over four interleaved
+codewords. The corrected symbols are the reference for a sign-error LMS that
+adapts the FIR taps against samples held in an SRAM delay line. Corrected data
+bits leave on the north edge for the outer RS(544,514) decoder.
+
+The block has two levels. xtc_lane is hardened once and placed four times.
+xtc_top holds the four lanes, four 128x64 two-port SRAMs, the sample broadcast,
+lane alignment, the APB3 register file and the output stage.
+
+Number formats
+==============
+
+All arithmetic is two's complement. Names below are used in the rest of this
+document and in the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scaling
+     - range
+   * - sample x
+     - 7
+     - 1 LSB = one sample unit
+     - -64 to 63
+   * - tap w
+     - 12
+     - w / 1024
+     - -2048 to 2047
+   * - product x * w
+     - 19
+     - 1/1024 sample unit
+     - -131072 to 129024
+   * - accumulator acc
+     - 24
+     - 1/1024 sample unit
+     - never saturates for TAPS up to 4
+   * - canceller output y
+     - 9
+     - 1 LSB = 1/4 sample unit
+     - -256 to 255
+   * - gradient sum G
+     - 10
+     - sample units
+     - -256 to 256
+   * - step size
+     - 4
+     - right shift of abs(G)
+     - 0 to 15
+
+A sample of an invalid word is zero everywhere in the block: on live_out, in
+the SRAM word, in the FIR and in the gradient.
+
+Front-end word
+--------------
+
+fe_dataN[27:0] carries four samples. Slot k (0 to 3) is bits [7k+6:7k], and
+slot 0 is the earliest in time. The absolute sample index of slot k of word n
+of a lane is m = 4n + k. fe_validN qualifies the word. fe_startN is read only
+together with fe_validN and marks group cycle 0.
+
+Canceller
+=========
+
+For lane i and sample index m in a word at group cycle g:
+
+.. math::
+
+   acc(m) = 1024 x_i(m) + \sum_{a=0}^{2} \sum_{t=0}^{TAPS-1} w_{a,t}\, x_{j(a)}(m - t)
+
+where the aggressor of position a is lane j(a) = (i + a + 1) mod 4. An
+aggressor sample x_j(m - t) that belongs to the previous word is taken as zero
+when the current word is at group cycle 0, because the previous word of a group
+belongs to another group on the line. TAPS is the number of taps per aggressor,
+a parameter of xtc_lane (2 to 4, default 3).
+
+The canceller output rounds half up and saturates:
+
+.. math::
+
+   y = \mathrm{sat}_9\left(\left\lfloor (acc + 128) / 256 \right\rfloor\right)
+
+Slicer and Gray mapping
+-----------------------
+
+The slicer compares y with thresholds at -128, 0 and 128 (quarter units) and
+gives the level index L. Each level has a reference value r(L) and a Gray-coded
+bit pair (b1, b0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - L
+     - r(L), quarter units
+     - b1 b0
+   * - y < -128
+     - 0
+     - -192
+     - 00
+   * - -128 <= y < 0
+     - 1
+     - -64
+     - 01
+   * - 0 <= y < 128
+     - 2
+     - 64
+     - 11
+   * - y >= 128
+     - 3
+     - 192
+     - 10
+
+The sliced bit pair of an invalid word is 00.
+
+Interleave and code
+===================
+
+A group is 64 consecutive words of a lane, group cycles 0 to 63. Slot k of
+every word belongs to codeword k, so a group carries four codewords of 64
+symbols each. The symbol at group cycle g carries codeword bits 2g (b1) and
+2g+1 (b0). Bits 0 to 119 are data and bits 120 to 127 are parity, so the
+symbols of group cycles 60 to 63 carry no data.
+
+The code is extended Hamming (128,120) with a 7-bit syndrome and an overall
+parity bit. The syndrome column of codeword bit p is h(p):
+
+- p = 0 to 119: the (p+1)-th smallest 7-bit value with at least two bits set,
+  so h(0) = 3, h(1) = 5, h(2) = 6, h(3) = 7, h(4) = 9 and h(119) = 127.
+- p = 120 to 126: 2^(p-120).
+- p = 127: 0.
+
+The encoder sets bits 120 to 126 so that the syndrome of bits 0 to 126 is zero,
+then sets bit 127 so that the 128 bits have even parity.
+
+The decoder computes S, the XOR of h(p) over every received bit that is one,
+and P, the XOR of all 128 received bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - P
+     - outcome
+   * - 0
+     - 0
+     - no error
+   * - any
+     - 1
+     - single error at the bit p with h(p) = S (p = 127 when S = 0); the bit is
+       inverted, and the codeword counts as corrected
+   * - not 0
+     - 0
+     - double error; no bit is changed, the codeword counts as uncorrectable
+       and its symbols give no LMS update
+
+Output
+------
+
+For a valid word at group cycle g < 60, out_data[2k+1:2k] of the lane is the
+corrected bit pair {b1, b0} of slot k, and out_valid is 1. In every other cycle
+out_valid is 0 and out_data is zero. At the top, fec_data[8i+7:8i] and
+fec_valid[i] are lane i's out_data and out_valid one cycle later.
+
+Adaptation
+==========
+
+The reference level of a symbol is r(L) of its corrected bit pair. For each
+word, once it has been decoded, the lane forms in each slot k
+
+.. math::
+
+   e_k = y_k - r(L_k)
+
+from the delayed canceller output y_k and the corrected level L_k, and takes
+s_k = sign(e_k) (+1, 0 or -1). s_k is zero when the word was invalid, when
+codeword k of its group was uncorrectable, or when LMS is disabled. For each
+aggressor position a and tap t:
+
+.. math::
+
+   G_{a,t} = \sum_{k=0}^{3} s_k\, x_{j(a)}(m_k - t)
+
+with the same delayed aggressor samples that the FIR used, including zero for
+previous-word samples at group cycle 0. The tap is updated by a saturating
+subtraction with the step applied to the magnitude:
+
+.. math::
+
+   w_{a,t} \leftarrow \mathrm{sat}_{12}\left(w_{a,t} - \mathrm{sign}(G)\,\left\lfloor |G| / 2^{step} \right\rfloor\right)
+
+The shift rounds toward zero, so a gradient that alternates in sign leaves the
+tap still. The update reaches the FIR 74 words after the word that caused it,
+and this loop delay limits the usable step. The reset value is 7. With no
+coupling the taps then stay within 16 LSB of zero. At step 6 they swing by up
+to about 90 LSB, and at step 4 by 300 to 500 LSB, with uncorrectable codewords
+as a result. Above step 7 a gradient of typical size (about 128) no longer
+moves the taps. The FIR adds the products, so the taps converge to the negative of
+the coupling: a coupling of 0.125 gives a tap near -128.
+
+Taps used by a word
+-------------------
+
+The tap update of word v is written at the end of its cycle c75, and the FIR of
+word n reads the taps in its cycle c2. With the lanes running, the taps used by
+word n therefore include the updates of every word up to n - 74 and of no later
+word. A tap written over APB takes effect on the next update cycle, and the
+written value wins over the LMS update of that tap in that cycle.
+
+Lane pipeline
+=============
+
+Cycle c0 of a word is the core_clk cycle in which the word stands in the FIFO
+read register. Each row names the register whose output is valid in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - c0
+     - FIFO read register, alignment hold
+   * - c1
+     - live_out (zero-forced samples), own samples
+   * - c2
+     - agg_live input register, previous-word aggressor samples, own samples
+   * - c3
+     - 12 x TAPS products
+   * - c4
+     - acc per slot (carry-save tree, one carry-propagate add)
+   * - c5
+     - y per slot and raw samples (dl_wdata); the SRAM is written at the end of c5
+   * - c6
+     - sliced bit pairs; group buffer write and syndrome accumulation at the end of c6
+   * - c70, c71
+     - decode of the group whose word at group cycle 0 this is; error positions
+       are loaded at the end of c71 and held for 64 cycles
+   * - c72
+     - group buffer read (the entry written at c6), correction
+   * - c73
+     - out_data, out_valid, reference level; dl_rdata and agg_delayed input registers
+   * - c74
+     - fec_data, fec_valid at the top; error signs and delayed aggressor samples
+   * - c75
+     - gradient sums G
+   * - c76
+     - updated taps
+
+FIFO read to fec_data is 74 cycles, against the limit of 84. The group buffer
+holds 66 entries of 8 bits and is read just before it is overwritten.
+
+Delay line
+----------
+
+Each lane writes its SRAM at the end of every cycle c5 with the word below.
+The top's write address is a free-running 7-bit count, and the read address in
+the same cycle is that count minus D = 65, so a word written at the end of c5
+is read at the end of c70, held in the top's read register in c72, and reaches
+the lanes' input registers in c73. Read and write never use one address in the
+same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - [8:0], [17:9], [26:18], [35:27]
+     - y of slots 0 to 3
+   * - [42:36], [49:43], [56:50], [63:57]
+     - zero-forced raw samples of slots 0 to 3
+
+The delayed bus carries bits [63:36] of each SRAM read register to the other
+lanes' agg_delayed inputs, and bits [35:0] go back to the lane itself as
+dl_rdata. Both broadcast buses order the aggressors as lanes i+1, i+2 and i+3
+modulo 4, aggressor position a in bits [28a+27:28a].
+
+Crossing FIFO and alignment
+===========================
+
+Each lane captures fe_data, fe_valid and fe_start at the pins on fwd_clk and
+writes the 30-bit word into a 32-entry FIFO in every fwd_clk cycle. Word bits
+are [27:0] samples, [28] valid and [29] start. The write pointer is six bits
+wide, Gray-coded, and crosses by a two-flop synchronizer. The writer never
+stalls, so no read pointer goes back. The read side
+computes the fill as the synchronized write pointer minus its own pointer.
+
+FIFO depth
+----------
+
+The depth is set by the longest time a start word can wait in the FIFO, which
+is that of the earliest lane joining a group whose read time the latest lane
+set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - contribution
+     - cycles
+   * - write, Gray synchronizer and phase, read-side fill seen
+     - 4
+   * - lane hold register and holding report to the top
+     - 2
+   * - alignment wait after the first holding lane (ALIGN_WAIT)
+     - 7
+   * - go register at the top and input register at the lane
+     - 2
+   * - lane skew at the pins, doubled for a lane joining a group set by the latest lane
+     - 8
+   * - wander between fwd_clk and core_clk
+     - 2
+   * - total
+     - 25
+
+A 32-entry FIFO leaves 7 entries of margin. The wait of 7 cycles also keeps
+the latest lane at a read-side fill of at least 2 at 4 cycles of skew, so that
+wander cannot empty it. A holding lane abandons its start
+when the read-side fill reaches 28 (32 less the synchronizer lag of 4), flushes
+and seeks again, so a held word is never overwritten.
+
+Lane control
+------------
+
+Each lane has four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - behaviour
+   * - DISABLED
+     - cfg_enable is 0. The read pointer follows the synchronized write pointer,
+       so the FIFO stays empty, and every word in the pipeline is invalid.
+   * - SEEK
+     - Entered after reset with cfg_enable 1, when cfg_enable rises, and after
+       an abandoned hold. On entry the read pointer is loaded from the
+       synchronized write pointer, which empties the FIFO. The lane then pops
+       every word as it arrives and drops it, until a valid word with the start
+       bit stands in the read register.
+   * - HOLD
+     - The start word stays in the read register and align_holding is 1. The
+       lane pops nothing until align_go, which starts RUN with the start word
+       as group cycle 0. A fill of 28 returns the lane to SEEK.
+   * - RUN
+     - One word is popped every cycle and the group counter advances modulo 64.
+       A valid word with the start bit at a group cycle other than 0 makes the
+       lane out of step: it enters HOLD with that word, and stat_misalign
+       pulses. A valid word without the start bit at group cycle 0, or an empty
+       FIFO, also makes it out of step, and it enters SEEK.
+   * - any
+     - cfg_enable low enters DISABLED in the next cycle. This is not counted
+       as out of step. Reset leaves the lane in DISABLED, so SEEK starts one
+       cycle after reset ends.
+
+While a lane is not in RUN, its c0 word is invalid and its group counter
+counts on modulo 64.
+
+Top alignment controller
+------------------------
+
+With no lane in RUN, the top waits for the first enabled lane to report
+align_holding, then waits ALIGN_WAIT = 7 more cycles and gives align_go to every
+lane that holds at that moment, in one cycle. These lanes start RUN together
+and the top's group counter starts with them. Each enabled lane that was not
+holding then counts one alignment miss.
+
+With at least one lane in RUN, align_go is given to every enabled lane that is
+not in RUN, timed so that a held start word is at c0 in the cycle in which the
+running lanes' word at group cycle 0 is at c0. A lane takes align_go only if it
+holds when align_go reaches it, because the holding report is two cycles old
+at the top. An abandon at fill 28 wins over align_go in the same cycle. It joins without disturbing them. A lane that is not holding
+at that time waits for the next group.
+
+When every enabled lane has left RUN (all out of step together, for instance
+after the front end restarts its groups on a new grid), the first rule applies
+again.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - core_clk
+     - 941 ps
+     - module PLL, north middle
+     - datapath, alignment, SRAMs, core side of the register file
+   * - fwd_clk0 to fwd_clk3
+     - 941 ps
+     - front end, south edge under lane N
+     - capture register and FIFO write side of lane N
+   * - pclk
+     - 10 ns
+     - APB, west edge
+     - APB side of the register file
+
+fwd_clkN and core_clk have the same frequency and an unknown, slowly wandering
+phase. They are crossed as asynchronous. In shift mode every clock runs at
+100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - kind
+     - clears
+     - minimum length
+   * - rst_n
+     - asynchronous assert, synchronized release in core_clk and in each fwd_clk
+     - lanes, alignment, settings, taps, counters, core side of the register file
+     - 8 ns
+   * - presetn
+     - asynchronous assert, synchronized release in pclk
+     - APB side of the register file
+     - 20 ns
+
+rst_n reaches the lanes as lane_rst_n, synchronous to core_clk and pipelined to
+the four lanes with equal depth. Inside a lane the capture domain takes its
+reset from lane_rst_n through a reset synchronizer on fwd_clk. A reset of one
+side of the register file alone is described in the register-file section of
+the interface document.
+
+Register file
+=============
+
+The APB3 slave runs on pclk. Every lane setting lives only in a core_clk
+register. An APB access to a setting, a tap or a counter is one transfer
+between pclk and core_clk over a four-phase handshake:
+
+1. The pclk side waits until ack and err, both synchronized, are low. It then
+   latches address, write flag and data and raises req.
+2. The core side sees req high, performs the write or takes the read snapshot
+   in one cycle, and raises ack.
+3. The pclk side sees ack high, ends the APB access with apb_ready (and the
+   snapshot on apb_rdata), and lowers req.
+4. The core side sees req low and lowers ack.
+
+presetn clears req, so a new request always waits for ack to fall. rst_n sets
+err and clears ack, and the core side accepts nothing until it has seen req
+low, after which it clears err. An access that is waiting while err is high
+ends with apb_slverr. The core side therefore never performs a transfer twice,
+and an access never waits forever. An unmapped or misaligned address ends with
+apb_slverr without a transfer.
+
+The register map is in the interface document.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - rst_n
+     - Lanes return to SEEK with empty FIFOs, taps return to 0, settings to
+       their reset values and counters to 0. fec_valid is low until the lanes
+       align again. The pclk side keeps running: an access that is waiting, or
+       that starts while the core side is in reset, ends with apb_slverr. The
+       SRAM contents are not cleared; they are overwritten within 128 cycles
+       and read only for valid words.
+   * - presetn
+     - The APB side returns to idle and apb_ready is low. Settings, taps,
+       counters and traffic are not disturbed. A transfer whose request the
+       core side had already seen completes there once and its response is
+       dropped; otherwise it is not performed. A new access after presetn
+       waits until the core side has finished the last one.
+
+Timing budgets
+==============
+
+The lanes exchange the live and delayed buses in one cycle, from a lane's
+output register to the input registers of the other three. Each part is
+timed at SS with the 5% derate, so data OCV is inside the parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - lane output, clock to pin
+     - 160
+   * - top, pin to pin
+     - 500
+   * - lane input, pin to register
+     - 100
+   * - setup uncertainty
+     - 28
+   * - skew between lane clock pins
+     - 30
+   * - clock OCV inside the two lanes (5% of 300 ps, each)
+     - 30
+   * - clock OCV of the unshared top tree (5% of 150 ps, each)
+     - 15
+   * - total against 941
+     - 863
+
+The remaining 78 ps cover the difference between a port register and the
+mean arrival that the budgets count from. fec_data and fec_valid leave with
+425 ps of output delay from the mean core_clk arrival, which leaves 488 ps for
+the output register and its path to the pin after uncertainty. APB ports have
+5 ns of input and output delay against pclk.
+
+The front-end inputs are timed against the fwd_clkN pin. The data window is
+300 ps on each side of the edge, so the input delay is 300 ps minimum and
+641 ps maximum. The capture register's clock insertion is at most 150 ps with
+a spread of 25 ps, and each data pin-to-flop delay is within 40 ps of the
+clock's, which leaves more than 200 ps of setup and hold margin at the flop.
+
+core_clk insertion is at most 595 ps and skew at most 100 ps over every
+core_clk register of the block. The first split is 300 ps inside a lane and
+250 ps in the top, with the four lane clock pins balanced within 30 ps.
+
+Ports of both levels are driven by BUFx4_ASAP7_75t_R and loaded with 2 fF,
+except the top's fec outputs and APB outputs, which are loaded with 5 fF.
+
+Floorplan
+=========
+
+The lane's core area is its standard-cell area over 0.58. The top's core area
+is the sum of its own cell area, the four SRAMs (8.36 x 33.6 um each) and the
+four lane footprints, over 0.52, drawn as a 3:1 rectangle. The first estimates,
+at 0.1 um2 a cell, were a lane of 73 x 57 um and a top of 329 x 110 um. The
+outlines in use are derived from the synthesized area in the floorplan
+document.
+
+Lanes sit west to east along the south edge, each above its front-end pins,
+with channels of at most 12 um. Each SRAM sits north of its lane with its pin
+edge toward the lane's bus pins. The band above the lanes holds the SRAM read
+registers, the broadcast buffers, the register file at the west end and the
+output registers along the north edge. Lanes route up to M6 with supply pins
+on M6; the top routes up to M7, and its supply uses M7, M8 and M9.
+
+Power
+=====
+
+Static IR drop is 3% per rail in all, shared as 0.5% inside a lane and 2.5% in
+the top, at SS (0.63 V) with 6 mW for each SRAM. The top is fed from VDD and VSS
+bumps at a pitch of 50 um for each rail, with pads of 16 um. Each bump is
+modelled as feed points on the M9 straps across the pad's width. Pitch and pad
+size are integration assumptions.
+
+Idle standard-cell power, with every lane invalid and all clocks running, is at
+most 15% of the power at full load, both at SS, 0.63 V, 100 C. Leakage at that
+corner is roughly a tenth of full load, so the clock gates sit at the lane clock
+entry, flip-flops and clock buffers use RVT, logic uses LVT, and SLVT is kept
+for critical paths, at most 35% of cells.
+
+Scan
+====
+
+Every flip-flop except the reset synchronizers' is a scan flop (SDFH). Chains
+are per clock domain and stitched by location. No chain ends on the first stage
+of a synchronizer. Clock gates pass the clock while scan_en is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+   * - xtc_lane
+     - scan_in[2:0] to scan_out[2:0] on core_clk, scan_in[3] to scan_out[3]
+       on fwd_clk
+   * - xtc_top
+     - scan_in[2:0] on core_clk through the four lanes in order and the top's
+       own core_clk flops, scan_in[3+N] through lane N's fwd_clk chain, and
+       scan_in[7] on pclk
