@@ -1,6 +1,6 @@
-=========================
+==========================
 Microburst-XTC constraints
-=========================
+==========================
 
 Each level has two SDC files in constraints/, in ps and fF as the ASAP7
 Liberty files are. xtc_lane.sdc and xtc_top.sdc hold the clocks, derates,

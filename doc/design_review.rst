@@ -52,7 +52,9 @@ First review
      - Lane skew is limited to 4 cycles at the pins, the depth is derived in
        the specification (now 32 entries, see R2-4), and a hold is abandoned
        at a read-side fill of 28.
-     - ``test=align`` at 4 and 6 cycles of skew with random fwd_clk phases
+     - ``test=align``: 4 and 6 cycles of skew with random fwd_clk phases
+       align; at 10 cycles the late lane is counted and joins a group later
+       (the plan's expectation for 6 cycles came from its 16-entry FIFO)
    * - DR5
      - One enabled lane without fe_start kept every lane out of traffic, and
        enabling a lane made all lanes pop again.
@@ -66,7 +68,9 @@ First review
        drift to -2048 in about 4,096 cycles.
      - serious
      - The shift acts on the magnitude and the sign is restored.
-     - model test with no coupling; ``test=lane1_idle``
+     - model test with no coupling at the reset step of 7 (taps within
+       16 LSB); ``test=lane1_idle``. The 74-word loop delay makes steps below 6
+       unstable, and the model test at step 4 is a listed miss
    * - DR7
      - Writing the SRAM only in active cycles replayed stale samples of an
        idle lane on the delayed bus.

@@ -452,7 +452,9 @@ presetn clears req, so a new request always waits for ack to fall. rst_n sets
 err and clears ack, and the core side accepts nothing until it has seen req
 low, after which it clears err. An access that is waiting while err is high
 ends with apb_slverr. The core side therefore never performs a transfer twice,
-and an access never waits forever. An unmapped or misaligned address ends with
+and an access never waits forever. After rst_n rises, err takes about 30 ns to
+clear on the pclk side, so an access that starts in that time can still end
+with apb_slverr and no effect. An unmapped or misaligned address ends with
 apb_slverr without a transfer.
 
 The register map is in the interface document.

@@ -1,0 +1,10 @@
+export PLACE_DENSITY_LB_ADDON = 0.2
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/xtc_lane_pins.tcl
+
+# chain i runs from scan_in[i] to scan_out[i]
+export SCAN_CHAINS = core_clk core_clk core_clk fwd_clk
+
+# picture colours: capture and fifo, fir, lms, decoder, rest
+export IMAGE_GROUPS = u_front* u_fir* u_lms* u_decoder*

@@ -1,0 +1,10 @@
+-include $(WORK_HOME)/outline.mk
+
+export MAX_ROUTING_LAYER   = M7
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/xtc_top_macros.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/xtc_top_pdn.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export LANE_CHANNEL_MAX    = 12
+export SRAM_GAP            = 4
+export SRAM_PIN_EDGE       = 0.87

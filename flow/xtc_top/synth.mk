@@ -1,0 +1,1 @@
+export SYNTH_HIERARCHICAL = 0

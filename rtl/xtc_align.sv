@@ -1,0 +1,96 @@
+module xtc_align (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [3:0] lane_enable,
+  input  logic [3:0] holding,
+  input  logic [3:0] running,
+  output logic [3:0] go,
+  output logic [3:0] align_miss,
+  output logic [5:0] group
+);
+
+  localparam logic [2:0] ALIGN_WAIT = 3'd7;
+
+  // a go register set at group 62 puts the start word at c0 at group 0:
+  // one cycle to the lane pin register, one to the front's state register
+  localparam logic [5:0] GO_GROUP = 6'd62;
+
+  // running arrives three cycles after go, so the check for lanes that
+  // have left RUN waits in START until then
+  localparam logic [2:0] START_CYCLES = 3'd2;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    START,
+    RUN
+  } align_state_t;
+
+  align_state_t state;
+  logic [2:0]   count;
+  logic [3:0]   holding_enabled;
+  logic [3:0]   running_enabled;
+  logic         seek_start;
+
+  assign holding_enabled = holding & lane_enable;
+  assign running_enabled = running & lane_enable;
+
+  // common start needed
+  assign seek_start = state == IDLE || (state == RUN && running_enabled == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      count      <= '0;
+      go         <= '0;
+      align_miss <= '0;
+      group      <= '0;
+    end else begin
+      go         <= '0;
+      align_miss <= '0;
+      group      <= group + 6'd1;
+
+      if (seek_start) begin
+        state <= IDLE;
+        count <= 3'd1;
+        if (holding_enabled != 4'd0) begin
+          state <= WAIT;
+        end
+      end else begin
+        case (state)
+          WAIT: begin
+            count <= count + 3'd1;
+            if (count == ALIGN_WAIT) begin
+              state <= IDLE;
+              if (holding_enabled != 4'd0) begin
+                state      <= START;
+                count      <= '0;
+                go         <= holding_enabled;
+                align_miss <= lane_enable & ~holding;
+                group      <= GO_GROUP;
+              end
+            end
+          end
+
+          START: begin
+            count <= count + 3'd1;
+            if (count == START_CYCLES) begin
+              state <= RUN;
+            end
+          end
+
+          // joining lanes
+          // go is offered to every enabled lane not running, because the
+          // holding report is two cycles old here; a front takes it only if
+          // it holds when go arrives, which is one cycle before c0
+          default: begin
+            if (group == GO_GROUP - 6'd1) begin
+              go <= lane_enable & ~running;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule

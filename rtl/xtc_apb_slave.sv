@@ -1,0 +1,148 @@
+module xtc_apb_slave #(
+  parameter int TAPS = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [11:0] apb_addr,
+  input  logic        apb_sel,
+  input  logic        apb_write,
+  input  logic [11:0] apb_wdata,
+  output logic [31:0] apb_rdata,
+  output logic        apb_ready,
+  output logic        apb_slverr,
+  output logic        request,
+  output logic [6:0]  request_address,
+  output logic        request_write,
+  output logic [11:0] request_data,
+  input  logic        acknowledge,
+  input  logic        error,
+  input  logic [15:0] snapshot
+);
+
+  localparam logic [31:0] ID = 32'h5854_4300 + 32'(TAPS);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    TRANSFER,
+    RESPOND
+  } apb_state_t;
+
+  apb_state_t  state;
+  logic [9:0]  word;
+  logic        aligned;
+  logic        is_id;
+  logic        is_control;
+  logic        is_status;
+  logic        is_clear;
+  logic        is_counter;
+  logic        is_tap;
+  logic        refused;
+  logic        local_read;
+  logic        acknowledge_seen;
+  logic        error_seen;
+  logic [31:0] read_value;
+
+  synchronizer #(
+    .WIDTH (2)
+  ) u_response_sync (
+    .clk      (clk),
+    .data_in  ({error, acknowledge}),
+    .data_out ({error_seen, acknowledge_seen})
+  );
+
+  // address check
+  assign word       = apb_addr[11:2];
+  assign aligned    = apb_addr[1:0] == 2'd0;
+  assign is_id      = word == 10'd0;
+  assign is_control = word == 10'd1;
+  assign is_status  = word == 10'd2;
+  assign is_clear   = word == 10'd3;
+  assign is_counter = word >= 10'd8 && word < 10'd24;
+  assign is_tap     = apb_addr[11:8] == 4'd1 && apb_addr[5:2] < 4'(3 * TAPS);
+
+  assign refused    = !aligned
+                   || !(is_id || is_control || is_status || is_clear || is_counter || is_tap)
+                   || (apb_write && (is_id || is_status || is_counter));
+  assign local_read = !apb_write && (is_id || is_clear);
+
+  // tap snapshots arrive sign-extended to 16 bits
+  assign read_value = request_address[6] ? {{16{snapshot[15]}}, snapshot} : {16'd0, snapshot};
+
+  // presetn drops request at once. A transfer the core side has already
+  // taken is acknowledged and released within about 14 ns, well before this
+  // side leaves a 20 ns reset, so no old acknowledge ends a new access.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      request    <= 1'b0;
+      apb_ready  <= 1'b0;
+      apb_slverr <= 1'b0;
+      apb_rdata  <= '0;
+    end else begin
+      case (state)
+        // the access phase of an access that began while presetn was still
+        // being synchronized is served like a setup phase
+        IDLE: begin
+          if (apb_sel) begin
+            state <= WAIT;
+            if (refused) begin
+              state      <= RESPOND;
+              apb_ready  <= 1'b1;
+              apb_slverr <= 1'b1;
+            end else if (local_read) begin
+              state     <= RESPOND;
+              apb_ready <= 1'b1;
+              apb_rdata <= is_id ? ID : 32'd0;
+            end
+          end
+        end
+
+        // a new request waits for the previous acknowledge to fall
+        WAIT: begin
+          if (error_seen) begin
+            state      <= RESPOND;
+            apb_ready  <= 1'b1;
+            apb_slverr <= 1'b1;
+          end else if (!acknowledge_seen) begin
+            state   <= TRANSFER;
+            request <= 1'b1;
+          end
+        end
+
+        TRANSFER: begin
+          if (acknowledge_seen) begin
+            state     <= RESPOND;
+            request   <= 1'b0;
+            apb_ready <= 1'b1;
+            if (!request_write) begin
+              apb_rdata <= read_value;
+            end
+          end else if (error_seen) begin
+            state      <= RESPOND;
+            request    <= 1'b0;
+            apb_ready  <= 1'b1;
+            apb_slverr <= 1'b1;
+          end
+        end
+
+        default: begin
+          state      <= IDLE;
+          apb_ready  <= 1'b0;
+          apb_slverr <= 1'b0;
+          apb_rdata  <= '0;
+        end
+      endcase
+    end
+  end
+
+  // held while request is high
+  always_ff @(posedge clk) begin
+    if (state == WAIT && !error_seen && !acknowledge_seen) begin
+      request_address <= apb_addr[8:2];
+      request_write   <= apb_write;
+      request_data    <= apb_wdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,80 @@
+include = "signoff/xtc_lane.limits.toml"
+design = "designs/xtc_lane.json"
+
+[files]
+synth = "build/flow/xtc_lane/results/asap7/xtc_lane/base/1_2_yosys.v"
+odb = "build/flow/xtc_lane/results/asap7/xtc_lane/base/6_final.odb"
+gds = "build/flow/xtc_lane/results/asap7/xtc_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_lane.sdc", "constraints/xtc_lane.scan.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_lane.sdc", "constraints/xtc_lane.scan.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# port budgets of the lane, from the bus budget in the specification
+[[timing.port]]
+name = "fe_*"
+modes = ["func"]
+input_ns = [0.300, 0.641]
+against = "pin"
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.300, 9.700]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.841]
+output_ns = [0.0, 0.781]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.900]
+output_ns = [0.0, 9.840]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_fifo*write_gray"]
+reason = "FIFO write pointer, Gray coded, into a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_fifo*g_entry*flags", "*u_fifo*g_entry*data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["reset_n"]
+modes = ["func"]
+reason = "the lane reset, synchronous to core_clk, enters the fwd_clk domain through its reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted on the database after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane keeps the top's scan ports, and nothing in it needs a test-mode bypass"
+
+# the delay-line memory stands in the rest of the top's RTL that the bench builds
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]

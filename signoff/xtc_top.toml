@@ -1,0 +1,92 @@
+include = "signoff/xtc_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+lane = "build/flow/xtc_lane/results/asap7/xtc_lane/base"
+
+[files]
+synth = "build/flow/xtc_top/results/asap7/xtc_top/base/1_2_yosys.v"
+odb = "build/flow/xtc_top/results/asap7/xtc_top/base/6_final.odb"
+gds = "build/flow/xtc_top/results/asap7/xtc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_top.sdc", "constraints/xtc_top.scan.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_top.sdc", "constraints/xtc_top.scan.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# shift keeps the functional budgets, against 10 ns clocks
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.300, 9.700]
+
+[[timing.port]]
+name = "fec_*"
+modes = ["shift"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# the tester's scan ports take half the period of the chain's clock
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "fec_*"
+load_ff = 5
+
+[[timing.port]]
+name = "apb_*"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_apb*request", "*u_core*acknowledge", "*u_core*error"]
+reason = "APB request and its acknowledge and error, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_apb*request_address", "*u_apb*request_write", "*u_apb*request_data", "*u_core*snapshot"]
+reason = "held while the request or acknowledge that carries them is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through reset synchronizers on core_clk and pclk"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted on the database after synthesis"
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "xtc_lane"
+lef = "$lane/xtc_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/xtc_lane_slow.lib", typical = "$lane/xtc_lane_typical.lib", fast = "$lane/xtc_lane_fast.lib" }

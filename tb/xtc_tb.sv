@@ -1,0 +1,1510 @@
+`timescale 1ps/1ps
+
+module xtc_tb;
+
+  localparam int LANES = 4;
+  localparam int MAX_SLOTS = 16384;
+  localparam int CASE_TAPS = 3;
+  localparam int SETUP_WORDS = 9 + LANES * 3 * CASE_TAPS + 1;
+  localparam int FINAL_WORDS = LANES * (2 + 3 * CASE_TAPS);
+  localparam int GROUP = 64;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int PCLK_PERIOD = 10000;
+  localparam int APB_TIMEOUT = 400;
+  localparam int ERROR_LIMIT = 20;
+  localparam int REPORT_LIMIT = 10;
+  localparam int DRAIN_CYCLES = 120;
+  localparam int CORE_RESET_PS = 8000;
+  localparam int APB_RESET_PS = 20000;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_071F;
+  localparam logic [31:0] CONTROL_MASK = 32'h0000_0F1F;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] CLEAR_ADDRESS = 12'h00C;
+
+  typedef enum int {DRIVE_IDLE, DRIVE_CASE, DRIVE_RANDOM} drive_t;
+  typedef enum int {CHECK_OFF, CHECK_ZERO, CHECK_CASE, CHECK_VALID, CHECK_ANY} check_t;
+
+  // ports
+  logic        core_clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        fwd_clk [LANES];
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic [27:0] fe_data [LANES];
+  logic        fe_valid [LANES];
+  logic        fe_start [LANES];
+  wire  [31:0] fec_data;
+  wire  [3:0]  fec_valid;
+  logic [11:0] apb_addr = '0;
+  logic        apb_sel = 1'b0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write = 1'b0;
+  logic [31:0] apb_wdata = '0;
+  wire  [31:0] apb_rdata;
+  wire         apb_ready;
+  wire         apb_slverr;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  xtc_top dut (
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .fwd_clk0   (fwd_clk[0]),
+    .fwd_clk1   (fwd_clk[1]),
+    .fwd_clk2   (fwd_clk[2]),
+    .fwd_clk3   (fwd_clk[3]),
+    .fe_data0   (fe_data[0]),
+    .fe_data1   (fe_data[1]),
+    .fe_data2   (fe_data[2]),
+    .fe_data3   (fe_data[3]),
+    .fe_valid0  (fe_valid[0]),
+    .fe_valid1  (fe_valid[1]),
+    .fe_valid2  (fe_valid[2]),
+    .fe_valid3  (fe_valid[3]),
+    .fe_start0  (fe_start[0]),
+    .fe_start1  (fe_start[1]),
+    .fe_start2  (fe_start[2]),
+    .fe_start3  (fe_start[3]),
+    .fec_data   (fec_data),
+    .fec_valid  (fec_valid),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_addr   (apb_addr),
+    .apb_sel    (apb_sel),
+    .apb_enable (apb_enable),
+    .apb_write  (apb_write),
+    .apb_wdata  (apb_wdata),
+    .apb_rdata  (apb_rdata),
+    .apb_ready  (apb_ready),
+    .apb_slverr (apb_slverr),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run settings
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 0.941;
+  int     core_period = 941;
+  int     pclk_phase = 0;
+  int     phase [LANES];
+  int     wander [LANES];
+  int     wander_offset [LANES];
+  int     skew [LANES];
+  int     taps = 3;
+  int     errors = 0;
+  int     reported = 0;
+
+  // clock counters
+  longint core_cycle = -1;
+
+  // front-end drive
+  drive_t drive_mode [LANES];
+  longint stim_start = 0;
+
+  // case data
+  string       case_folder = "tests/cases";
+  string       case_name = "";
+  logic [31:0] stimulus [4*MAX_SLOTS];
+  logic [11:0] expected [4*MAX_SLOTS];
+  logic [31:0] setup [SETUP_WORDS];
+  logic [31:0] final_state [FINAL_WORDS];
+  int          slots = 0;
+  int          first_slot = -1;
+  int          run_start [LANES];
+  int          run_stop [LANES];
+  longint      start_until [LANES];
+  logic [31:0] case_control = '0;
+
+  // tap values known to the bench, to skip writes that change nothing
+  int          tap_shadow [LANES][16];
+  bit          tap_known [LANES][16];
+
+  // output checker
+  check_t check_mode = CHECK_OFF;
+  bit     following = 1'b0;
+  longint first_cycle = 0;
+  longint last_slot = -1;
+  longint lane_first [LANES];
+  longint lane_last [LANES];
+  longint lane_count [LANES];
+  bit     apb_check = 1'b0;
+
+  // failure reporting
+  function automatic void fail(string text);
+    errors++;
+    if (reported < REPORT_LIMIT) begin
+      $display("error %0t ps cycle %0d: %s", $time, core_cycle, text);
+      reported++;
+    end
+    if (errors >= ERROR_LIMIT) begin
+      $display("%0d errors, stopping", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("note %0t ps cycle %0d: %s", $time, core_cycle, text);
+  endfunction
+
+  // register addresses
+  function automatic logic [11:0] counter_address(int lane, int offset);
+    return 12'h020 + 12'(16 * lane) + 12'(offset);
+  endfunction
+
+  function automatic logic [11:0] tap_address(int lane, int index);
+    return 12'h100 + 12'(64 * lane) + 12'(4 * index);
+  endfunction
+
+  function automatic int aggressor_position(int lane, int aggressor);
+    return (aggressor - lane - 1 + 2 * LANES) % LANES;
+  endfunction
+
+  function automatic int tap_value(logic [31:0] word);
+    return int'(signed'(word[11:0]));
+  endfunction
+
+  function automatic logic [31:0] tap_word(int value);
+    return {{20{value[11]}}, value[11:0]};
+  endfunction
+
+  function automatic void forget_taps();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 16; index++) begin
+        tap_known[lane][index] = 1'b0;
+      end
+    end
+  endfunction
+
+  // rst_n clears every tap
+  function automatic void taps_at_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 16; index++) begin
+        tap_shadow[lane][index] = 0;
+        tap_known[lane][index] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void learn_tap(logic [11:0] address, logic [31:0] data);
+    if (address[11:8] == 4'h1 && address[1:0] == 2'b00) begin
+      tap_shadow[address[7:6]][address[5:2]] = tap_value(data);
+      tap_known[address[7:6]][address[5:2]] = 1'b1;
+    end
+  endfunction
+
+  // clocks
+  function automatic int wander_ps(int lane, longint cycle);
+    longint span;
+    longint position;
+    if (wander[lane] == 0) begin
+      return 0;
+    end
+    span = 4 * longint'(wander[lane]);
+    position = (cycle + wander_offset[lane]) % span;
+    if (position < wander[lane]) begin
+      return int'(position);
+    end
+    if (position < 3 * wander[lane]) begin
+      return int'(2 * wander[lane] - position);
+    end
+    return int'(position - span);
+  endfunction
+
+  task automatic run_core_clock();
+    longint edge_time;
+    for (longint cycle = 0; ; cycle++) begin
+      edge_time = longint'(core_period) * (cycle + 1);
+      #(edge_time - $time);
+      core_clk = 1'b1;
+      core_cycle = cycle;
+      #(core_period / 2);
+      core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_pclk();
+    longint edge_time;
+    for (longint cycle = 0; ; cycle++) begin
+      edge_time = longint'(PCLK_PERIOD) * (cycle + 1) + pclk_phase;
+      #(edge_time - $time);
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2);
+      pclk = 1'b0;
+    end
+  endtask
+
+  // fwd_clk rising edge m falls between core_clk rising edges m and m+1 unless wander moves it across.
+  // The falling edge, and the front-end drive with it, is put on a core_clk edge 30% to 80% of a period
+  // later: every separate event time costs a full evaluation of the many gated clocks.
+  task automatic run_forward_clock(int lane);
+    longint edge_time;
+    longint fall_time;
+    longint target;
+    longint half;
+    half = longint'(core_period / 2);
+    for (longint cycle = 0; ; cycle++) begin
+      edge_time = longint'(core_period) * (cycle + 1) + phase[lane] + wander_ps(lane, cycle);
+      #(edge_time - $time);
+      fwd_clk[lane] = 1'b1;
+      target = edge_time + longint'((3 * core_period) / 10);
+      fall_time = (target / core_period) * core_period;
+      if (fall_time < target) begin
+        fall_time += half;
+      end
+      if (fall_time < target) begin
+        fall_time += longint'(core_period) - half;
+      end
+      #(fall_time - $time);
+      fwd_clk[lane] = 1'b0;
+      drive_lane(lane, cycle + 1);
+    end
+  endtask
+
+  // front end, changed at the falling edge for the next rising edge
+  task automatic drive_lane(int lane, longint cycle);
+    longint slot;
+    logic [31:0] word;
+    word = '0;
+    slot = cycle - stim_start - skew[lane];
+    case (drive_mode[lane])
+      DRIVE_CASE: begin
+        if (slot >= 0 && slot < slots) begin
+          word = stimulus[4 * slot + lane];
+          if (slot > start_until[lane]) begin
+            word[29] = 1'b0;
+          end
+        end
+      end
+      DRIVE_RANDOM: begin
+        word[27:0] = 28'($urandom);
+        word[28] = ($urandom_range(3, 0) != 0);
+        word[29] = ($urandom_range(15, 0) == 0);
+      end
+      default: begin
+      end
+    endcase
+    fe_data[lane] = word[27:0];
+    fe_valid[lane] = word[28];
+    fe_start[lane] = word[29];
+  endtask
+
+  // output checker
+  function automatic string lane_text(logic [8:0] value);
+    return $sformatf("%03h", {3'b0, value});
+  endfunction
+
+  function automatic void check_outputs();
+    logic [8:0] got;
+    logic [8:0] want;
+    longint slot;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!fec_valid[lane] && fec_data[8*lane +: 8] != 8'h00) begin
+        fail($sformatf("lane %0d fec_data %02h while fec_valid is low", lane, fec_data[8*lane +: 8]));
+      end
+      if (fec_valid[lane]) begin
+        if (lane_count[lane] == 0) begin
+          lane_first[lane] = core_cycle;
+        end
+        lane_last[lane] = core_cycle;
+        lane_count[lane]++;
+      end
+    end
+    case (check_mode)
+      CHECK_ZERO: begin
+        if (fec_valid != 4'h0) begin
+          fail($sformatf("fec_valid %h where no lane may be valid", fec_valid));
+        end
+      end
+      CHECK_CASE, CHECK_VALID: begin
+        if (!following && fec_valid != 4'h0) begin
+          if (first_slot < 0) begin
+            fail($sformatf("fec_valid %h but case %s has no valid output", fec_valid, case_name));
+          end else begin
+            following = 1'b1;
+            first_cycle = core_cycle;
+            note($sformatf("first valid output, slot %0d, %0d cycles after it entered lane 0",
+                           first_slot, core_cycle - stim_start - first_slot - skew[0]));
+          end
+        end
+        if (following) begin
+          slot = first_slot + (core_cycle - first_cycle);
+          last_slot = slot;
+          for (int lane = 0; lane < LANES; lane++) begin
+            got = {fec_valid[lane], fec_data[8*lane +: 8]};
+            want = (slot < slots) ? expected[4 * slot + lane][8:0] : 9'h000;
+            if (check_mode == CHECK_VALID) begin
+              got[7:0] = '0;
+              want[7:0] = '0;
+            end
+            if (got != want) begin
+              fail($sformatf("mismatch %s slot %0d lane %0d expected %s got %s",
+                             case_name, slot, lane, lane_text(want), lane_text(got)));
+            end
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (check_mode != CHECK_OFF) begin
+      check_outputs();
+    end
+  end
+
+  task automatic check_idle(check_t mode);
+    following = 1'b0;
+    check_mode = mode;
+  endtask
+
+  function automatic void clear_statistics();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_first[lane] = 0;
+      lane_last[lane] = 0;
+      lane_count[lane] = 0;
+    end
+  endfunction
+
+  // apb monitor
+  bit presetn_at_edge = 1'b0;
+  int reset_edges = 0;
+
+  always @(posedge pclk) begin
+    presetn_at_edge <= presetn;
+    reset_edges <= presetn ? 0 : reset_edges + 1;
+  end
+
+  always @(posedge pclk) begin
+    if (apb_check && presetn && presetn_at_edge) begin
+      if (!apb_ready && apb_rdata != 32'h0) begin
+        fail($sformatf("apb_rdata %h without apb_ready", apb_rdata));
+      end
+      if (apb_ready && !apb_sel) begin
+        fail("apb_ready outside an access");
+      end
+    end
+    if (apb_check && !presetn && reset_edges >= 2) begin
+      if (apb_ready || apb_rdata != 32'h0) begin
+        fail("apb_ready or apb_rdata not low during presetn");
+      end
+    end
+  end
+
+  // apb master, driven and sampled at the falling edge of pclk; a transfer that follows at once starts
+  // in the cycle after the previous one completed
+  longint apb_free_time = -1;
+  longint apb_setup_time = -1;
+
+  task automatic wait_setup(longint after);
+    wait (apb_setup_time >= after);
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output bit aborted,
+                              output int cycles);
+    read_data = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+    cycles = 0;
+    if ($time != apb_free_time) begin
+      @(negedge pclk);
+    end
+    if (!presetn) begin
+      aborted = 1'b1;
+      return;
+    end
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = write ? data : 32'h0;
+    apb_setup_time = $time;
+    @(negedge pclk);
+    cycles = 1;
+    if (presetn) begin
+      apb_enable = 1'b1;
+      while (presetn && !apb_ready && cycles < APB_TIMEOUT) begin
+        @(negedge pclk);
+        cycles++;
+      end
+    end
+    if (!presetn) begin
+      aborted = 1'b1;
+    end else if (!apb_ready) begin
+      fail($sformatf("apb access to %03h never ended", address));
+      aborted = 1'b1;
+    end else begin
+      read_data = apb_rdata;
+      error = apb_slverr;
+      @(negedge pclk);
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_wdata = 32'h0;
+    apb_free_time = $time;
+  endtask
+
+  task automatic apb_write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int cycles;
+    apb_transfer(1'b1, address, data, read_data, error, aborted, cycles);
+    if (error || aborted) begin
+      fail($sformatf("write %08h to %03h: slverr %0d aborted %0d", data, address, error, aborted));
+    end else begin
+      learn_tap(address, data);
+    end
+  endtask
+
+  task automatic apb_read_register(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    int cycles;
+    apb_transfer(1'b0, address, 32'h0, data, error, aborted, cycles);
+    if (error || aborted) begin
+      fail($sformatf("read of %03h: slverr %0d aborted %0d", address, error, aborted));
+    end else begin
+      learn_tap(address, data);
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    apb_read_register(address, data);
+    if (data !== value) begin
+      fail($sformatf("%s: %03h reads %08h, expected %08h", what, address, data, value));
+    end
+  endtask
+
+  task automatic expect_slverr(bit write, logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int cycles;
+    apb_transfer(write, address, data, read_data, error, aborted, cycles);
+    if (!error || aborted) begin
+      fail($sformatf("%s of %03h ended without apb_slverr", write ? "write" : "read", address));
+    end
+  endtask
+
+  // waits
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_pclk(int cycles);
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  task automatic wait_slot(longint slot);
+    while (core_cycle < stim_start + slot) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic longint current_slot();
+    return core_cycle - stim_start;
+  endfunction
+
+  // resets
+  task automatic pulse_core_reset(int length);
+    rst_n = 1'b0;
+    taps_at_reset();
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(int length);
+    presetn = 1'b0;
+    #(length);
+    presetn = 1'b1;
+  endtask
+
+  task automatic all_lanes(drive_t mode);
+    for (int lane = 0; lane < LANES; lane++) begin
+      drive_mode[lane] = mode;
+    end
+  endtask
+
+  // case files
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic int slot_field(logic [31:0] word);
+    return (word == 32'hFFFF_FFFF) ? -1 : int'(word);
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    folder = {case_folder, "/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < 4 * MAX_SLOTS; i++) begin
+      stimulus[i] = '1;
+      expected[i] = '1;
+    end
+    foreach (setup[i]) begin
+      setup[i] = '1;
+    end
+    foreach (final_state[i]) begin
+      final_state[i] = '1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      run_start[lane] = -1;
+      run_stop[lane] = -1;
+      start_until[lane] = NEVER;
+    end
+    slots = 0;
+    first_slot = -1;
+    if (!file_exists({folder, "stimulus.hex"}) || !file_exists({folder, "expected.hex"})
+        || !file_exists({folder, "setup.hex"}) || !file_exists({folder, "final.hex"})) begin
+      fail($sformatf("case %s is missing in %s", name, case_folder));
+      return;
+    end
+    if (taps != CASE_TAPS) begin
+      fail($sformatf("case %s is written for TAPS %0d, the design has %0d", name, CASE_TAPS, taps));
+      return;
+    end
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "expected.hex"}, expected);
+    $readmemh({folder, "setup.hex"}, setup);
+    $readmemh({folder, "final.hex"}, final_state);
+    while (slots < MAX_SLOTS && stimulus[4 * slots] !== '1) begin
+      slots++;
+    end
+    if (slots != int'(setup[SETUP_WORDS - 1]) || final_state[FINAL_WORDS - 1] === '1) begin
+      fail($sformatf("case %s: %0d stimulus slots, setup says %0d", name, slots, setup[SETUP_WORDS - 1]));
+    end
+    for (int slot = 0; slot < slots; slot++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (expected[4 * slot + lane] === '1) begin
+          fail($sformatf("case %s: expected.hex is shorter than stimulus.hex", name));
+          return;
+        end
+        if (expected[4 * slot + lane][8] && first_slot < 0) begin
+          first_slot = slot;
+        end
+      end
+    end
+    case_control = setup[0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      run_start[lane] = slot_field(setup[1 + lane]);
+      run_stop[lane] = slot_field(setup[5 + lane]);
+    end
+    note($sformatf("case %s: %0d slots, RUN from %0d %0d %0d %0d, control %08h, skews %0d %0d %0d %0d", name, slots,
+                   run_start[0], run_start[1], run_start[2], run_start[3], case_control, skew[0], skew[1], skew[2],
+                   skew[3]));
+  endtask
+
+  function automatic logic [31:0] initial_tap(int lane, int index);
+    return tap_word(tap_value(setup[9 + lane * 3 * CASE_TAPS + index]));
+  endfunction
+
+  function automatic logic [31:0] final_tap(int lane, int index);
+    return tap_word(tap_value(final_state[lane * (2 + 3 * CASE_TAPS) + 2 + index]));
+  endfunction
+
+  function automatic logic [31:0] final_count(int lane, int offset);
+    return final_state[lane * (2 + 3 * CASE_TAPS) + offset / 4];
+  endfunction
+
+  // case playback
+  task automatic quiesce();
+    all_lanes(DRIVE_IDLE);
+    apb_write_register(CONTROL_ADDRESS, 32'h0);
+    wait_core(DRAIN_CYCLES);
+    check_idle(CHECK_ZERO);
+  endtask
+
+  // stop a case early, when what it left behind is not compared
+  task automatic case_abort();
+    all_lanes(DRIVE_IDLE);
+    check_idle(CHECK_OFF);
+    apb_write_register(CONTROL_ADDRESS, 32'h0);
+    wait_core(DRAIN_CYCLES);
+    check_idle(CHECK_ZERO);
+  endtask
+
+  // a fresh case starts from disabled lanes; otherwise running lanes keep their group counters
+  task automatic case_prepare(string name, bit fresh, logic [31:0] control_mask = 32'hFFFF_FFFF);
+    if (fresh) begin
+      quiesce();
+    end
+    load_case(name);
+    apb_write_register(CLEAR_ADDRESS, 32'hF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 3 * taps; index++) begin
+        if (!tap_known[lane][index] || tap_shadow[lane][index] != tap_value(initial_tap(lane, index))) begin
+          apb_write_register(tap_address(lane, index), initial_tap(lane, index));
+        end
+      end
+    end
+    apb_write_register(CONTROL_ADDRESS, case_control & control_mask);
+  endtask
+
+  task automatic case_start(longint start = -1);
+    clear_statistics();
+    following = 1'b0;
+    last_slot = -1;
+    stim_start = (start < 0) ? core_cycle + 8 : start;
+    forget_taps();
+    check_mode = CHECK_CASE;
+    all_lanes(DRIVE_CASE);
+  endtask
+
+  // the next start cycle that puts slot 0 on the previous case's group grid, plus an offset
+  function automatic longint grid_start(int offset);
+    longint start;
+    start = stim_start + offset;
+    while (start < core_cycle + 8) begin
+      start += GROUP;
+    end
+    return start;
+  endfunction
+
+  task automatic case_begin(string name);
+    case_prepare(name, 1'b1);
+    case_start();
+  endtask
+
+  function automatic int longest_skew();
+    int longest = 0;
+    foreach (skew[lane]) begin
+      longest = (skew[lane] > longest) ? skew[lane] : longest;
+    end
+    return longest;
+  endfunction
+
+  task automatic case_end(bit check_final, bit check_taps = 1'b1);
+    wait_slot(slots + longest_skew() + DRAIN_CYCLES);
+    if (first_slot >= 0 && !following) begin
+      fail($sformatf("case %s: no valid output, expected from slot %0d", case_name, first_slot));
+    end else if (following && last_slot < slots - 1) begin
+      fail($sformatf("case %s: output followed only to slot %0d of %0d", case_name, last_slot, slots));
+    end
+    check_mode = CHECK_ZERO;
+    all_lanes(DRIVE_IDLE);
+    if (check_final) begin
+      compare_final(check_taps);
+    end
+  endtask
+
+  task automatic compare_final(bit check_taps = 1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(counter_address(lane, 0), final_count(lane, 0), $sformatf("%s lane %0d corrected", case_name, lane));
+      expect_register(counter_address(lane, 4), final_count(lane, 4),
+                      $sformatf("%s lane %0d uncorrectable", case_name, lane));
+      for (int index = 0; index < 3 * taps && check_taps; index++) begin
+        expect_register(tap_address(lane, index), final_tap(lane, index),
+                        $sformatf("%s lane %0d tap %0d", case_name, lane, index));
+      end
+    end
+  endtask
+
+  task automatic expect_counters(int offset, int values [LANES], string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(counter_address(lane, offset), 32'(values[lane]), $sformatf("%s lane %0d", what, lane));
+    end
+  endtask
+
+  task automatic play_case(string name);
+    case_begin(name);
+    case_end(1'b1);
+  endtask
+
+  // initial reset and identification
+  task automatic power_up();
+    logic [31:0] id;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    taps_at_reset();
+    all_lanes(DRIVE_IDLE);
+    wait_pclk(4);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_pclk(4);
+    apb_check = 1'b1;
+    check_idle(CHECK_ZERO);
+    apb_read_register(ID_ADDRESS, id);
+    if (id[31:8] != 24'h585443 || id[7:0] < 2 || id[7:0] > 4) begin
+      fail($sformatf("ID reads %08h", id));
+      taps = 3;
+    end else begin
+      taps = int'(id[7:0]);
+    end
+  endtask
+
+  // idle lanes
+  task automatic test_idle();
+    expect_register(CONTROL_ADDRESS, CONTROL_RESET, "control after reset");
+    check_idle(CHECK_ZERO);
+    $display("FIGURE idle_start_ns %0d", $time / 1000);
+    wait_core(3000);
+    $display("FIGURE idle_end_ns %0d", $time / 1000);
+    expect_register(STATUS_ADDRESS, 32'h0, "status with idle lanes");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = 0; offset < 16; offset += 4) begin
+        expect_register(counter_address(lane, offset), 32'h0, "counter with idle lanes");
+      end
+    end
+  endtask
+
+  // sustained traffic
+  task automatic test_workload();
+    real worst;
+    real ratio;
+    longint cycles;
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(2, 0);
+      wander[lane] = 300;
+    end
+    case_begin("workload");
+    $display("FIGURE traffic_start_ns %0d", $time / 1000);
+    case_end(1'b0);
+    $display("FIGURE traffic_end_ns %0d", $time / 1000);
+    worst = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_count[lane] > 0) begin
+        cycles = lane_last[lane] - lane_first[lane] + 1;
+        ratio = real'(cycles) / (real'(lane_count[lane]) / 15.0);
+        note($sformatf("lane %0d: %0d valid cycles over %0d cycles", lane, lane_count[lane], cycles));
+        worst = (ratio > worst) ? ratio : worst;
+      end
+    end
+    $display("FIGURE cycles_per_codeword %0.3f", worst);
+    if (worst == 0.0 || worst > 16.0) begin
+      fail($sformatf("cycles per codeword %0.3f", worst));
+    end
+    compare_final();
+    expect_counters(8, '{0, 0, 0, 0}, "misalign after the workload");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses after the workload");
+  endtask
+
+  // double errors, invalid words inside groups, a missed and a stray start, then recovery
+  task automatic test_errors();
+    int left [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(3, 0);
+      wander[lane] = 300;
+    end
+    play_case("errors");
+    for (int lane = 0; lane < LANES; lane++) begin
+      left[lane] = (run_stop[lane] >= 0) ? 1 : 0;
+    end
+    expect_counters(8, left, "misalign after a missed and a stray start");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses in the errors case");
+    expect_register(STATUS_ADDRESS, 32'h3, "status with lanes 2 and 3 out of step");
+
+    // lanes 2 and 3 come back on the grid that lanes 0 and 1 still run
+    case_prepare("preset", 1'b0);
+    case_start(grid_start(0));
+    case_end(1'b1, 1'b0);
+    expect_counters(8, '{0, 0, 0, 0}, "misalign after recovery");
+    expect_register(STATUS_ADDRESS, 32'hF, "status after recovery");
+  endtask
+
+  // lane skew at alignment
+  task automatic test_align();
+    int order [LANES];
+    int late;
+
+    // 4 cycles apart, phases at random: every lane aligns
+    order = '{0, 1, 2, 3};
+    order.shuffle();
+    skew[order[0]] = 0;
+    skew[order[1]] = 4;
+    skew[order[2]] = $urandom_range(4, 0);
+    skew[order[3]] = $urandom_range(4, 0);
+    play_case("preset");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses at 4 cycles of skew");
+
+    // an enabled lane that never sends a start
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+    end
+    case_prepare("disabled", 1'b1);
+    apb_write_register(CONTROL_ADDRESS, case_control | 32'hF);
+    start_until[3] = -1;
+    case_start();
+    case_end(1'b1, 1'b0);
+    expect_counters(12, '{0, 0, 0, 1}, "alignment misses with lane 3 never starting");
+
+    // 6 cycles late at the common start, then joining a running group 6 cycles late
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = (lane == 2) ? 6 : 0;
+    end
+    case_begin("join");
+    case_end(1'b1, 1'b0);
+    expect_counters(12, '{0, 0, 1, 0}, "alignment misses with lane 2 absent at the start");
+
+    // 6 cycles late with a single start: missed, and the others run undisturbed
+    late = $urandom_range(2, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = (lane == 3) ? late + 6 : late;
+    end
+    case_prepare("disabled", 1'b1);
+    apb_write_register(CONTROL_ADDRESS, case_control | 32'hF);
+    start_until[3] = run_start[0];
+    case_start();
+    case_end(1'b1, 1'b0);
+    expect_counters(12, '{0, 0, 0, 1}, "alignment misses with lane 3 late by 6 cycles");
+  endtask
+
+  // lane 2 enabled in mid-traffic, 4 cycles ahead of lanes that set the read time
+  task automatic test_join();
+    longint enable_slot;
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = (lane == 2) ? 0 : 4;
+      wander[lane] = 300;
+    end
+    case_prepare("join", 1'b1, 32'hFFFF_FFFB);
+    case_start();
+    enable_slot = run_start[2] - $urandom_range(150, 40);
+    wait_slot(enable_slot);
+    apb_write_register(CONTROL_ADDRESS, case_control);
+    note($sformatf("lane 2 enabled at slot %0d", current_slot()));
+    case_end(1'b1);
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses with lane 2 enabled late");
+    expect_counters(8, '{0, 0, 0, 0}, "misalign with lane 2 enabled late");
+
+    // the other way round: lane 2 is the latest
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = (lane == 2) ? 4 : 0;
+    end
+    case_prepare("join", 1'b1, 32'hFFFF_FFFB);
+    case_start();
+    enable_slot = run_start[2] - $urandom_range(150, 40);
+    wait_slot(enable_slot);
+    apb_write_register(CONTROL_ADDRESS, case_control);
+    case_end(1'b1, 1'b0);
+  endtask
+
+  // every lane restarts its groups 20 cycles off the running grid
+  task automatic test_realign();
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+      wander[lane] = 300;
+    end
+    case_begin("preset");
+    case_end(1'b1, 1'b0);
+    expect_register(STATUS_ADDRESS, 32'hF, "status after the first case");
+    case_prepare("saturate", 1'b0);
+    case_start(grid_start(20));
+    case_end(1'b1);
+    expect_counters(8, '{1, 1, 1, 1}, "misalign after the restart off the grid");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses after the restart off the grid");
+  endtask
+
+  // taps for lane 1 hold still while it is invalid, and stay near zero with no coupling
+  task automatic test_lane1_idle();
+    int idle_first;
+    int idle_last;
+    int frozen_first;
+    int frozen_last;
+    int pairs;
+    int length;
+    int lanes [3];
+    int indexes [$];
+    int owners [$];
+    int values [$];
+    logic [31:0] data;
+    int compared;
+    int worst;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+    end
+    case_begin("lane1_idle");
+
+    // longest run of invalid lane 1 words inside traffic
+    idle_first = 0;
+    idle_last = 0;
+    length = 0;
+    for (int slot = run_start[1]; slot < slots; slot++) begin
+      if (!stimulus[4 * slot + 1][28]) begin
+        length++;
+        if (length > idle_last - idle_first) begin
+          idle_last = slot + 1;
+          idle_first = slot + 1 - length;
+        end
+      end else begin
+        length = 0;
+      end
+    end
+    note($sformatf("lane 1 invalid from slot %0d to %0d", idle_first, idle_last));
+    if (idle_last - idle_first < 129) begin
+      fail("lane1_idle has no gap of over 128 invalid words on lane 1");
+    end
+
+    // read after the last valid lane 1 word has passed the LMS, and again before the next one reaches it
+    lanes = '{0, 2, 3};
+    frozen_first = idle_first + 95;
+    frozen_last = idle_last + 80;
+    pairs = (frozen_last - frozen_first) / 160;
+    pairs = (pairs < 1) ? 1 : (pairs > 9) ? 9 : pairs;
+    wait_slot(frozen_first);
+    for (int pair = 0; pair < pairs; pair++) begin
+      owners.push_back(lanes[pair % 3]);
+      indexes.push_back(aggressor_position(lanes[pair % 3], 1) * taps + pair / 3);
+      apb_read_register(tap_address(owners[$], indexes[$]), data);
+      values.push_back(tap_value(data));
+    end
+    compared = 0;
+    foreach (owners[i]) begin
+      apb_read_register(tap_address(owners[i], indexes[i]), data);
+      if (current_slot() < frozen_last) begin
+        compared++;
+        if (tap_value(data) != values[i]) begin
+          fail($sformatf("lane %0d tap %0d for idle lane 1 moved from %0d to %0d", owners[i], indexes[i], values[i],
+                         tap_value(data)));
+        end
+      end
+    end
+    note($sformatf("%0d taps for lane 1 read twice while it was invalid", compared));
+    if (compared == 0) begin
+      fail("no tap read twice inside the lane 1 gap");
+    end
+    case_end(1'b1);
+
+    // no coupling
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+    end
+    case_begin("nocoupling");
+    worst = 0;
+    wait_slot(run_start[0] + 4 * GROUP);
+    while (current_slot() < slots - 100) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < 3 * taps; index++) begin
+          apb_read_register(tap_address(lane, index), data);
+          worst = (tap_value(data) > worst) ? tap_value(data) : (-tap_value(data) > worst) ? -tap_value(data) : worst;
+        end
+      end
+    end
+    note($sformatf("largest tap with no coupling: %0d", worst));
+    if (worst > 16) begin
+      fail($sformatf("a tap reached %0d with no coupling", worst));
+    end
+    case_end(1'b1);
+  endtask
+
+  // register file
+  task automatic check_reset_values(string what, bit check_taps = 1'b1);
+    expect_register(CONTROL_ADDRESS, CONTROL_RESET, what);
+    expect_register(STATUS_ADDRESS, 32'h0, what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = 0; offset < 16; offset += 4) begin
+        expect_register(counter_address(lane, offset), 32'h0, what);
+      end
+      for (int index = 0; index < 3 * taps && check_taps; index++) begin
+        expect_register(tap_address(lane, index), 32'h0, what);
+      end
+    end
+  endtask
+
+  function automatic int pattern_tap(int lane, int index);
+    int value;
+    value = (lane * 3 * taps + index) * 113 - 1900;
+    if (lane == 1 && index == 0) begin
+      value = 2047;
+    end
+    if (lane == 2 && index == 1) begin
+      value = -2048;
+    end
+    return value;
+  endfunction
+
+  task automatic write_tap_pattern();
+    logic [31:0] word;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 3 * taps; index++) begin
+        word = tap_word(pattern_tap(lane, index));
+        word[31:12] = 20'hA5C3E ^ 20'(lane * 16 + index);
+        apb_write_register(tap_address(lane, index), word);
+      end
+    end
+  endtask
+
+  task automatic check_tap_pattern(string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 3 * taps; index++) begin
+        expect_register(tap_address(lane, index), tap_word(pattern_tap(lane, index)), what);
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped [$];
+    logic [11:0] misaligned [$];
+    expect_register(CONTROL_ADDRESS, CONTROL_RESET, "control reset value");
+    expect_register(STATUS_ADDRESS, 32'h0, "status with idle lanes");
+    expect_register(CLEAR_ADDRESS, 32'h0, "CLEAR reads zero");
+
+    // taps, sign extension and upper bits
+    write_tap_pattern();
+
+    // read-only registers
+    expect_slverr(1'b1, ID_ADDRESS, 32'h0);
+    expect_slverr(1'b1, STATUS_ADDRESS, 32'hFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = 0; offset < 16; offset += 4) begin
+        expect_slverr(1'b1, counter_address(lane, offset), 32'h1234);
+      end
+    end
+
+    // unmapped and misaligned
+    unmapped = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h060, 12'h064, 12'h0FC, 12'h200, 12'h204, 12'h304,
+                 12'h404, 12'h800, 12'h804, 12'hFFC};
+    for (int lane = 0; lane < LANES; lane++) begin
+      unmapped.push_back(tap_address(lane, 3 * taps));
+      unmapped.push_back(tap_address(lane, 15));
+    end
+    misaligned = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h006, 12'h007, 12'h00D, 12'h021, 12'h101, 12'h102,
+                   12'h143, 12'h1C2};
+    foreach (unmapped[i]) begin
+      expect_slverr(1'b0, unmapped[i], 32'h0);
+      expect_slverr(1'b1, unmapped[i], 32'h0000_0555);
+    end
+    foreach (misaligned[i]) begin
+      expect_slverr(1'b0, misaligned[i], 32'h0);
+      expect_slverr(1'b1, misaligned[i], 32'h0000_0F10);
+    end
+
+    // nothing but the tap writes took effect
+    expect_register(ID_ADDRESS, 32'h5854_4300 + 32'(taps), "ID after writes");
+    expect_register(STATUS_ADDRESS, 32'h0, "status after writes");
+    expect_register(CONTROL_ADDRESS, CONTROL_RESET, "control after refused writes");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = 0; offset < 16; offset += 4) begin
+        expect_register(counter_address(lane, offset), 32'h0, "counter after refused writes");
+      end
+    end
+    check_tap_pattern("tap pattern after refused writes");
+
+    // control fields
+    apb_write_register(CONTROL_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(CONTROL_ADDRESS, CONTROL_MASK, "control with all bits written");
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_0A05);
+    expect_register(CONTROL_ADDRESS, 32'h0000_0A05, "control");
+    apb_write_register(CONTROL_ADDRESS, 32'hFFFF_F0E0);
+    expect_register(CONTROL_ADDRESS, 32'h0, "control with no field bit written");
+    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
+  endtask
+
+  // a running lane: counters, settings and a tap written while the LMS moves it
+  task automatic test_collisions();
+    logic [31:0] data;
+    logic [31:0] control;
+    int counts [LANES];
+    int start_value;
+    int written;
+    int first_read;
+    int second_read;
+    int step;
+    longint write_cycle;
+    longint read_cycle;
+    int bound;
+
+    // counters read while they count, and a setting rewritten unchanged
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+      counts[lane] = 0;
+    end
+    case_begin("saturate");
+    wait_slot(run_start[0] + GROUP);
+    while (current_slot() < slots - GROUP) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        apb_read_register(counter_address(lane, 0), data);
+        if (int'(data) < counts[lane]) begin
+          fail($sformatf("lane %0d corrected count fell from %0d to %0d", lane, counts[lane], data));
+        end
+        counts[lane] = int'(data);
+      end
+      apb_write_register(CONTROL_ADDRESS, case_control);
+    end
+    case_end(1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (counts[lane] == 0 || counts[lane] > int'(final_count(lane, 0))) begin
+        fail($sformatf("lane %0d corrected count read %0d in traffic, final %0d", lane, counts[lane],
+                       final_count(lane, 0)));
+      end
+    end
+
+    // clear one lane only
+    apb_write_register(CLEAR_ADDRESS, 32'h4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(counter_address(lane, 0), (lane == 2) ? 32'h0 : final_count(lane, 0), "corrected after CLEAR of lane 2");
+      expect_register(counter_address(lane, 4), (lane == 2) ? 32'h0 : final_count(lane, 4),
+                      "uncorrectable after CLEAR of lane 2");
+    end
+
+    // a tap written while the LMS updates it
+    case_begin("workload");
+    step = int'(case_control[11:8]);
+    wait_slot(run_start[0] + 5 * GROUP);
+    check_mode = CHECK_VALID;
+    apb_read_register(tap_address(0, 0), data);
+    start_value = tap_value(data);
+    written = (start_value > 0) ? start_value - 1200 : start_value + 1200;
+    apb_write_register(tap_address(0, 0), tap_word(written));
+    write_cycle = core_cycle;
+    apb_read_register(tap_address(0, 0), data);
+    read_cycle = core_cycle;
+    first_read = tap_value(data);
+    bound = int'(read_cycle - write_cycle + 40) * ((256 >> step) + 1);
+    if (first_read - written > bound || written - first_read > bound) begin
+      fail($sformatf("tap written %0d reads %0d %0d cycles later", written, first_read, read_cycle - write_cycle));
+    end
+    wait_core(300);
+    apb_read_register(tap_address(0, 0), data);
+    second_read = tap_value(data);
+    note($sformatf("tap 0 of lane 0: %0d, written %0d, then %0d and %0d", start_value, written, first_read, second_read));
+    if ((written < start_value) ? !(second_read > first_read && second_read <= start_value + 64)
+                                : !(second_read < first_read && second_read >= start_value - 64)) begin
+      fail($sformatf("tap written %0d did not adapt from there toward %0d: reads %0d", written, start_value, second_read));
+    end
+
+    // the LMS held still by its enable and by the step
+    control = case_control;
+    control[4] = 1'b0;
+    apb_write_register(CONTROL_ADDRESS, control);
+    wait_core(80);
+    apb_read_register(tap_address(0, 0), data);
+    first_read = tap_value(data);
+    wait_core(200);
+    expect_register(tap_address(0, 0), tap_word(first_read), "tap with the LMS disabled");
+    control = case_control;
+    control[11:8] = 4'd15;
+    apb_write_register(CONTROL_ADDRESS, control);
+    wait_core(80);
+    apb_read_register(tap_address(0, 0), data);
+    first_read = tap_value(data);
+    wait_core(200);
+    expect_register(tap_address(0, 0), tap_word(first_read), "tap at step 15");
+    apb_write_register(CONTROL_ADDRESS, case_control);
+    wait_core(200);
+    expect_register(STATUS_ADDRESS, 32'hF, "status after settings written in traffic");
+    case_abort();
+  endtask
+
+  task automatic test_apb();
+    test_registers();
+    test_collisions();
+  endtask
+
+  // presetn in each pclk cycle of a transfer
+  task automatic interrupt_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                    input int cycle, output bit completed);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int cycles;
+    fork
+      begin
+        apb_transfer(write, address, data, read_data, error, aborted, cycles);
+        if (!aborted && error) begin
+          fail($sformatf("transfer to %03h ended with apb_slverr", address));
+        end
+      end
+      begin
+        wait_setup($time);
+        #(apb_setup_time + cycle * PCLK_PERIOD + 2500 - $time);
+        pulse_apb_reset(APB_RESET_PS);
+      end
+    join
+    completed = !aborted;
+  endtask
+
+  task automatic test_apb_reset_cycles();
+    logic [31:0] read_data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] later_value;
+    bit error;
+    bit aborted;
+    bit completed;
+    int length;
+
+    // length of an undisturbed write
+    apb_transfer(1'b1, CONTROL_ADDRESS, CONTROL_RESET, read_data, error, aborted, length);
+    note($sformatf("a control write takes %0d pclk cycles after its setup cycle", length));
+    apb_write_register(tap_address(2, 1), tap_word(-1365));
+    old_value = CONTROL_RESET;
+    for (int cycle = 0; cycle <= length + 1; cycle++) begin
+      new_value = old_value;
+      new_value[11:8] = 4'(cycle + 1);
+      interrupt_transfer(1'b1, CONTROL_ADDRESS, new_value, cycle, completed);
+
+      // access in the first cycle after presetn
+      apb_transfer(1'b0, CONTROL_ADDRESS, 32'h0, read_data, error, aborted, length);
+      if (error || aborted) begin
+        fail($sformatf("presetn in cycle %0d: first read ended with slverr %0d aborted %0d", cycle, error, aborted));
+      end else if (read_data !== old_value && read_data !== new_value) begin
+        fail($sformatf("presetn in cycle %0d: control reads %08h, neither %08h nor %08h", cycle, read_data,
+                       old_value, new_value));
+      end else if (cycle == 0 && read_data !== old_value) begin
+        fail("presetn before the setup edge: the write was performed");
+      end else if (completed && read_data !== new_value) begin
+        fail($sformatf("presetn in cycle %0d: a completed write was lost", cycle));
+      end
+      note($sformatf("presetn in cycle %0d of a write: %s", cycle, (read_data === new_value) ? "performed" : "dropped"));
+
+      // a replay would overwrite this value
+      later_value = new_value;
+      later_value[11:8] = 4'(cycle + 9);
+      apb_write_register(CONTROL_ADDRESS, later_value);
+      wait_pclk(20);
+      expect_register(CONTROL_ADDRESS, later_value, $sformatf("control after presetn in cycle %0d", cycle));
+      old_value = later_value;
+
+      // an interrupted read leaves no response behind
+      interrupt_transfer(1'b0, tap_address(2, 1), 32'h0, cycle, completed);
+      expect_register(CONTROL_ADDRESS, old_value, $sformatf("first read after presetn in cycle %0d of a read", cycle));
+    end
+    expect_register(tap_address(2, 1), tap_word(-1365), "tap after the presetn sequence");
+    apb_write_register(tap_address(2, 1), 32'h0);
+    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    bit completed;
+    test_apb_reset_cycles();
+
+    // presetn alone in mid-traffic, reads and unchanged writes interrupted
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+    end
+    case_begin("saturate");
+    wait_slot(run_start[0]);
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      interrupt_transfer(1'b0, STATUS_ADDRESS, 32'h0, cycle, completed);
+      apb_read_register(counter_address(cycle, 0), data);
+      interrupt_transfer(1'b1, CONTROL_ADDRESS, case_control, cycle, completed);
+      expect_register(CONTROL_ADDRESS, case_control, "control after presetn in mid-traffic");
+    end
+    case_end(1'b1);
+  endtask
+
+  // rst_n at its minimum length, released just before a pclk edge that sees the next access
+  task automatic core_reset_at_first_access(bit write, logic [11:0] address, logic [31:0] data,
+                                            logic [31:0] reset_value);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int cycles;
+    @(posedge pclk);
+    #(PCLK_PERIOD - 5500);
+    pulse_core_reset(CORE_RESET_PS);
+    apb_transfer(write, address, data, read_data, error, aborted, cycles);
+    if (aborted) begin
+      fail("access in the first cycle after rst_n did not end");
+    end else if (error) begin
+      note($sformatf("%s in the first cycle after rst_n: apb_slverr", write ? "write" : "read"));
+      expect_register(address, reset_value, "register after a refused first access");
+    end else if (write) begin
+      note("write in the first cycle after rst_n: performed");
+      expect_register(address, data, "register after a first access");
+    end else if (read_data !== reset_value) begin
+      fail($sformatf("first read after rst_n: %08h, expected %08h", read_data, reset_value));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int cycles;
+
+    // rst_n in mid-traffic with an access waiting, traffic continuing
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+    end
+    case_begin("preset");
+    wait_slot(slots / 2);
+    fork
+      begin
+        apb_transfer(1'b1, tap_address(1, 0), tap_word(341), read_data, error, aborted, cycles);
+        if (aborted || !error) begin
+          fail($sformatf("access waiting at rst_n: slverr %0d aborted %0d", error, aborted));
+        end
+      end
+      begin
+        wait_setup($time);
+        #(apb_setup_time + PCLK_PERIOD + 1000 - $time);
+        check_mode = CHECK_OFF;
+        pulse_core_reset(CORE_RESET_PS);
+        wait_core(4);
+        check_idle(CHECK_ZERO);
+        wait_core(60);
+        check_idle(CHECK_ANY);
+        clear_statistics();
+      end
+    join
+    wait_core(5 * GROUP);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_count[lane] == 0) begin
+        fail($sformatf("lane %0d gave no output after rst_n", lane));
+      end
+    end
+
+    // reset values, with an access in the first cycle after rst_n
+    quiesce();
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_0315);
+    apb_write_register(tap_address(3, 2), tap_word(-77));
+    core_reset_at_first_access(1'b1, CONTROL_ADDRESS, 32'h0000_0C0F, CONTROL_RESET);
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_0315);
+    core_reset_at_first_access(1'b0, CONTROL_ADDRESS, 32'h0, CONTROL_RESET);
+    wait_core(20);
+    check_reset_values("after rst_n");
+
+    // traffic again
+    play_case("disabled");
+  endtask
+
+  // both resets from a random state
+  task automatic test_reset_both();
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int cycles;
+    int delay;
+    string names [2];
+    names = '{"preset", "disabled"};
+    for (int round = 0; round < 2; round++) begin
+      check_idle(CHECK_ANY);
+      all_lanes(DRIVE_RANDOM);
+      apb_write_register(CONTROL_ADDRESS, $urandom & CONTROL_MASK);
+      for (int i = 0; i < 4; i++) begin
+        apb_write_register(tap_address($urandom_range(3, 0), $urandom_range(3 * taps - 1, 0)), $urandom);
+      end
+      wait_core($urandom_range(600, 100));
+      delay = $urandom_range(4 * PCLK_PERIOD, 0);
+      fork
+        begin
+          apb_transfer(1'b1, tap_address(0, 0), $urandom, read_data, error, aborted, cycles);
+        end
+        begin
+          #(delay);
+          check_mode = CHECK_OFF;
+          all_lanes(DRIVE_IDLE);
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          taps_at_reset();
+          #(CORE_RESET_PS);
+          rst_n = 1'b1;
+          #(APB_RESET_PS - CORE_RESET_PS);
+          presetn = 1'b1;
+        end
+      join
+      wait_core(8);
+      check_idle(CHECK_ZERO);
+      apb_transfer(1'b0, CONTROL_ADDRESS, 32'h0, read_data, error, aborted, cycles);
+      if (aborted || (!error && read_data !== CONTROL_RESET)) begin
+        fail($sformatf("first read after both resets: %08h, slverr %0d aborted %0d", read_data, error, aborted));
+      end
+      wait_core(20);
+      check_reset_values("after both resets", round == 0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        skew[lane] = $urandom_range(4, 0);
+      end
+      case_begin(names[round]);
+      case_end(1'b1, round == 1);
+    end
+  endtask
+
+  // main
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fwd_clk[lane] = 1'b0;
+      fe_data[lane] = '0;
+      fe_valid[lane] = 1'b0;
+      fe_start[lane] = 1'b0;
+      drive_mode[lane] = DRIVE_IDLE;
+      wander[lane] = 0;
+      skew[lane] = 0;
+      run_start[lane] = -1;
+      run_stop[lane] = -1;
+      start_until[lane] = NEVER;
+      lane_first[lane] = 0;
+      lane_last[lane] = 0;
+      lane_count[lane] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period = int'(period_ns * 1000.0);
+    end
+    void'($urandom(seed));
+    pclk_phase = $urandom_range(PCLK_PERIOD - 1, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      phase[lane] = $urandom_range(core_period - 60, 60);
+      wander_offset[lane] = $urandom_range(4000, 0);
+    end
+    note($sformatf("test %s seed %0d core_clk %0d ps fwd_clk phases %0d %0d %0d %0d ps", test_name, seed,
+                   core_period, phase[0], phase[1], phase[2], phase[3]));
+    fork
+      run_core_clock();
+      run_pclk();
+      run_forward_clock(0);
+      run_forward_clock(1);
+      run_forward_clock(2);
+      run_forward_clock(3);
+    join_none
+    power_up();
+    case (test_name)
+      "idle": test_idle();
+      "workload": test_workload();
+      "errors": test_errors();
+      "align": test_align();
+      "join": test_join();
+      "realign": test_realign();
+      "lane1_idle": test_lane1_idle();
+      "apb": test_apb();
+      "reset_apb": test_reset_apb();
+      "reset_core": test_reset_core();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_core(16);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    longint limit_ns;
+    limit_ns = 60000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1000);
+    $display("watchdog: no verdict after %0d ns", limit_ns);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
