@@ -26,3 +26,14 @@ clean:
 
 ci:
 	THREADS=$(THREADS) bash tests/ci.sh
+
+LANE_RESULTS = build/flow/xtc_lane/results/asap7/xtc_lane/base
+TOP_RESULTS = build/flow/xtc_top/results/asap7/xtc_top/base
+
+check-floorplan:
+	LEVEL=xtc_lane FLOORPLAN_ODB=$(LANE_RESULTS)/2_floorplan.odb PLACED_ODB=$(LANE_RESULTS)/3_place.odb \
+	  CONFIG=flow/xtc_lane/floorplan.mk openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	LEVEL=xtc_top FLOORPLAN_ODB=$(TOP_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_RESULTS)/3_place.odb \
+	  CONFIG=flow/xtc_top/floorplan.mk openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl

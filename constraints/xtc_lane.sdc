@@ -33,6 +33,10 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   # the test bypasses are active while the chains shift
   set_case_analysis 1 [get_ports scan_mode]
+} else {
+  # flow only: scan_en and scan_mode are constant in func and switch at 10 ns in
+  # shift, so the flow times only their hold paths, which shift needs repaired
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
 # port drivers and loads

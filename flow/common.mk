@@ -2,7 +2,7 @@ export PLATFORM = asap7
 
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_DIR    := $(abspath $(FLOW_DIR)/..)
-FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 
 # libraries
 # LVT gives the flops and clock buffers, SLVT is kept for the critical paths.
@@ -39,7 +39,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/drop_regions.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 10

@@ -70,19 +70,11 @@ module xtc_lane #(
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      enable_q <= 1'b0;
-      lms_enable_q <= 1'b0;
-      tap_write_q <= 1'b0;
-      align_go_q <= 1'b0;
       dl_wen <= 1'b0;
       stat_misalign <= 1'b0;
       align_holding <= 1'b0;
       align_running <= 1'b0;
     end else begin
-      enable_q <= cfg_enable;
-      lms_enable_q <= cfg_lms_enable;
-      tap_write_q <= tap_write;
-      align_go_q <= align_go;
       dl_wen <= 1'b1;
       stat_misalign <= misalign;
       align_holding <= holding;
@@ -90,7 +82,13 @@ module xtc_lane #(
     end
   end
 
+  // no reset here, to keep a gate out of the 100 ps input budget; the top
+  // drives reset values for as long as the lane is in reset
   always_ff @(posedge core_clk) begin
+    enable_q <= cfg_enable;
+    lms_enable_q <= cfg_lms_enable;
+    tap_write_q <= tap_write;
+    align_go_q <= align_go;
     step_q <= cfg_step;
     tap_index_q <= tap_index;
     tap_wdata_q <= tap_wdata;

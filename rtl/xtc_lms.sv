@@ -70,7 +70,7 @@ module xtc_lms #(
 
   clock_gate u_gate_c74 (
     .clk         (clk),
-    .enable      (update_c73),
+    .enable      (update_c73 & lms_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_c74)
   );

@@ -41,3 +41,28 @@ foreach path [find_timing_paths -from [all_registers] -to [all_registers] -path_
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/3_place_timing.rpt]
+
+# cell count, area and threshold-voltage mix
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set counts [dict create L 0 R 0 SL 0]
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP} } {
+    continue
+  }
+  incr cells
+  set area [expr { $area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  if { [regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt] } {
+    dict incr counts $vt
+  }
+}
+set out [open $::env(REPORTS_DIR)/3_place_cells.rpt w]
+puts $out [format "cells %d, area %.1f um2" $cells $area]
+dict for {vt count} $counts {
+  puts $out [format "%-3s %6d  %5.1f%%" $vt $count [expr { 100.0 * $count / $cells }]]
+}
+close $out
+puts [exec cat $::env(REPORTS_DIR)/3_place_cells.rpt]

@@ -49,7 +49,8 @@ case $stage in
   place)
     previous=floorplan
     inputs="$flow/$level/place.mk $flow/scripts/${level}_pins.tcl
-            $flow/scripts/scan_stitch.tcl $flow/scripts/place_report.tcl"
+            $flow/scripts/scan_stitch.tcl $flow/scripts/drop_regions.tcl
+            $flow/scripts/place_repair.tcl $flow/scripts/place_report.tcl"
     ;;
   abstract)
     previous=place

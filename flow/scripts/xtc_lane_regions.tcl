@@ -1,7 +1,6 @@
-# Every lane port but the clocks and scan ports has a register at the pin,
-# and the budgets of 100 ps in and 160 ps out leave no room for wire across
-# the lane. The registers of the north ports are kept in a band along that
-# edge, and the capture register in a box over the front-end pins.
+# The capture register is kept in a box over the front-end pins, so that the
+# fwd_clk tree to it stays short and the data wires match the clock wire.
+# The box steers global placement only, and is dropped before legalization.
 
 proc port_registers { net depth } {
   set registers {}
@@ -51,11 +50,9 @@ proc keep_in_box { block name patterns box } {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set band [expr { round($::env(PORT_BAND) * $dbu) }]
+set height [expr { round($::env(CAPTURE_HEIGHT) * $dbu) }]
 set centre [expr { ([$core xMin] + [$core xMax]) / 2 }]
 set half [expr { round($::env(CAPTURE_WIDTH) * $dbu / 2) }]
 
-keep_in_box $block north_ports {live_out* agg_live* dl_* agg_delayed* out_* cfg_* tap_* stat_* align_*} \
-  [list [$core xMin] [expr { [$core yMax] - $band }] [$core xMax] [$core yMax]]
 keep_in_box $block capture {fe_*} \
-  [list [expr { $centre - $half }] [$core yMin] [expr { $centre + $half }] [expr { [$core yMin] + $band }]]
+  [list [expr { $centre - $half }] [$core yMin] [expr { $centre + $half }] [expr { [$core yMin] + $height }]]

@@ -44,7 +44,7 @@ dict for {index lane} $lanes {
   set x [snap [expr { [microns [$core xMin]] + $end_gap + $index * ($lane_width + $channel) }] 0.432]
   $lane setOrient R0
   $lane setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
-  $lane setPlacementStatus FIXED
+  $lane setPlacementStatus FIRM
   puts [format "%s at %.3f %.3f" [$lane getName] $x $y]
 
   # the sram sits over the lane's delay line pins, pin edge west toward
@@ -54,6 +54,6 @@ dict for {index lane} $lanes {
   set sram_y [snap [expr { $y + $lane_height + $::env(SRAM_GAP) }] 2.16]
   $sram setOrient R0
   $sram setLocation [expr { round($sram_x * $dbu) }] [expr { round($sram_y * $dbu) }]
-  $sram setPlacementStatus FIXED
+  $sram setPlacementStatus FIRM
   puts [format "%s at %.3f %.3f" [$sram getName] $sram_x $sram_y]
 }

@@ -3,7 +3,7 @@
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL           = $(FLOW_SCRIPTS)/xtc_lane_pdn.tcl
 
-# port registers
+# capture register
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/xtc_lane_regions.tcl
-export PORT_BAND          = 8
 export CAPTURE_WIDTH      = 18
+export CAPTURE_HEIGHT     = 8

@@ -8,3 +8,6 @@ export MACRO_ROWS_HALO_Y   = 2
 export LANE_CHANNEL_MAX    = 12
 export SRAM_GAP            = 4
 export SRAM_PIN_EDGE       = 0.87
+
+# register file
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/xtc_top_regions.tcl

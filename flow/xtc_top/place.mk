@@ -3,6 +3,10 @@ export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/xtc_top_pins.tcl
 
+# the front-end pins feed the lanes' capture inputs straight, and a port
+# buffer there would unbalance the data against fwd_clk
+export DONT_BUFFER_PORTS = 1
+
 # the top's core_clk flops extend the lanes' core_clk chains, the fwd_clk
 # chains are the lanes' own, and chain 7 holds the APB side
 export SCAN_CHAINS = core_clk core_clk core_clk - - - - pclk
