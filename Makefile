@@ -37,3 +37,9 @@ check-floorplan:
 check-floorplan-top:
 	LEVEL=xtc_top FLOORPLAN_ODB=$(TOP_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_RESULTS)/3_place.odb \
 	  CONFIG=flow/xtc_top/floorplan.mk openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# routing, views and the full sign-off runs are not written yet, so the
+# sign-off target stops here rather than report a partial run as a result
+signoff:
+	@echo "make signoff: the flow ends at placement; routing, GDS and views are still open" >&2
+	@exit 1

@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/sram_2p_128x64.sv",
     "rtl/synchronizer.sv",
+    "rtl/xtc_adder.sv",
     "rtl/xtc_align.sv",
     "rtl/xtc_apb_slave.sv",
     "rtl/xtc_capture_fifo.sv",
@@ -75,7 +76,9 @@
       "tb/xtc_tb.sv"
     ],
     "inc": [],
-    "data": null,
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
     "plusargs": [
       "+test=workload",
@@ -88,7 +91,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=workload +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/synchronizer.sv",
+    "rtl/xtc_adder.sv",
     "rtl/xtc_capture_fifo.sv",
     "rtl/xtc_carry_save.sv",
     "rtl/xtc_decoder.sv",
@@ -48,7 +49,9 @@
       "tb/xtc_tb.sv"
     ],
     "inc": [],
-    "data": null,
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
     "instance": "dut.u_lane0",
     "plusargs": [
@@ -62,7 +65,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=workload +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -156,17 +156,17 @@ bits [28a+27:28a].
    * - core_clk
      - in
      - 1
-     - centre
+     - north, middle
      - datapath clock
    * - lane_rst_n
      - in
      - 1
-     - centre
+     - north, middle
      - reset, synchronous to core_clk, active low
    * - fwd_clk
      - in
      - 1
-     - south
+     - south, middle
      - forwarded clock
    * - fe_data, fe_valid, fe_start
      - in
@@ -351,3 +351,45 @@ zero and are ignored on write.
      - 0
      - [11:0] tap n = a x TAPS + t of lane i, sign-extended on read;
        n below 3 x TAPS
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - APB tap write in the cycle in which the LMS updates that tap
+     - The written value is stored and the LMS update of that cycle is lost.
+       The next update starts from the written value.
+   * - counter read while the counter counts
+     - The read returns the counter as it stood at the end of the core cycle
+       of the snapshot. An event in that cycle is counted and shows in the
+       next read. Counters saturate at 0xFFFF.
+   * - CLEAR of a lane while its counters count
+     - The clear wins over an increment in the same cycle. Events up to one
+       cycle after the clear reaches the core are lost, later ones counted.
+   * - CONTROL written while lanes run
+     - The new settings reach the lanes in the same core cycle for all four.
+       A step or LMS-enable change applies from the next word that reaches its
+       update stage. Clearing a lane's enable stops it in the next cycle
+       without a misalignment count; setting it makes the lane seek and join at
+       the next group.
+   * - tap read while the LMS updates the tap
+     - The read returns the tap register as it stood two cycles after the
+       index reached the lane; either the value before or after an update of
+       that cycle may be returned, and both are valid snapshots.
+   * - APB access while the core side is in reset, or one that is waiting when
+       rst_n asserts
+     - Ends with apb_slverr and no effect. An access that starts within about
+       30 ns after rst_n rises can still end so.
+   * - presetn during an access
+     - The access ends without a response. If the core side had already taken
+       the request, it is performed exactly once; otherwise not at all. The
+       first access after presetn waits until the core side has released the
+       last transfer.
+   * - two APB accesses
+     - APB allows one access at a time, and each transfer completes in the
+       core before the next request is raised, so accesses take effect in
+       their order on the bus.

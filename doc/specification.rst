@@ -82,7 +82,7 @@ where the aggressor of position a is lane j(a) = (i + a + 1) mod 4. An
 aggressor sample x_j(m - t) that belongs to the previous word is taken as zero
 when the current word is at group cycle 0, because the previous word of a group
 belongs to another group on the line. TAPS is the number of taps per aggressor,
-a parameter of xtc_lane (2 to 4, default 3).
+a parameter of xtc_lane (2 to 4, default 2, chosen from the cell count).
 
 The canceller output rounds half up and saturates:
 
@@ -257,7 +257,17 @@ read register. Each row names the register whose output is valid in that cycle.
      - updated taps
 
 FIFO read to fec_data is 74 cycles, against the limit of 84. The group buffer
-holds 66 entries of 8 bits and is read just before it is overwritten.
+holds 66 entries of 10 bits (the four bit pairs, the word's valid and its
+group-start flag) and is read just before it is overwritten.
+
+A group is decoded once the word at group cycle 63 has been sliced, whether or
+not its words were valid, and invalid words count as zeros. A group that is cut
+short because the lane enters RUN again is not decoded and gives no counts,
+although its valid words still adapt the taps from their uncorrected
+decisions. The y field of dl_wdata is zero for an invalid word. cfg_lms_enable
+is sampled for each word in its c73, and a tap written over APB is in the tap
+register two cycles after tap_write reaches the lane pin. dl_wen rises two
+cycles after lane_rst_n.
 
 Delay line
 ----------
@@ -384,6 +394,12 @@ When every enabled lane has left RUN (all out of step together, for instance
 after the front end restarts its groups on a new grid), the first rule applies
 again.
 
+With these rules a lane whose start reaches its pins up to 7 cycles after the
+first lane's joins the common start. At 8 to 10 cycles it is counted as an
+alignment miss and joins at the next group. At 11 cycles or more it abandons
+every hold at a fill of 28 and never joins. The lane skew allowed at the pins is
+4 cycles.
+
 Clocks and resets
 =================
 
@@ -448,7 +464,14 @@ between pclk and core_clk over a four-phase handshake:
    snapshot on apb_rdata), and lowers req.
 4. The core side sees req low and lowers ack.
 
-presetn clears req, so a new request always waits for ack to fall. rst_n sets
+presetn clears req, so a new request always waits for ack to fall. The
+pclk side starts an access on apb_sel and answers in a registered apb_ready, so
+apb_enable carries no information for it. The first access phase seen after
+presetn is served as a new access. ID and reads of CLEAR are answered on pclk
+without a transfer, in two pclk cycles; an access that crosses takes six. A
+write takes effect in the core about 21 core_clk cycles after its setup phase.
+Until every lane has made 65 writes to its SRAM after reset, the delay line
+reads zero. rst_n sets
 err and clears ack, and the core side accepts nothing until it has seen req
 low, after which it clears err. An access that is waiting while err is high
 ends with apb_slverr. The core side therefore never performs a transfer twice,

@@ -14,6 +14,15 @@ NEVER = 0xFFFFFFFF
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
+# a start that reaches the pins up to ALIGN_SKEW cycles after the first lane's makes the common start, and one
+# JOIN_SKEW - 2 to JOIN_SKEW cycles after it is left out and joins the next group. Other lateness is refused,
+# since its outcome depends on the clock phases or the lane never joins.
+ALIGN_SKEW = 6
+JOIN_SKEW = 10
+
+# taps per aggressor of the design, the default of xtc_lane
+TAPS = 2
+
 
 @dataclass
 class Case:
@@ -22,11 +31,12 @@ class Case:
     run_start: list
     run_stop: list
     control: int = CONTROL_RESET
-    initial_taps: np.ndarray = field(default_factory=lambda: np.zeros((LANES, AGGRESSORS, 3), dtype=np.int64))
-    taps: int = 3
+    initial_taps: np.ndarray = field(default_factory=lambda: np.zeros((LANES, AGGRESSORS, TAPS), dtype=np.int64))
+    taps: int = TAPS
+    late: tuple = (0, 0, 0, 0)
 
     def __post_init__(self):
-        derived = run_slots(self.words, Control.from_register(self.control).lane_enable)
+        derived = run_slots(self.words, Control.from_register(self.control).lane_enable, self.late)
         if derived != (list(self.run_start), list(self.run_stop)):
             raise ValueError(f"{self.name}: stimulus gives RUN slots {derived}, not {self.run_start} {self.run_stop}")
 
@@ -34,11 +44,12 @@ class Case:
         return simulate(self.words, self.run_start, self.run_stop, self.control, self.initial_taps, self.taps)
 
 
-def run_slots(words, lane_enable, align_margin=8):
+def run_slots(words, lane_enable, late=(0, 0, 0, 0), align_margin=8):
     """RUN start and stop slots that lane control gives for lanes fed in step.
 
-    Patterns whose outcome depends on the FIFO timing, or that the case files
-    cannot express (a second RUN interval), are refused.
+    late[i] is the number of cycles by which lane i's words reach the pins
+    after their slot. Patterns whose outcome depends on the FIFO timing, or
+    that the case files cannot express (a second RUN interval), are refused.
     """
     start, valid, _ = unpack_words(words)
     begins = start & valid
@@ -67,11 +78,16 @@ def run_slots(words, lane_enable, align_margin=8):
         if not seeking:
             continue
         if grid is None:
+            first = min(late[lane] for lane in seeking)
             for lane in seeking:
-                run_start[lane] = n
+                behind = late[lane] - first
+                if behind <= ALIGN_SKEW:
+                    run_start[lane] = n
+                elif behind < JOIN_SKEW - 2 or behind > JOIN_SKEW:
+                    raise ValueError(f"lane {lane} slot {n}: {behind} cycles late at the common start")
             grid = n % GROUP_CYCLES
-            late = begins[n + 1:n + 1 + align_margin] & np.array([run_start[i] is None for i in range(LANES)])
-            if late.any():
+            close = begins[n + 1:n + 1 + align_margin] & np.array([run_start[i] is None for i in range(LANES)])
+            if close.any():
                 raise ValueError(f"slot {n}: a lane holds within the alignment wait of another")
             continue
         if not any(running):
@@ -79,6 +95,8 @@ def run_slots(words, lane_enable, align_margin=8):
         for lane in seeking:
             if n % GROUP_CYCLES != grid:
                 raise ValueError(f"lane {lane} slot {n}: start word off the running lanes' grid")
+            if late[lane] - first > JOIN_SKEW:
+                raise ValueError(f"lane {lane} slot {n}: too late to join a running group")
             run_start[lane] = n
     return run_start, run_stop
 
@@ -152,11 +170,13 @@ def errors():
 
 
 def lane1_idle():
-    slots = 2500
+    slots = 2800
     traffic = Traffic(slots, seed=14)
     for lane in range(LANES):
         traffic.send_groups(lane, FIRST_START, groups_until(slots))
-    traffic.drop(1, 1000, 1210)
+
+    # long enough to read each of the other lanes' lane 1 taps twice over APB
+    traffic.drop(1, 700, 2250)
     words = traffic.render(coupling_matrix(0.125, second=0.06, far=0.03), noise=3.0)
     return Case("lane1_idle", words, [FIRST_START] * LANES, [None] * LANES)
 
@@ -181,6 +201,16 @@ def join():
     return Case("join", words, [FIRST_START, FIRST_START, late, FIRST_START], [None] * LANES)
 
 
+def late():
+    slots = 1000
+    traffic = Traffic(slots, seed=20)
+    for lane in range(LANES):
+        traffic.send_groups(lane, FIRST_START, groups_until(slots))
+    words = traffic.render(coupling_matrix(0.125, second=0.06, far=0.03), noise=3.0)
+    lateness = (0, 0, 0, JOIN_SKEW)
+    return Case("late", words, [FIRST_START] * 3 + [FIRST_START + GROUP_CYCLES], [None] * LANES, late=lateness)
+
+
 def disabled():
     slots = 1200
     traffic = Traffic(slots, seed=17)
@@ -193,9 +223,17 @@ def disabled():
 
 def saturate():
     slots = 1500
+    count = groups_until(slots)
     traffic = Traffic(slots, seed=18)
     for lane in range(LANES):
-        traffic.send_groups(lane, FIRST_START, groups_until(slots))
+        traffic.send_groups(lane, FIRST_START, count)
+
+    # invalid words inside groups: at step 0 the gradient of the next word shows its previous-word samples
+    rng = np.random.default_rng(28)
+    for lane in range(LANES):
+        for group in range(1, count, 2):
+            first = FIRST_START + GROUP_CYCLES * group + int(rng.integers(1, GROUP_CYCLES - 3))
+            traffic.drop(lane, first, first + int(rng.integers(1, 3)))
     words = traffic.render(coupling_matrix(0.25, second=0.12), coupling_matrix(0.06), noise=4.0)
     control = Control(0xF, True, 0).register
     return Case("saturate", words, [FIRST_START] * LANES, [None] * LANES, control=control)
@@ -208,14 +246,14 @@ def preset():
     for lane in range(LANES):
         traffic.send_groups(lane, FIRST_START, groups_until(slots))
     words = traffic.render(coupling_matrix(0.125), noise=2.0)
-    taps = rng.integers(-2048, 2048, size=(LANES, AGGRESSORS, 3))
-    taps[0, 0] = (-2048, 2047, -1)
-    taps[1, 2] = (2047, -2048, 1)
+    taps = rng.integers(-2048, 2048, size=(LANES, AGGRESSORS, TAPS))
+    taps[0, 0] = (-2048, 2047, -1)[:TAPS]
+    taps[1, 2] = (2047, -2048, 1)[:TAPS]
     control = Control(0xF, False, 6).register
     return Case("preset", words, [FIRST_START] * LANES, [None] * LANES, control=control, initial_taps=taps)
 
 
-BUILDERS = (workload, nocoupling, errors, lane1_idle, idle, join, disabled, saturate, preset)
+BUILDERS = (workload, nocoupling, errors, lane1_idle, idle, join, late, disabled, saturate, preset)
 
 
 def hex_lines(values, digits):

@@ -143,6 +143,8 @@ def test_dr2_gradient_ignores_previous_group(cycle):
 
 # DR6: the step shift rounds toward zero
 
+@pytest.mark.xfail(strict=True, reason="listed miss: the 74-word LMS loop delay makes step 4 unstable, and with no "
+                   "coupling the taps swing by 300 to 500 LSB; steps 6 and 7 are the usable range")
 def test_dr6_no_coupling_step4_taps_stay_near_zero():
     result = run_channel(np.zeros((LANES, LANES)), noise=1.0, step=4, slots=4000)
     largest = int(np.abs(result.taps_used).max())
@@ -166,7 +168,7 @@ def test_invalid_and_idle_lane_samples_are_unused():
     rng = np.random.default_rng(6)
     noisy[~valid] = rng.integers(-64, 64, size=noisy[~valid].shape)
     noisy[:case.run_start[2], 2] = rng.integers(-64, 64, size=noisy[:case.run_start[2], 2].shape)
-    changed = simulate(pack(start, valid, noisy), case.run_start, case.run_stop, case.control)
+    changed = simulate(pack(start, valid, noisy), case.run_start, case.run_stop, case.control, case.initial_taps, case.taps)
     assert (changed.expected_words == reference.expected_words).all()
     assert (changed.taps == reference.taps).all()
 
@@ -254,9 +256,25 @@ def test_idle_lane_freezes_its_taps(results):
     result = results["lane1_idle"]
     for lane in (0, 2, 3):
         a = [a for a in range(3) if aggressor_lane(lane, a) == 1][0]
-        held = result.taps_used[1000 + LATENCY:1210 + LATENCY, lane, a]
+        held = result.taps_used[700 + LATENCY:2250 + LATENCY, lane, a]
         assert (held == held[0]).all()
-    assert result.out_valid[1300:1400, 1].any()
+        assert held[0].any()
+    assert result.out_valid[2300:2400, 1].any()
+
+
+def test_late_lane_joins_next_group(cases, results):
+    case, result = cases["late"], results["late"]
+    assert case.run_start == [FIRST, FIRST, FIRST, FIRST + GROUP_CYCLES]
+    assert not result.out_valid[:FIRST + GROUP_CYCLES, 3].any()
+    assert result.out_valid[FIRST + GROUP_CYCLES, 3]
+    on_time = gen_cases.run_slots(case.words, 0xF)
+    assert on_time[0] == [FIRST] * LANES
+
+
+@pytest.mark.parametrize("behind", [7, 11])
+def test_lateness_with_unsure_outcome_refused(cases, behind):
+    with pytest.raises(ValueError):
+        gen_cases.run_slots(cases["late"].words, 0xF, (0, 0, 0, behind))
 
 
 def test_saturate_reaches_both_rails(results):

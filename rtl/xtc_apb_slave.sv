@@ -1,5 +1,5 @@
 module xtc_apb_slave #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module xtc_lane #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        core_clk,
   input  logic        lane_rst_n,

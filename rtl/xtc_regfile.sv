@@ -1,5 +1,5 @@
 module xtc_regfile #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic             pclk,
   input  logic             apb_rst_n,

@@ -36,7 +36,7 @@ module xtc_top (
 );
 
   // must equal the default of xtc_lane
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
 
   logic [3:0]        lane_rst_n;
   logic              core_rst_n;

@@ -80,6 +80,51 @@ read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
+# supplies
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ni {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != $type } {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr { [llength $unconnected] == 0 }] supplies "[llength $unconnected] supply pins off their net [lrange $unconnected 0 3]"
+
+# macros: inside the core, apart, and the SRAMs unrotated so that their pin
+# edge (west) faces the delay-line logic
+set core [$block getCoreArea]
+set macros {}
+set faults {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    lappend faults "[$inst getName] outside the core"
+  }
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    lappend faults "[$inst getName] not fixed"
+  }
+  if { [string match fakeregfile* [[$inst getMaster] getName]] && [$inst getOrient] != "R0" } {
+    lappend faults "[$inst getName] turned [$inst getOrient]"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      lappend faults "[$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+result [expr { [llength $faults] == 0 }] macros "[llength $macros] macros; [lrange $faults 0 3]"
+
 # pin sides
 set misplaced {}
 foreach bterm [$block getBTerms] {
@@ -125,11 +170,65 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match SDFH* $master] } {
     incr scan
-  } elseif { [regexp {^(DFF|ASYNC_DFF)} $master] && ![string match *reset_sync* [$inst getName]] } {
-    lappend plain [$inst getName]
+  } elseif { [regexp {^(DFF|ASYNC_DFF)} $master] } {
+    # only the reset synchronizers keep plain flops, which have an asynchronous reset
+    if { [$inst findITerm RESETN] == "NULL" && [$inst findITerm SETN] == "NULL" } {
+      lappend plain [$inst getName]
+    }
   }
 }
 result [expr { [llength $plain] == 0 }] scan_flops "$scan scan flops, [llength $plain] plain [lrange $plain 0 2]"
+
+# the next scan input after a net: a flop's SI, or a block's scan_in, which
+# passes the chain on to its scan_out; buffers and inverters in between
+proc scan_successor { net depth } {
+  if { $net == "NULL" } {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { $pin == "SI" } {
+      return [list flop [$iterm getInst]]
+    }
+    if { [regexp {^scan_in\[(\d+)\]$} $pin -> index] } {
+      return [list block [[[$iterm getInst] findITerm "scan_out\[$index\]"] getNet]]
+    }
+  }
+  if { $depth == 0 } {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      set found [scan_successor [[[$iterm getInst] findITerm Y] getNet] [expr { $depth - 1 }]]
+      if { $found != {} } {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
+proc reaches_port { net port depth } {
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] == $port } {
+      return 1
+    }
+  }
+  if { $depth == 0 } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      if { [reaches_port [[[$iterm getInst] findITerm Y] getNet] $port [expr { $depth - 1 }]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 
 set chained 0
 set broken {}
@@ -142,41 +241,21 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set net [$port getNet]
   set length 0
   set last ""
-  while { 1 } {
-    set next ""
-    set through ""
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if { $pin == "SI" } {
-        set next [$iterm getInst]
-      } elseif { [regexp {^scan_in\[(\d+)\]$} $pin -> index] } {
-        set through [[$iterm getInst] findITerm "scan_out\[$index\]"]
-      }
+  while { $length < 100000 } {
+    set found [scan_successor $net 4]
+    if { $found == {} } {
+      break
     }
-    # a hardened block passes the chain through its own scan ports
-    if { $next == "" && $through != "" } {
-      set net [$through getNet]
+    lassign $found kind object
+    if { $kind == "block" } {
+      set net $object
       continue
     }
-    if { $next == "" } {
-      break
-    }
     incr length
-    set last [$next getName]
-    set net [[$next findITerm QN] getNet]
-    if { $net == "NULL" || $length > 100000 } {
-      break
-    }
+    set last [$object getName]
+    set net [[$object findITerm QN] getNet]
   }
-  set ends 0
-  if { $net != "NULL" } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getName] == "scan_out\[$chain\]" } {
-        set ends 1
-      }
-    }
-  }
-  if { !$ends } {
+  if { ![reaches_port $net "scan_out\[$chain\]" 4] } {
     lappend broken "chain $chain stops after $length flops"
   }
   if { [string match *stage1* $last] } {

@@ -78,3 +78,9 @@ reason = "the lane keeps the top's scan ports, and nothing in it needs a test-mo
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# code that no input of the block reaches
+[[coverage.exclude]]
+module = "xtc_lms"
+text = ["end else if (tap_index < 4'(COUNT)) begin"]
+reason = "the lane is tested through the top, whose register file refuses tap numbers of 3 x TAPS and above, so tap_index never selects a missing tap"

@@ -90,3 +90,14 @@ name = "xtc_lane"
 lef = "$lane/xtc_lane.lef"
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/xtc_lane_slow.lib", typical = "$lane/xtc_lane_typical.lib", fast = "$lane/xtc_lane_fast.lib" }
+
+# code that no input of the block reaches
+[[coverage.exclude]]
+module = "xtc_apb_slave"
+text = ["end else if (!acknowledge_seen) begin"]
+reason = "a new access enters WAIT two pclk cycles after the last one ended, and the core side lowers acknowledge within a few core_clk cycles of request, so it is seen low by then; presetn at its 20 ns minimum also outlasts an acknowledge raised during it"
+
+[[coverage.exclude]]
+module = "xtc_lms"
+text = ["end else if (tap_index < 4'(COUNT)) begin"]
+reason = "the register file refuses tap numbers of 3 x TAPS and above, so the top never drives such a tap_index"

@@ -4,10 +4,11 @@ module xtc_tb;
 
   localparam int LANES = 4;
   localparam int MAX_SLOTS = 16384;
-  localparam int CASE_TAPS = 3;
+  localparam int CASE_TAPS = 2;
   localparam int SETUP_WORDS = 9 + LANES * 3 * CASE_TAPS + 1;
   localparam int FINAL_WORDS = LANES * (2 + 3 * CASE_TAPS);
   localparam int GROUP = 64;
+  localparam int DATA_CYCLES = 60;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int PCLK_PERIOD = 10000;
   localparam int APB_TIMEOUT = 400;
@@ -24,7 +25,7 @@ module xtc_tb;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] CLEAR_ADDRESS = 12'h00C;
 
-  typedef enum int {DRIVE_IDLE, DRIVE_CASE, DRIVE_RANDOM} drive_t;
+  typedef enum int {DRIVE_IDLE, DRIVE_CASE, DRIVE_RANDOM, DRIVE_RESTART} drive_t;
   typedef enum int {CHECK_OFF, CHECK_ZERO, CHECK_CASE, CHECK_VALID, CHECK_ANY} check_t;
 
   // ports
@@ -98,7 +99,8 @@ module xtc_tb;
   int     wander [LANES];
   int     wander_offset [LANES];
   int     skew [LANES];
-  int     taps = 3;
+  bit     stopped [LANES];
+  int     taps = CASE_TAPS;
   int     errors = 0;
   int     reported = 0;
 
@@ -108,6 +110,8 @@ module xtc_tb;
   // front-end drive
   drive_t drive_mode [LANES];
   longint stim_start = 0;
+  int     restart_period = 0;
+  int     restart_groups = 0;
 
   // case data
   string       case_folder = "tests/cases";
@@ -254,7 +258,7 @@ module xtc_tb;
     for (longint cycle = 0; ; cycle++) begin
       edge_time = longint'(core_period) * (cycle + 1) + phase[lane] + wander_ps(lane, cycle);
       #(edge_time - $time);
-      fwd_clk[lane] = 1'b1;
+      fwd_clk[lane] = !stopped[lane];
       target = edge_time + longint'((3 * core_period) / 10);
       fall_time = (target / core_period) * core_period;
       if (fall_time < target) begin
@@ -288,6 +292,15 @@ module xtc_tb;
         word[27:0] = 28'($urandom);
         word[28] = ($urandom_range(3, 0) != 0);
         word[29] = ($urandom_range(15, 0) == 0);
+      end
+
+      // groups of valid words, each followed by valid words without a start that put the lane out of step
+      DRIVE_RESTART: begin
+        if (slot >= 0 && slot < longint'(restart_groups - 1) * restart_period + GROUP) begin
+          word[27:0] = 28'($urandom);
+          word[28] = 1'b1;
+          word[29] = (slot % restart_period == 0);
+        end
       end
       default: begin
       end
@@ -360,6 +373,25 @@ module xtc_tb;
   always @(negedge core_clk) begin
     if (check_mode != CHECK_OFF) begin
       check_outputs();
+    end
+  end
+
+  // every group gives exactly one burst of valid outputs, one per data cycle
+  bit burst_check = 1'b0;
+  int burst_length [LANES];
+  int burst_count [LANES];
+
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (fec_valid[lane]) begin
+        burst_length[lane]++;
+      end else if (burst_length[lane] > 0) begin
+        if (burst_check && burst_length[lane] != DATA_CYCLES) begin
+          fail($sformatf("lane %0d gave %0d valid outputs in a row, not %0d", lane, burst_length[lane], DATA_CYCLES));
+        end
+        burst_count[lane]++;
+        burst_length[lane] = 0;
+      end
     end
   end
 
@@ -747,7 +779,7 @@ module xtc_tb;
     apb_read_register(ID_ADDRESS, id);
     if (id[31:8] != 24'h585443 || id[7:0] < 2 || id[7:0] > 4) begin
       fail($sformatf("ID reads %08h", id));
-      taps = 3;
+      taps = CASE_TAPS;
     end else begin
       taps = int'(id[7:0]);
     end
@@ -766,6 +798,38 @@ module xtc_tb;
         expect_register(counter_address(lane, offset), 32'h0, "counter with idle lanes");
       end
     end
+    disable_in_wait();
+  endtask
+
+  // the only holding lane is disabled inside the alignment wait, so no lane may start. A write takes
+  // effect about 21 core_clk cycles after its setup phase, and the wait runs from 7 to 13 cycles after
+  // the start word's slot, so the write is timed for the middle of the wait.
+  task automatic disable_in_wait();
+    longint setup_time;
+    longint setup_cycle;
+    load_case("preset");
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_0711);
+    setup_time = pclk_phase + PCLK_PERIOD / 2;
+    while (setup_time < $time + 80 * core_period) begin
+      setup_time += PCLK_PERIOD;
+    end
+    setup_cycle = setup_time / core_period - 1;
+    stim_start = setup_cycle + 21 - run_start[0] - 10;
+    check_idle(CHECK_ZERO);
+    all_lanes(DRIVE_CASE);
+    #(setup_time - $time);
+    apb_free_time = $time;
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_0710);
+    wait_core(120);
+    expect_register(STATUS_ADDRESS, 32'h0, "status with the holding lane disabled in the wait");
+
+    // enabled again, the lane holds its next start and starts alone
+    check_idle(CHECK_ANY);
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_0711);
+    wait_core(160);
+    expect_register(STATUS_ADDRESS, 32'h1, "status with lane 0 enabled again");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses with lane 0 disabled in the wait");
+    quiesce();
   endtask
 
   // sustained traffic
@@ -820,12 +884,20 @@ module xtc_tb;
     case_end(1'b1, 1'b0);
     expect_counters(8, '{0, 0, 0, 0}, "misalign after recovery");
     expect_register(STATUS_ADDRESS, 32'hF, "status after recovery");
+
+    // a forwarded clock that stops lets its running lane's FIFO run empty
+    stopped[1] = 1'b1;
+    wait_core(40);
+    stopped[1] = 1'b0;
+    wait_core(20);
+    expect_counters(8, '{0, 1, 0, 0}, "misalign after lane 1 ran empty");
+    expect_register(STATUS_ADDRESS, 32'hD, "status after lane 1 ran empty");
   endtask
 
   // lane skew at alignment
   task automatic test_align();
     int order [LANES];
-    int late;
+    int base;
 
     // 4 cycles apart, phases at random: every lane aligns
     order = '{0, 1, 2, 3};
@@ -856,17 +928,24 @@ module xtc_tb;
     case_end(1'b1, 1'b0);
     expect_counters(12, '{0, 0, 1, 0}, "alignment misses with lane 2 absent at the start");
 
-    // 6 cycles late with a single start: missed, and the others run undisturbed
-    late = $urandom_range(2, 0);
+    // 6 cycles late: still inside the alignment wait
+    order.shuffle();
+    base = $urandom_range(2, 0);
     for (int lane = 0; lane < LANES; lane++) begin
-      skew[lane] = (lane == 3) ? late + 6 : late;
+      skew[lane] = (lane == order[0]) ? base + 6 : base;
     end
-    case_prepare("disabled", 1'b1);
-    apb_write_register(CONTROL_ADDRESS, case_control | 32'hF);
-    start_until[3] = run_start[0];
-    case_start();
-    case_end(1'b1, 1'b0);
-    expect_counters(12, '{0, 0, 0, 1}, "alignment misses with lane 3 late by 6 cycles");
+    play_case("preset");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses at 6 cycles of skew");
+    expect_counters(8, '{0, 0, 0, 0}, "misalign at 6 cycles of skew");
+
+    // 10 cycles late: left out of the common start, joins the next group
+    base = $urandom_range(2, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = (lane == 3) ? base + 10 : base;
+    end
+    play_case("late");
+    expect_counters(12, '{0, 0, 0, 1}, "alignment misses with lane 3 late by 10 cycles");
+    expect_counters(8, '{0, 0, 0, 0}, "misalign with lane 3 late by 10 cycles");
   endtask
 
   // lane 2 enabled in mid-traffic, 4 cycles ahead of lanes that set the read time
@@ -898,7 +977,7 @@ module xtc_tb;
     case_end(1'b1, 1'b0);
   endtask
 
-  // every lane restarts its groups 20 cycles off the running grid
+  // every lane restarts its groups off the running grid, once and then in every group
   task automatic test_realign();
     for (int lane = 0; lane < LANES; lane++) begin
       skew[lane] = $urandom_range(4, 0);
@@ -912,6 +991,36 @@ module xtc_tb;
     case_end(1'b1);
     expect_counters(8, '{1, 1, 1, 1}, "misalign after the restart off the grid");
     expect_counters(12, '{0, 0, 0, 0}, "alignment misses after the restart off the grid");
+
+    // a restart in every group. The period is prime to the 66 entries of the group buffer, so some
+    // restart puts its start word in each entry, and the 19 words after each group outlast the FIFO fill.
+    quiesce();
+    apb_write_register(CLEAR_ADDRESS, 32'hF);
+    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
+    restart_period = GROUP + 19;
+    restart_groups = 66;
+    for (int lane = 0; lane < LANES; lane++) begin
+      burst_length[lane] = 0;
+      burst_count[lane] = 0;
+    end
+    burst_check = 1'b1;
+    check_idle(CHECK_ANY);
+    stim_start = core_cycle + 8;
+    all_lanes(DRIVE_RESTART);
+    wait_slot(longint'(restart_groups) * restart_period + longest_skew() + DRAIN_CYCLES);
+    burst_check = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_count[lane] != restart_groups) begin
+        fail($sformatf("lane %0d gave %0d bursts of valid outputs for %0d groups", lane, burst_count[lane],
+                       restart_groups));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(counter_address(lane, 8), 32'(restart_groups - 1),
+                      $sformatf("misalign of lane %0d after a restart in every group", lane));
+    end
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a restart in every group");
+    expect_register(STATUS_ADDRESS, 32'hF, "status after a restart in every group");
   endtask
 
   // taps for lane 1 hold still while it is invalid, and stay near zero with no coupling
@@ -920,7 +1029,6 @@ module xtc_tb;
     int idle_last;
     int frozen_first;
     int frozen_last;
-    int pairs;
     int length;
     int lanes [3];
     int indexes [$];
@@ -959,14 +1067,14 @@ module xtc_tb;
     lanes = '{0, 2, 3};
     frozen_first = idle_first + 95;
     frozen_last = idle_last + 80;
-    pairs = (frozen_last - frozen_first) / 160;
-    pairs = (pairs < 1) ? 1 : (pairs > 9) ? 9 : pairs;
     wait_slot(frozen_first);
-    for (int pair = 0; pair < pairs; pair++) begin
-      owners.push_back(lanes[pair % 3]);
-      indexes.push_back(aggressor_position(lanes[pair % 3], 1) * taps + pair / 3);
-      apb_read_register(tap_address(owners[$], indexes[$]), data);
-      values.push_back(tap_value(data));
+    foreach (lanes[i]) begin
+      for (int tap = 0; tap < taps; tap++) begin
+        owners.push_back(lanes[i]);
+        indexes.push_back(aggressor_position(lanes[i], 1) * taps + tap);
+        apb_read_register(tap_address(owners[$], indexes[$]), data);
+        values.push_back(tap_value(data));
+      end
     end
     compared = 0;
     foreach (owners[i]) begin
@@ -979,9 +1087,10 @@ module xtc_tb;
         end
       end
     end
-    note($sformatf("%0d taps for lane 1 read twice while it was invalid", compared));
-    if (compared == 0) begin
-      fail("no tap read twice inside the lane 1 gap");
+    note($sformatf("%0d of %0d taps for lane 1 read twice while it was invalid, up to slot %0d", compared,
+                   owners.size(), current_slot()));
+    if (compared != owners.size()) begin
+      fail($sformatf("only %0d of %0d taps for lane 1 read twice inside the gap", compared, owners.size()));
     end
     case_end(1'b1);
 
@@ -1442,6 +1551,7 @@ module xtc_tb;
       drive_mode[lane] = DRIVE_IDLE;
       wander[lane] = 0;
       skew[lane] = 0;
+      stopped[lane] = 1'b0;
       run_start[lane] = -1;
       run_stop[lane] = -1;
       start_until[lane] = NEVER;

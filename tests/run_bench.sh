@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# usage: [BENCH_JOBS=N] [BENCH_PLUSARGS=+ARG] tests/run_bench.sh [test=NAME[,seed=N] ...]
+# usage: [BENCH_JOBS=N] [BENCH_OUT=DIR] [BENCH_PLUSARGS=+ARG] tests/run_bench.sh [test=NAME[,seed=N] ...]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/bench
+out=$(realpath -m "${BENCH_OUT:-$root/build/bench}")
 jobs=${BENCH_JOBS:-4}
 BENCH_PLUSARGS=${BENCH_PLUSARGS:-}
 period_ns=0.941

@@ -39,6 +39,20 @@ foreach path [find_timing_paths -from [all_registers] -to [all_registers] -path_
                 -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
   puts $report [path_row $path]
 }
+# lane to lane buses through the top
+set bus_pins [get_pins -quiet {u_lane*/live_out*}]
+if { [llength $bus_pins] > 0 } {
+  puts $report "\nlive bus, lane to lane\nslack    depth  start -> end"
+  foreach path [find_timing_paths -through $bus_pins -to [get_pins {u_lane*/agg_live*}] -path_delay max \
+                  -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    puts $report [path_row $path]
+  }
+  puts $report "\ndelayed bus, read register to lanes\nslack    depth  start -> end"
+  foreach path [find_timing_paths -to [get_pins {u_lane*/agg_delayed*}] -path_delay max \
+                  -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    puts $report [path_row $path]
+  }
+}
 close $report
 puts [exec cat $::env(REPORTS_DIR)/3_place_timing.rpt]
 

@@ -69,7 +69,7 @@ proc scan_output_net { block inst } {
 
 proc scan_block_driver { net } {
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
       return 1
     }
   }
