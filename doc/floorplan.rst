@@ -41,18 +41,18 @@ adds 1.08 um on each side.
 
    * - quantity
      - value
-   * - lane cells after synthesis (scan flops)
-     - 32,045 (3,523)
+   * - lane cells after synthesis
+     - 24,880
    * - lane cell area with scan flops
-     - 4,455.5 um2
+     - 3,515.3 um2
    * - top own area estimate, SRAM area
-     - 1,529 um2, 4 x 280.9 um2
+     - 1,554.2 um2, 4 x 280.9 um2
    * - estimated top die width
-     - 457.5 um
+     - 412.7 um
    * - lane core
-     - 98.658 x 78.300 um (57.7 %)
+     - 87.426 x 69.660 um (57.7 %)
    * - lane die
-     - 100.818 x 80.460 um
+     - 89.586 x 71.820 um
 
 Top
 ---
@@ -67,19 +67,19 @@ rounded to 0.432 um, the height to 0.54 um.
    * - quantity
      - value
    * - top own cells after synthesis (scan flops)
-     - 3,539 (806)
+     - 3,555 (806)
    * - top own cell area, blocks
-     - 547 um2, 33,571 um2
+     - 549.9 um2, 26,859.9 um2
    * - top core
-     - 447.984 x 146.880 um (51.9 %)
+     - 402.192 x 131.220 um (51.9 %)
    * - top die
-     - 452.304 x 151.200 um
+     - 406.512 x 135.540 um
    * - lane channels, end gaps
-     - 8.208 um, 10.044 um
+     - 7.6 to 8.0 um, 10.4 and 10.2 um
 
 The top's own logic is a third of the first estimate, so its die came out
 narrower than the lane derivation assumed and the channels shrank from 10 to
-8.2 um. They stay under the 12 um limit whatever the top area, since the
+7.6 to 8.0 um on the 0.432 um placement grid. They stay under the 12 um limit whatever the top area, since the
 macro script caps them and gives the rest to the end gaps.
 
 Lane
