@@ -97,8 +97,10 @@ case $stage in
     orfs do-place
     ;;
   abstract)
-    for corner in slow fast; do
-      orfs CORNERS=$corner ABSTRACT_SOURCE=3_place do-generate_abstract
+    # one corner a session, or the fast view takes the slow clock-to-output
+    typical_libs=$(variable TC_NLDM_LIB_FILES)
+    for corner in slow typical fast; do
+      orfs CORNERS=$corner TYPICAL_LIB_FILES="$typical_libs" ABSTRACT_SOURCE=3_place do-generate_abstract
     done
     ;;
   images)
