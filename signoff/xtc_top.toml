@@ -101,3 +101,13 @@ reason = "a new access enters WAIT two pclk cycles after the last one ended, and
 module = "xtc_lms"
 text = ["end else if (tap_index < 4'(COUNT)) begin"]
 reason = "the register file refuses tap numbers of 3 x TAPS and above, so the top never drives such a tap_index"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "the slave registers its response from the setup phase, so the access phase carries nothing it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[31]", "apb_wdata[30]", "apb_wdata[29]", "apb_wdata[28]", "apb_wdata[27]", "apb_wdata[26]", "apb_wdata[25]", "apb_wdata[24]", "apb_wdata[23]", "apb_wdata[22]", "apb_wdata[21]", "apb_wdata[20]", "apb_wdata[19]", "apb_wdata[18]", "apb_wdata[17]", "apb_wdata[16]", "apb_wdata[15]", "apb_wdata[14]", "apb_wdata[13]", "apb_wdata[12]"]
+reason = "no register is wider than 12 bits; upper write-data bits are ignored as the register map states"

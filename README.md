@@ -42,7 +42,7 @@ lane's placed abstract, so they are estimates.
 | bench | every run passes | 12 of 12 | `make bench` | met |
 | coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.4% | signoff coverage | met |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 19, top 28 and 18 | signoff mutants | met |
-| early constraint checks | sdc, constrained, exceptions | pass at the lane on its placed database | signoff --early | met |
+| early constraint checks | sdc, constrained, exceptions | pass: lane on its placed database, top on its synthesized netlist | signoff --early | met |
 
 ## Status
 
