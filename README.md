@@ -48,9 +48,8 @@ lane's placed abstract, so they are estimates.
 
 Closed:
 
-- the specification (`doc/specification.rst`), the port and register
-  reference (`doc/interface.rst`) and the design review table, including the
-  cases of a second reading of the plan;
+- the specification, the port and register reference and the design review
+  table in `doc/`, including the cases of a second reading of the plan;
 - the bit-exact reference model, the generated cases and the model tests;
 - the full-size RTL with two taps per aggressor, the self-checking bench (12
   runs, about 28 s of simulation), coverage and mutants at both levels;
