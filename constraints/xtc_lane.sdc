@@ -37,6 +37,11 @@ if {$sdc_mode eq "func"} {
   # flow only: scan_en and scan_mode are constant in func and switch at 10 ns in
   # shift, so the flow times only their hold paths, which shift needs repaired
   set_false_path -setup -from [get_ports {scan_en scan_mode}]
+  # likewise the shift paths into the scan inputs, once the chains exist
+  set scan_data_pins [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_data_pins] > 0} {
+    set_false_path -setup -to $scan_data_pins
+  }
 }
 
 # port drivers and loads
@@ -54,7 +59,11 @@ set_input_delay -clock fwd_clk -max [expr {$clock_period - 300}] $front_inputs
 set_input_delay -clock fwd_clk -min 300 $front_inputs
 
 # core_clk inputs
-# every one has a register at the pin and 100 ps of the cycle
+# Every one has a register at the pin and 100 ps of the cycle. The timer adds
+# the setup uncertainty and the lane's own clock OCV (15 ps) on top, so those
+# come out of the external delay too. The inputs hold 20 ps past the mean
+# arrival, which the driving lane's outputs guarantee.
+set input_budget [expr {100 + 28 + 15}]
 set core_inputs [get_ports {
   lane_rst_n
   agg_live* agg_delayed* dl_rdata*
@@ -62,11 +71,11 @@ set core_inputs [get_ports {
   tap_write tap_index* tap_wdata*
   align_go
 }]
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period - 100}] $core_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period - $input_budget}] $core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 20 $core_inputs
 
 # core_clk outputs
-# every one leaves a register at the pin and may take 160 ps of the cycle
+# every one leaves a register at the pin, may take 160 ps of the cycle and holds 20 ps
 set core_outputs [get_ports {
   live_out* dl_wdata* dl_wen
   out_data* out_valid
@@ -75,7 +84,7 @@ set core_outputs [get_ports {
   align_holding align_running
 }]
 set_output_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period - 160}] $core_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min -20 $core_outputs
 
 # fwd_clk to core_clk
 # The write pointer crosses Gray coded into a two-flop synchronizer, and a FIFO

@@ -46,6 +46,11 @@ if {$sdc_mode eq "func"} {
   # flow only: scan_en and scan_mode are constant in func and switch at 10 ns in
   # shift, so the flow times only their hold paths, which shift needs repaired
   set_false_path -setup -from [get_ports {scan_en scan_mode}]
+  # likewise the shift paths into the scan inputs, once the chains exist
+  set scan_data_pins [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_data_pins] > 0} {
+    set_false_path -setup -to $scan_data_pins
+  }
 }
 
 # port drivers and loads

@@ -1,7 +1,13 @@
 FLOW_STAGE = $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/stage.sh
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-images
-.PHONY: top-synth top-floorplan top-place top-images
+# The top is built on the lane's views from its routed database. CI builds the
+# top's netlist on the placed lane's abstract instead (LANE_VIEWS_FROM=abstract).
+export LANE_VIEWS_FROM ?= views
+
+LANE_STAGES = synth floorplan place cts grt route final views abstract images
+TOP_STAGES  = synth floorplan place cts grt route final images
+
+.PHONY: $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
 
 # each stage checks the hash of its inputs and reruns only when it changed
 lane-synth:
@@ -13,13 +19,28 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(FLOW_STAGE) xtc_lane place
 
+lane-cts: lane-place
+	$(FLOW_STAGE) xtc_lane cts
+
+lane-grt: lane-cts
+	$(FLOW_STAGE) xtc_lane grt
+
+lane-route: lane-grt
+	$(FLOW_STAGE) xtc_lane route
+
+lane-final: lane-route
+	$(FLOW_STAGE) xtc_lane final
+
+lane-views: lane-final
+	$(FLOW_STAGE) xtc_lane views
+
 lane-abstract: lane-place
 	$(FLOW_STAGE) xtc_lane abstract
 
 lane-images: lane-place
 	$(FLOW_STAGE) xtc_lane images
 
-top-synth: lane-abstract
+top-synth: lane-$(LANE_VIEWS_FROM)
 	$(FLOW_STAGE) xtc_top synth
 
 top-floorplan: top-synth
@@ -27,6 +48,18 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(FLOW_STAGE) xtc_top place
+
+top-cts: top-place
+	$(FLOW_STAGE) xtc_top cts
+
+top-grt: top-cts
+	$(FLOW_STAGE) xtc_top grt
+
+top-route: top-grt
+	$(FLOW_STAGE) xtc_top route
+
+top-final: top-route
+	$(FLOW_STAGE) xtc_top final
 
 top-images: top-place
 	$(FLOW_STAGE) xtc_top images

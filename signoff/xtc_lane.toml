@@ -16,7 +16,8 @@ name = "shift"
 sdc = ["constraints/xtc_lane.sdc", "constraints/xtc_lane.scan.sdc"]
 vars = { SDC_MODE = "shift" }
 
-# port budgets of the lane, from the bus budget in the specification
+# port budgets of the lane, from the bus budget in the specification; an
+# input's 100 ps exclude the setup uncertainty and the lane's clock OCV
 [[timing.port]]
 name = "fe_*"
 modes = ["func"]
@@ -32,13 +33,13 @@ against = "pin"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.841]
+input_ns = [0.0, 0.798]
 output_ns = [0.0, 0.781]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 9.900]
+input_ns = [0.0, 9.857]
 output_ns = [0.0, 9.840]
 
 [[timing.port]]

@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 lane = "build/flow/xtc_lane/results/asap7/xtc_lane/base"
+lane_views = "build/flow/xtc_lane/views"
 
 [files]
 synth = "build/flow/xtc_top/results/asap7/xtc_top/base/1_2_yosys.v"
@@ -87,9 +88,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "xtc_lane"
-lef = "$lane/xtc_lane.lef"
+lef = "$lane_views/xtc_lane.lef"
 gds = "$lane/6_final.gds"
-lib = { slow = "$lane/xtc_lane_slow.lib", typical = "$lane/xtc_lane_typical.lib", fast = "$lane/xtc_lane_fast.lib" }
+lib = { slow = "$lane_views/xtc_lane_slow.lib", typical = "$lane_views/xtc_lane_typical.lib", fast = "$lane_views/xtc_lane_fast.lib" }
 
 # code that no input of the block reaches
 [[coverage.exclude]]

@@ -50,9 +50,10 @@ step lane_place make lane-place THREADS="$threads"
 step floorplan_targets make check-floorplan
 step early_lane signoff_step build/ci/early_lane.out signoff/xtc_lane.toml -j "$threads" \
   --early build/flow/xtc_lane/results/asap7/xtc_lane/base/3_place.odb --out build/signoff/ci_early_lane
-step top_synth make top-synth THREADS="$threads"
+step top_synth make top-synth THREADS="$threads" LANE_VIEWS_FROM=abstract
 step early_top signoff_step build/ci/early_top.out signoff/xtc_top.toml -j "$threads" \
-  --early build/flow/xtc_top/results/asap7/xtc_top/base/1_2_yosys.v --out build/signoff/ci_early_top
+  --early build/flow/xtc_top/results/asap7/xtc_top/base/1_2_yosys.v --out build/signoff/ci_early_top \
+  -D lane_views=build/flow/xtc_lane/abstract
 
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

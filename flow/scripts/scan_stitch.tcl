@@ -88,6 +88,9 @@ proc scan_drive_port { block port net } {
   foreach iterm [$old getITerms] {
     set inst [$iterm getInst]
     if { ![string match TIE* [[$inst getMaster] getName]] } {
+      # the old net keeps its loads, and would keep the port's name in the
+      # written netlist, where it would short the port to the old driver
+      $old rename "[string map {[ _ ] {}} $port]_chain"
       return
     }
     lappend ties $inst

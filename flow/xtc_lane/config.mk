@@ -11,3 +11,5 @@ export SDC_FILE       = $(WORK_HOME)/flow.sdc
 include $(FLOW_DIR)/xtc_lane/synth.mk
 include $(FLOW_DIR)/xtc_lane/floorplan.mk
 include $(FLOW_DIR)/xtc_lane/place.mk
+include $(FLOW_DIR)/xtc_lane/cts.mk
+include $(FLOW_DIR)/xtc_lane/route.mk

@@ -1,0 +1,150 @@
+# core_clk trunk to the lanes, and the register tree behind a delay
+# The lanes' registers sit LANE_CLOCK_MEAN behind their clock pin. The pins
+# get a short balanced trunk from the port, and the top's register tree is
+# delayed at its root until its mean arrival meets the lanes'.
+set block [ord::get_db_block]
+set port_net [$block findNet $::env(TRUNK_CLOCK)]
+set ::trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set delay_master [[ord::get_db] findMaster $::env(TRUNK_DELAY_CELL)]
+set core [$block getCoreArea]
+
+proc new_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  return [list $x $y]
+}
+
+# register tree behind the delay chain
+set roots {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend roots $iterm
+  }
+}
+lassign [pin_xy [lindex $roots 0]] root_x root_y
+set ::tree_delay_count 0
+set chain_head [new_buffer tree_delay_0 $delay_master $root_x $root_y]
+[$chain_head findITerm A] connect $port_net
+foreach iterm $roots {
+  $iterm disconnect
+  $iterm connect [[$chain_head findITerm Y] getNet]
+}
+
+# lane trunk
+# a binary tree over the lanes from west to east, each node at the mean x of
+# its pins, descending from the port to just above the lane pins
+set lane_pins {}
+foreach {inst_name pin_name} $::detached_clock_pins {
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] getName] eq $::env(TRUNK_BLOCK)} {
+    set iterm [$inst findITerm $pin_name]
+    lappend lane_pins [concat [list $iterm] [pin_xy $iterm]]
+  }
+}
+set lane_pins [lsort -integer -index 1 $lane_pins]
+set port_box [[lindex [[$block findBTerm $::env(TRUNK_CLOCK)] getBPins] 0] getBBox]
+set ::trunk_top [expr {[$port_box yMin] - 4000}]
+set ::trunk_bottom [expr {[lindex $lane_pins 0 2] + 4000}]
+set ::depth_count [expr {int(ceil(log([llength $lane_pins]) / log(2)))}]
+
+proc trunk_node {name pins depth parent_net} {
+  set sum 0
+  foreach pin $pins {
+    incr sum [lindex $pin 1]
+  }
+  set x [expr {$sum / [llength $pins]}]
+  set y [expr {$::trunk_top - ($::trunk_top - $::trunk_bottom) * $depth / max(1, $::depth_count)}]
+  set node [new_buffer $name $::trunk_master $x $y]
+  [$node findITerm A] connect $parent_net
+  set out [[$node findITerm Y] getNet]
+  if {[llength $pins] == 1} {
+    [lindex $pins 0 0] connect $out
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  trunk_node ${name}_0 [lrange $pins 0 [expr {$half - 1}]] [expr {$depth + 1}] $out
+  trunk_node ${name}_1 [lrange $pins $half end] [expr {$depth + 1}] $out
+}
+trunk_node lane_trunk $lane_pins 0 $port_net
+
+# SRAM clock pins on the nearest register's leaf
+foreach {inst_name pin_name} $::detached_clock_pins {
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] getName] eq $::env(TRUNK_BLOCK)} {
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  lassign [pin_xy $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach other [$block getInsts] {
+    set master [$other getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set clock_pin [$other findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    lassign [pin_xy $clock_pin] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $clock_pin
+      set best_distance $distance
+    }
+  }
+  $iterm connect [$best getNet]
+  puts [format "clock pin %s/%s on the leaf of %s, %.1f um away" $inst_name $pin_name \
+    [[$best getInst] getName] [expr {$best_distance / 1000.0}]]
+}
+
+# delay the register tree to the lanes' registers
+proc register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set lane_sum 0.0
+foreach pin $lane_pins {
+  set iterm [lindex $pin 0]
+  set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  set lane_sum [expr {$lane_sum + $arrival}]
+  puts [format "lane clock pin %s: %.1f ps" [[$iterm getInst] getName] $arrival]
+}
+set target [expr {$lane_sum / [llength $lane_pins] + $::env(LANE_CLOCK_MEAN)}]
+
+set mean [register_mean $::env(TRUNK_CLOCK)]
+set before $mean
+while {$mean < $target - $::env(TRUNK_TOLERANCE) && $::tree_delay_count < 40} {
+  incr ::tree_delay_count
+  lassign [pin_xy [$chain_head findITerm A]] x y
+  set head [new_buffer tree_delay_$::tree_delay_count $delay_master $x $y]
+  [$chain_head findITerm A] disconnect
+  [$chain_head findITerm A] connect [[$head findITerm Y] getNet]
+  [$head findITerm A] connect $port_net
+  set chain_head $head
+  estimate_parasitics -placement
+  set mean [register_mean $::env(TRUNK_CLOCK)]
+}
+puts [format "register tree: mean arrival %.1f to %.1f ps against %.1f, %d delay cells" \
+  $before $mean $target [expr {$::tree_delay_count + 1}]]

@@ -1,0 +1,18 @@
+# clock tree of the top's registers
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/xtc_top_clock_detach.tcl
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+
+# after the tree: a trunk to the lanes' core_clk pins, the SRAMs on the
+# register leaves, and the register tree delayed to the lanes' registers
+export CLOCK_SCRIPTS    = xtc_top_clock_trunk.tcl
+export TRUNK_CLOCK      = core_clk
+export TRUNK_BLOCK      = xtc_lane
+export TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
+export TRUNK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export TRUNK_TOLERANCE  = 8
+export LANE_CLOCK_MEAN  = $(shell cat $(LANE_VIEWS)/xtc_lane_clock_mean.txt 2>/dev/null)
+
+# timing repair against budgets that follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export PROJECT_SDC            = $(WORK_HOME)/flow.sdc

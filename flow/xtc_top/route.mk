@@ -1,0 +1,2 @@
+# routing
+export SKIP_REPORT_METRICS = 1
