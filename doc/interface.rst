@@ -382,8 +382,10 @@ Requests that meet
        that cycle may be returned, and both are valid snapshots.
    * - APB access while the core side is in reset, or one that is waiting when
        rst_n asserts
-     - Ends with apb_slverr and no effect. An access that starts within about
-       30 ns after rst_n rises can still end so.
+     - Ends with apb_slverr and no effect. An access that starts within 60 ns
+       after rst_n rises can still end so, because the core side refuses
+       requests for 32 core_clk cycles after its reset, until a request that
+       the APB side raised before it saw the reset has reached it.
    * - presetn during an access
      - The access ends without a response. If the core side had already taken
        the request, it is performed exactly once; otherwise not at all. The

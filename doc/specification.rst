@@ -472,12 +472,14 @@ without a transfer, in two pclk cycles; an access that crosses takes six. A
 write takes effect in the core about 21 core_clk cycles after its setup phase.
 Until every lane has made 65 writes to its SRAM after reset, the delay line
 reads zero. rst_n sets
-err and clears ack, and the core side accepts nothing until it has seen req
-low, after which it clears err. An access that is waiting while err is high
-ends with apb_slverr. The core side therefore never performs a transfer twice,
-and an access never waits forever. After rst_n rises, err takes about 30 ns to
-clear on the pclk side, so an access that starts in that time can still end
-with apb_slverr and no effect. An unmapped or misaligned address ends with
+err and clears ack. The core side holds err for 32 core_clk cycles after rst_n
+rises and then until it sees req low, and accepts nothing meanwhile. The hold
+covers a request that the pclk side raised before its synchronizer showed err,
+which would otherwise be performed and still be answered with apb_slverr. An
+access that is waiting while err is high ends with apb_slverr. The core side
+therefore never performs a transfer twice, and an access never waits forever.
+After rst_n rises, err takes up to 60 ns to clear on the pclk side, so an
+access that starts in that time can still end with apb_slverr and no effect. An unmapped or misaligned address ends with
 apb_slverr without a transfer.
 
 The register map is in the interface document.

@@ -36,6 +36,7 @@ module xtc_core_registers (
   } read_source_t;
 
   logic             request_seen;
+  logic [4:0]       error_hold;
   logic [2:0]       phase;
   logic [6:0]       address;
   logic             write;
@@ -62,14 +63,24 @@ module xtc_core_registers (
   );
 
   // rst_n raises error, which falls only once request has been seen low,
-  // so a request left over from before the reset is never performed
+  // so a request left over from before the reset is never performed. It is
+  // held for 32 cycles first, so that a request that the pclk side raised
+  // before its synchronizer showed error has reached this side by then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_hold <= '1;
+    end else if (error_hold != '0) begin
+      error_hold <= error_hold - 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase       <= '0;
       acknowledge <= 1'b0;
       error       <= 1'b1;
     end else if (error) begin
-      if (!request_seen) begin
+      if (!request_seen && error_hold == '0) begin
         error <= 1'b0;
       end
     end else if (acknowledge) begin

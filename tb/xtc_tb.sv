@@ -9,6 +9,9 @@ module xtc_tb;
   localparam int FINAL_WORDS = LANES * (2 + 3 * CASE_TAPS);
   localparam int GROUP = 64;
   localparam int DATA_CYCLES = 60;
+  localparam int BUFFER_ENTRIES = 66;
+  localparam int OUTPUT_LATENCY = 74;
+  localparam int LATEST_JOIN = 7;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int PCLK_PERIOD = 10000;
   localparam int APB_TIMEOUT = 400;
@@ -380,10 +383,16 @@ module xtc_tb;
   bit burst_check = 1'b0;
   int burst_length [LANES];
   int burst_count [LANES];
+  longint burst_first [LANES];
+  bit burst_entry [LANES][BUFFER_ENTRIES];
 
   always @(negedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (fec_valid[lane]) begin
+        if (burst_length[lane] == 0) begin
+          burst_first[lane] = (burst_count[lane] == 0) ? core_cycle : burst_first[lane];
+          burst_entry[lane][core_cycle % BUFFER_ENTRIES] = 1'b1;
+        end
         burst_length[lane]++;
       end else if (burst_length[lane] > 0) begin
         if (burst_check && burst_length[lane] != DATA_CYCLES) begin
@@ -394,6 +403,17 @@ module xtc_tb;
       end
     end
   end
+
+  task automatic clear_bursts();
+    for (int lane = 0; lane < LANES; lane++) begin
+      burst_length[lane] = 0;
+      burst_count[lane] = 0;
+      burst_first[lane] = -1;
+      for (int entry = 0; entry < BUFFER_ENTRIES; entry++) begin
+        burst_entry[lane][entry] = 1'b0;
+      end
+    end
+  endtask
 
   task automatic check_idle(check_t mode);
     following = 1'b0;
@@ -951,6 +971,7 @@ module xtc_tb;
   // lane 2 enabled in mid-traffic, 4 cycles ahead of lanes that set the read time
   task automatic test_join();
     longint enable_slot;
+    int order [LANES];
     for (int lane = 0; lane < LANES; lane++) begin
       skew[lane] = (lane == 2) ? 0 : 4;
       wander[lane] = 300;
@@ -975,6 +996,63 @@ module xtc_tb;
     wait_slot(enable_slot);
     apb_write_register(CONTROL_ADDRESS, case_control);
     case_end(1'b1, 1'b0);
+
+    // every lane once 7 cycles behind, and two lanes once 8 behind, each time just enabled
+    order = '{0, 1, 2, 3};
+    order.shuffle();
+    align_after_enable((1 << order[0]) | (1 << order[1]), LATEST_JOIN);
+    align_after_enable((1 << order[2]) | (1 << order[3]), LATEST_JOIN);
+    align_after_enable((1 << order[1]) | (1 << order[2]), LATEST_JOIN + 1);
+  endtask
+
+  // lanes enabled over APB seek from an empty FIFO, so without wander the alignment limit holds to the
+  // cycle: a start 7 cycles after the first lane's joins the common start, one 8 cycles after it joins the
+  // next group. Wander is stopped before the lanes are disabled, since a crossing that gains a cycle while
+  // a lane seeks leaves a word in its FIFO.
+  task automatic align_after_enable(int late_lanes, int lateness);
+    int misses [LANES];
+    bit late;
+    longint common;
+    for (int lane = 0; lane < LANES; lane++) begin
+      late = late_lanes[lane];
+      skew[lane] = late ? lateness : 0;
+      wander[lane] = 0;
+      misses[lane] = (late && lateness > LATEST_JOIN) ? 1 : 0;
+    end
+    quiesce();
+    apb_write_register(CLEAR_ADDRESS, 32'hF);
+    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
+    wait_core(40);
+    restart_period = GROUP;
+    restart_groups = 2;
+    clear_bursts();
+    burst_check = 1'b1;
+    check_idle(CHECK_ANY);
+    stim_start = core_cycle + 8;
+    all_lanes(DRIVE_RESTART);
+    wait_slot(2 * GROUP + lateness + DRAIN_CYCLES);
+    burst_check = 1'b0;
+    note($sformatf("lanes %b enabled and %0d cycles late: outputs from cycles %0d %0d %0d %0d, groups %0d %0d %0d %0d",
+                   4'(late_lanes), lateness, burst_first[0], burst_first[1], burst_first[2], burst_first[3],
+                   burst_count[0], burst_count[1], burst_count[2], burst_count[3]));
+    common = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!late_lanes[lane]) begin
+        common = burst_first[lane];
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_count[lane] != 2 - misses[lane]) begin
+        fail($sformatf("lane %0d, %0d cycles late after its enable, gave %0d groups, not %0d", lane,
+                       late_lanes[lane] ? lateness : 0, burst_count[lane], 2 - misses[lane]));
+      end
+      if (common < 0 || burst_first[lane] != common + GROUP * misses[lane]) begin
+        fail($sformatf("lane %0d, %0d cycles late after its enable, began its output at cycle %0d, not %0d", lane,
+                       late_lanes[lane] ? lateness : 0, burst_first[lane], common + GROUP * misses[lane]));
+      end
+    end
+    expect_counters(12, misses, $sformatf("alignment misses %0d cycles late after the enable", lateness));
+    expect_counters(8, '{0, 0, 0, 0}, $sformatf("misalign %0d cycles late after the enable", lateness));
   endtask
 
   // every lane restarts its groups off the running grid, once and then in every group
@@ -994,15 +1072,16 @@ module xtc_tb;
 
     // a restart in every group. The period is prime to the 66 entries of the group buffer, so some
     // restart puts its start word in each entry, and the 19 words after each group outlast the FIFO fill.
+    // Wander is off, since a crossing that gains or loses a cycle moves the restarts off that pattern.
+    for (int lane = 0; lane < LANES; lane++) begin
+      wander[lane] = 0;
+    end
     quiesce();
     apb_write_register(CLEAR_ADDRESS, 32'hF);
     apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
     restart_period = GROUP + 19;
     restart_groups = 66;
-    for (int lane = 0; lane < LANES; lane++) begin
-      burst_length[lane] = 0;
-      burst_count[lane] = 0;
-    end
+    clear_bursts();
     burst_check = 1'b1;
     check_idle(CHECK_ANY);
     stim_start = core_cycle + 8;
@@ -1010,9 +1089,18 @@ module xtc_tb;
     wait_slot(longint'(restart_groups) * restart_period + longest_skew() + DRAIN_CYCLES);
     burst_check = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
+      int entries;
       if (burst_count[lane] != restart_groups) begin
         fail($sformatf("lane %0d gave %0d bursts of valid outputs for %0d groups", lane, burst_count[lane],
                        restart_groups));
+      end
+      entries = 0;
+      foreach (burst_entry[lane][entry]) begin
+        entries += burst_entry[lane][entry];
+      end
+      note($sformatf("lane %0d: group starts in %0d of %0d buffer entries", lane, entries, BUFFER_ENTRIES));
+      if (entries != BUFFER_ENTRIES) begin
+        fail($sformatf("lane %0d: group starts in only %0d of %0d buffer entries", lane, entries, BUFFER_ENTRIES));
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1429,6 +1517,8 @@ module xtc_tb;
       fail("access in the first cycle after rst_n did not end");
     end else if (error) begin
       note($sformatf("%s in the first cycle after rst_n: apb_slverr", write ? "write" : "read"));
+      // accesses are refused for up to 60 ns after rst_n rises
+      wait_core(64);
       expect_register(address, reset_value, "register after a refused first access");
     end else if (write) begin
       note("write in the first cycle after rst_n: performed");
@@ -1488,6 +1578,109 @@ module xtc_tb;
 
     // traffic again
     play_case("disabled");
+
+    // the front end in its last cycle in reset and its first out of it
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = 0;
+    end
+    front_end_after_reset(1'b0);
+    front_end_after_reset(1'b1);
+
+    // rst_n in each cycle of a write and of a read that cross
+    core_reset_in_transfer(1'b1);
+    core_reset_in_transfer(1'b0);
+  endtask
+
+  // rst_n released in the middle of a core_clk cycle. Counting the first core_clk edge that sees rst_n high
+  // as edge 0, the lanes leave reset at edge 4, and each capture domain takes the word at the second fwd_clk
+  // edge after that as its first. A start word there begins the common start, one a cycle earlier is lost.
+  task automatic front_end_after_reset(bit first_taken);
+    longint release_time;
+    longint first_word;
+    all_lanes(DRIVE_IDLE);
+    check_idle(CHECK_OFF);
+    release_time = longint'(core_period) * (core_cycle + 12) + core_period / 2;
+    #(release_time - CORE_RESET_PS - $time);
+    pulse_core_reset(CORE_RESET_PS);
+    first_word = release_time / core_period + 5;
+    restart_period = GROUP;
+    restart_groups = first_taken ? 2 : 1;
+    stim_start = first_taken ? first_word : first_word - 1;
+    all_lanes(DRIVE_RESTART);
+    clear_bursts();
+    clear_statistics();
+    burst_check = 1'b1;
+    check_idle(first_taken ? CHECK_ANY : CHECK_ZERO);
+    wait_slot(2 * GROUP + DRAIN_CYCLES);
+    burst_check = 1'b0;
+    check_idle(CHECK_ZERO);
+    if (!first_taken) begin
+      expect_register(STATUS_ADDRESS, 32'h0, "status after a start in the last front-end cycle in reset");
+      expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a start in the last front-end cycle in reset");
+      return;
+    end
+    note($sformatf("start in the first front-end cycle after rst_n: first outputs %0d %0d %0d %0d cycles later",
+                   burst_first[0] - first_word, burst_first[1] - first_word, burst_first[2] - first_word,
+                   burst_first[3] - first_word));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_count[lane] != 2 || burst_first[lane] != burst_first[0]) begin
+        fail($sformatf("lane %0d: %0d groups from cycle %0d after a start in the first front-end cycle after rst_n",
+                       lane, burst_count[lane], burst_first[lane]));
+      end
+    end
+    if (burst_first[0] - first_word >= GROUP + OUTPUT_LATENCY) begin
+      fail("the start in the first front-end cycle after rst_n was lost");
+    end
+    expect_register(STATUS_ADDRESS, 32'hF, "status after a start in the first front-end cycle after rst_n");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a start in the first front-end cycle after rst_n");
+    quiesce();
+  endtask
+
+  // the access ends. One refused has no effect, a write performed before the reset is undone by it, and
+  // one performed after it stays; nothing is performed later.
+  task automatic core_reset_in_transfer(bit write);
+    logic [31:0] read_data;
+    logic [31:0] later_value;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int cycles;
+    int length;
+    string what;
+    what = write ? "write" : "read";
+    apb_transfer(write, CONTROL_ADDRESS, CONTROL_RESET, read_data, error, aborted, length);
+    for (int cycle = 0; cycle <= length + 1; cycle++) begin
+      apb_write_register(CONTROL_ADDRESS, 32'h0000_0315);
+      fork
+        begin
+          apb_transfer(write, CONTROL_ADDRESS, 32'h0000_0C0A, read_data, error, aborted, cycles);
+        end
+        begin
+          wait_setup($time);
+          #(apb_setup_time + cycle * PCLK_PERIOD + 2500 - $time);
+          pulse_core_reset(CORE_RESET_PS);
+        end
+      join
+      wait_pclk(8);
+      apb_read_register(CONTROL_ADDRESS, value);
+      note($sformatf("rst_n in cycle %0d of a %s: %s, control then %08h", cycle, what, error ? "apb_slverr" : "done",
+                     value));
+      if (aborted) begin
+        fail($sformatf("rst_n in cycle %0d of a %s: the access did not end", cycle, what));
+      end else if (!write && !error && read_data !== 32'h0000_0315 && read_data !== CONTROL_RESET) begin
+        fail($sformatf("rst_n in cycle %0d of a read: read %08h", cycle, read_data));
+      end else if (error && value !== CONTROL_RESET) begin
+        fail($sformatf("rst_n in cycle %0d of a %s: apb_slverr, but control reads %08h", cycle, what, value));
+      end else if (!error && value !== CONTROL_RESET && !(write && value === 32'h0000_0C0A)) begin
+        fail($sformatf("rst_n in cycle %0d of a %s: control reads %08h", cycle, what, value));
+      end
+      later_value = 32'h0000_0200 | 32'(cycle);
+      apb_write_register(CONTROL_ADDRESS, later_value);
+      wait_pclk(10);
+      expect_register(CONTROL_ADDRESS, later_value, $sformatf("control after a write that followed rst_n in cycle %0d",
+                                                              cycle));
+    end
+    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
   endtask
 
   // both resets from a random state

@@ -34,7 +34,7 @@ mkdir -p "$out/logs"
 cd "$root"
 
 # build, unless the program is newer than every source
-sources=("$cells" rtl/models/*.sv rtl/*.sv tb/*.sv)
+sources=("$cells" rtl/models/*.sv rtl/*.sv tb/xtc_tb.sv)
 stale=1
 if [ -x "$out/obj/bench" ] && [ -z "$(find "${sources[@]}" -newer "$out/obj/bench" 2>/dev/null)" ]; then
   stale=0
