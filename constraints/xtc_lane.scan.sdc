@@ -10,13 +10,13 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_controls
 # chains run from lane to lane, so their ports have the budgets of the other lane ports
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period - $input_budget}] $core_scan_in
-set_input_delay {*}[at_mean_arrival core_clk] -min 20 $core_scan_in
+set_input_delay {*}[at_mean_arrival core_clk] -min 30 $core_scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period - 160}] $core_scan_out
-set_output_delay {*}[at_mean_arrival core_clk] -min -20 $core_scan_out
+set_output_delay {*}[at_mean_arrival core_clk] -min -10 $core_scan_out
 
 # fwd_clk chain
 set_input_delay {*}[at_mean_arrival fwd_clk] -max [expr {$clock_period - $input_budget}] [get_ports {scan_in[3]}]
-set_input_delay {*}[at_mean_arrival fwd_clk] -min 20 [get_ports {scan_in[3]}]
+set_input_delay {*}[at_mean_arrival fwd_clk] -min 30 [get_ports {scan_in[3]}]
 set_output_delay {*}[at_mean_arrival fwd_clk] -max [expr {$clock_period - 160}] [get_ports {scan_out[3]}]
-set_output_delay {*}[at_mean_arrival fwd_clk] -min -20 [get_ports {scan_out[3]}]
+set_output_delay {*}[at_mean_arrival fwd_clk] -min -10 [get_ports {scan_out[3]}]

@@ -61,8 +61,8 @@ set_input_delay -clock fwd_clk -min 300 $front_inputs
 # core_clk inputs
 # Every one has a register at the pin and 100 ps of the cycle. The timer adds
 # the setup uncertainty and the lane's own clock OCV (15 ps) on top, so those
-# come out of the external delay too. The inputs hold 20 ps past the mean
-# arrival, which the driving lane's outputs guarantee.
+# come out of the external delay too. The inputs hold 30 ps past the mean
+# arrival: 10 ps from the driving lane's outputs and 20 ps of top wiring.
 set input_budget [expr {100 + 28 + 15}]
 set core_inputs [get_ports {
   lane_rst_n
@@ -72,10 +72,10 @@ set core_inputs [get_ports {
   align_go
 }]
 set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period - $input_budget}] $core_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 20 $core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 30 $core_inputs
 
 # core_clk outputs
-# every one leaves a register at the pin, may take 160 ps of the cycle and holds 20 ps
+# every one leaves a register at the pin, may take 160 ps of the cycle and holds 10 ps
 set core_outputs [get_ports {
   live_out* dl_wdata* dl_wen
   out_data* out_valid
@@ -84,7 +84,7 @@ set core_outputs [get_ports {
   align_holding align_running
 }]
 set_output_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period - 160}] $core_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min -20 $core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min -10 $core_outputs
 
 # fwd_clk to core_clk
 # The write pointer crosses Gray coded into a two-flop synchronizer, and a FIFO

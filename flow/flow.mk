@@ -4,8 +4,8 @@ FLOW_STAGE = $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/stage.sh
 # top's netlist on the placed lane's abstract instead (LANE_VIEWS_FROM=abstract).
 export LANE_VIEWS_FROM ?= views
 
-LANE_STAGES = synth floorplan place cts grt route final views abstract images
-TOP_STAGES  = synth floorplan place cts grt route final images
+LANE_STAGES = synth floorplan place cts grt route final views abstract images images-routed
+TOP_STAGES  = synth floorplan place cts grt route final images images-routed
 
 .PHONY: $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
 
@@ -40,6 +40,9 @@ lane-abstract: lane-place
 lane-images: lane-place
 	$(FLOW_STAGE) xtc_lane images
 
+lane-images-routed: lane-final
+	$(FLOW_STAGE) xtc_lane images_routed
+
 top-synth: lane-$(LANE_VIEWS_FROM)
 	$(FLOW_STAGE) xtc_top synth
 
@@ -63,3 +66,6 @@ top-final: top-route
 
 top-images: top-place
 	$(FLOW_STAGE) xtc_top images
+
+top-images-routed: top-final
+	$(FLOW_STAGE) xtc_top images_routed

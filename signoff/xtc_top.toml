@@ -1,4 +1,4 @@
-include = "signoff/xtc_top.limits.toml"
+include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top.power.toml"]
 design = "design.json"
 patience = 3
 

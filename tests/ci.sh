@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 passed=0
 failed=0
 failures=()

@@ -10,8 +10,13 @@ foreach script $::env(CLOCK_SCRIPTS) {
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# The SRAM inputs need about 50 ps of hold at every corner, five buffers
+# each, which is more than the default share of new buffers at the top.
 repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set ::port_hold_count 0
+set ::env(PORT_HOLD_PARASITICS) -placement
+source $::env(FLOW_SCRIPTS)/port_hold.tcl
 detailed_placement
 check_placement
 

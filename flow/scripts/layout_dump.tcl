@@ -1,8 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
 
 set block [ord::get_db_block]
-set out [open $::env(REPORTS_DIR)/3_place_layout.txt w]
+set out [open $::env(REPORTS_DIR)/${stage}_layout.txt w]
 puts $out "die [llength $::env(IMAGE_GROUPS)] [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]"
 
 # cells by the first IMAGE_GROUPS pattern that their name matches; flat

@@ -54,14 +54,14 @@ case $stage in
     ;;
   cts)
     previous=place
-    inputs="$flow/$level/cts.mk $(variable FLOW_SDC_FILES) $flow/scripts/cts_repair.tcl
+    inputs="$flow/$level/cts.mk $(variable FLOW_SDC_FILES) $flow/scripts/cts_repair.tcl $flow/scripts/port_hold.tcl
             $flow/scripts/clock_gates_at_entry.tcl $(variable PRE_CTS_TCL)
             $(for script in $(variable CLOCK_SCRIPTS); do echo $flow/scripts/$script; done)"
     settings="lane clock mean $(variable LANE_CLOCK_MEAN)"
     ;;
   grt)
     previous=cts
-    inputs="$flow/$level/route.mk"
+    inputs="$flow/$level/route.mk $flow/scripts/grt_port_hold.tcl $flow/scripts/port_hold.tcl"
     ;;
   route)
     previous=grt
@@ -69,7 +69,7 @@ case $stage in
     ;;
   final)
     previous=route
-    inputs="$flow/$level/route.mk"
+    inputs="$flow/$level/route.mk $flow/scripts/bump_sources.tcl $(variable PRE_FINAL_REPORT_TCL)"
     ;;
   abstract)
     previous=place
@@ -148,6 +148,9 @@ case $stage in
     ;;
   final)
     orfs do-finish do-gds
+    if [ -n "$(variable BUMP_SOURCES_FILE)" ]; then
+      orfs run RUN_SCRIPT="$flow/scripts/bump_sources.tcl" RUN_LOG_NAME_STEM=6_9_bumps
+    fi
     ;;
   abstract)
     # one corner a session, or the fast view takes the slow clock-to-output
@@ -170,6 +173,11 @@ case $stage in
         openroad -exit -no_init -no_splash -threads "$num_cores" "$flow/scripts/write_views.tcl" \
         >"$work/logs/asap7/$level/base/7_views_$corner.log" 2>&1
     done
+    ;;
+  images_routed)
+    orfs IMAGE_STAGE=6_final run RUN_SCRIPT="$flow/scripts/layout_dump.tcl" RUN_LOG_NAME_STEM=6_8_layout
+    python3 "$flow/scripts/layout_image.py" "$work/reports/asap7/$level/base/6_final_layout.txt" \
+      "$work/${level}_routed.png" 1600
     ;;
   images)
     orfs run RUN_SCRIPT="$flow/scripts/layout_dump.tcl" RUN_LOG_NAME_STEM=3_6_layout

@@ -5,7 +5,9 @@
 set results $::env(RESULTS_DIR)
 set corner $::env(VIEW_CORNER)
 
-read_db $results/6_final.odb
+# an early view for the top's placement may come from the global route
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+read_db $results/$source.odb
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -14,7 +16,12 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC_FILES) {
   source $sdc
 }
-read_spef $results/6_final.spef
+if {$source eq "6_final"} {
+  read_spef $results/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+}
 set_propagated_clock [all_clocks]
 
 # the top's tree supplies the source latency

@@ -57,13 +57,36 @@ set ::trunk_top [expr {[$port_box yMin] - 4000}]
 set ::trunk_bottom [expr {[lindex $lane_pins 0 2] + 4000}]
 set ::depth_count [expr {int(ceil(log([llength $lane_pins]) / log(2)))}]
 
-proc trunk_node {name pins depth parent_net} {
+# repeaters every TRUNK_SEGMENT along the path from parent to node, down first
+proc trunk_repeaters {name parent_net from_x from_y to_x to_y} {
+  set segment [expr {int($::env(TRUNK_SEGMENT) * 1000)}]
+  set down [expr {abs($from_y - $to_y)}]
+  set across [expr {abs($from_x - $to_x)}]
+  set count [expr {int(ceil(double($down + $across) / $segment)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {($down + $across) * $index / ($count + 1)}]
+    if {$distance <= $down} {
+      set x $from_x
+      set y [expr {$from_y + ($to_y > $from_y ? $distance : -$distance)}]
+    } else {
+      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($distance - $down)}]
+      set y $to_y
+    }
+    set repeater [new_buffer ${name}_repeater_$index $::trunk_master $x $y]
+    [$repeater findITerm A] connect $parent_net
+    set parent_net [[$repeater findITerm Y] getNet]
+  }
+  return $parent_net
+}
+
+proc trunk_node {name pins depth parent_net parent_x parent_y} {
   set sum 0
   foreach pin $pins {
     incr sum [lindex $pin 1]
   }
   set x [expr {$sum / [llength $pins]}]
   set y [expr {$::trunk_top - ($::trunk_top - $::trunk_bottom) * $depth / max(1, $::depth_count)}]
+  set parent_net [trunk_repeaters $name $parent_net $parent_x $parent_y $x $y]
   set node [new_buffer $name $::trunk_master $x $y]
   [$node findITerm A] connect $parent_net
   set out [[$node findITerm Y] getNet]
@@ -72,10 +95,11 @@ proc trunk_node {name pins depth parent_net} {
     return
   }
   set half [expr {[llength $pins] / 2}]
-  trunk_node ${name}_0 [lrange $pins 0 [expr {$half - 1}]] [expr {$depth + 1}] $out
-  trunk_node ${name}_1 [lrange $pins $half end] [expr {$depth + 1}] $out
+  trunk_node ${name}_0 [lrange $pins 0 [expr {$half - 1}]] [expr {$depth + 1}] $out $x $y
+  trunk_node ${name}_1 [lrange $pins $half end] [expr {$depth + 1}] $out $x $y
 }
-trunk_node lane_trunk $lane_pins 0 $port_net
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+trunk_node lane_trunk $lane_pins 0 $port_net $port_x [$port_box yMin]
 
 # SRAM clock pins on the nearest register's leaf
 foreach {inst_name pin_name} $::detached_clock_pins {

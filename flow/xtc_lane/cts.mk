@@ -3,16 +3,23 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_gates_at_entry.tcl
 export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # after the tree: the capture register on its own tap of fwd_clk, and the
-# gated branches more than 15 ps ahead of the mean delayed
+# gated branches more than 6 ps ahead of the mean delayed
 export CLOCK_SCRIPTS  = capture_tap.tcl balance_gated_branches.tcl
 export CAPTURE_CLOCK  = fwd_clk
 export CAPTURE_INPUTS = fe_*
 export CAPTURE_BUFFER = BUFx12f_ASAP7_75t_L
 export BALANCED_CLOCKS   = core_clk
-export BRANCH_TOLERANCE  = 15
+export BRANCH_TOLERANCE  = 6
 export BRANCH_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # timing repair against budgets that follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export PROJECT_SDC            = $(WORK_HOME)/flow.sdc
+
+# hold on input port paths, after the tree and after global routing
+export PORT_HOLD_CELL    = BUFx2_ASAP7_75t_R
+export PORT_HOLD_EXCLUDE = fe_*
+export PORT_HOLD_STEP    = 28
+export PORT_HOLD_MARGIN  = 0
+export HOLD_BUFFER_PERCENT = 20

@@ -8,6 +8,7 @@ export CLOCK_SCRIPTS    = xtc_top_clock_trunk.tcl
 export TRUNK_CLOCK      = core_clk
 export TRUNK_BLOCK      = xtc_lane
 export TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
+export TRUNK_SEGMENT    = 60
 export TRUNK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TRUNK_TOLERANCE  = 8
 export LANE_CLOCK_MEAN  = $(shell cat $(LANE_VIEWS)/xtc_lane_clock_mean.txt 2>/dev/null)
@@ -16,3 +17,10 @@ export LANE_CLOCK_MEAN  = $(shell cat $(LANE_VIEWS)/xtc_lane_clock_mean.txt 2>/d
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export PROJECT_SDC            = $(WORK_HOME)/flow.sdc
+
+# hold on input port paths, after the tree and after global routing
+export PORT_HOLD_CELL    = BUFx2_ASAP7_75t_R
+export PORT_HOLD_EXCLUDE = fe_*
+export PORT_HOLD_STEP    = 28
+export PORT_HOLD_MARGIN  = 0
+export HOLD_BUFFER_PERCENT = 60
