@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all cases test-model bench signoff-function ci signoff clean check-floorplan
+.PHONY: all cases test-model bench signoff-function ci signoff clean check-floorplan check-floorplan-top
+.PHONY: scan-shift reset-four-state flat-checks idle-power handoff
 
 all: bench
 
@@ -38,8 +39,28 @@ check-floorplan-top:
 	LEVEL=xtc_top FLOORPLAN_ODB=$(TOP_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_RESULTS)/3_place.odb \
 	  CONFIG=flow/xtc_top/floorplan.mk openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
-# routing, views and the full sign-off runs are not written yet, so the
-# sign-off target stops here rather than report a partial run as a result
+# the project's own checks on the sign-off outputs of both levels
+SIGNOFF_LANE = build/signoff/xtc_lane
+SIGNOFF_TOP = build/signoff/xtc_top
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SIGNOFF_LANE)/layout/final.v --work build/checks/scan_lane
+	$(PYTHON) scripts/scan_shift.py $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_TOP)/layout/final.v --work build/checks/scan_top
+
+reset-four-state:
+	RESET_FOUR_STATE_OUT=build/checks/reset bash scripts/reset_four_state.sh
+
+flat-checks:
+	bash scripts/flat_checks.sh
+
+idle-power:
+	bash scripts/idle_power.sh --out build/checks/idle_power
+
+# hand-off views of both levels, from the sign-off outputs
+handoff: lane-views top-final
+	bash scripts/handoff.sh
+
+# every level from this checkout to GDS, the sign-off command on each, and the
+# project's own checks
 signoff:
-	@echo "make signoff: the flow ends at placement; routing, GDS and views are still open" >&2
-	@exit 1
+	THREADS=$(THREADS) bash scripts/signoff_all.sh

@@ -20,3 +20,11 @@ set_input_delay {*}[at_mean_arrival fwd_clk] -max [expr {$clock_period - $input_
 set_input_delay {*}[at_mean_arrival fwd_clk] -min 30 [get_ports {scan_in[3]}]
 set_output_delay {*}[at_mean_arrival fwd_clk] -max [expr {$clock_period - 160}] [get_ports {scan_out[3]}]
 set_output_delay {*}[at_mean_arrival fwd_clk] -min -10 [get_ports {scan_out[3]}]
+
+# scan ports in func
+# scan_en is held at 0 in func, so no register takes scan_in, which is held
+# at 0 too, and scan_out carries nothing that is sampled; its hold stays
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

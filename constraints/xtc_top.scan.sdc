@@ -28,3 +28,11 @@ set_input_delay {*}[at_mean_arrival pclk] -max [expr {$apb_period / 2}] [get_por
 set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}[at_mean_arrival pclk] -max [expr {$apb_period / 2}] [get_ports {scan_out[7]}]
 set_output_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_out[7]}]
+
+# scan ports in func
+# scan_en is held at 0 in func, so no register takes scan_in, which is held
+# at 0 too, and scan_out carries nothing that is sampled; its hold stays
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}

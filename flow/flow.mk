@@ -4,8 +4,8 @@ FLOW_STAGE = $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/stage.sh
 # top's netlist on the placed lane's abstract instead (LANE_VIEWS_FROM=abstract).
 export LANE_VIEWS_FROM ?= views
 
-LANE_STAGES = synth floorplan place cts grt route final views abstract images images-routed
-TOP_STAGES  = synth floorplan place cts grt route final images images-routed
+LANE_STAGES = synth floorplan place cts grt route eco final views abstract images images-routed
+TOP_STAGES  = synth floorplan place cts grt route eco final images images-routed
 
 .PHONY: $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
 
@@ -28,7 +28,10 @@ lane-grt: lane-cts
 lane-route: lane-grt
 	$(FLOW_STAGE) xtc_lane route
 
-lane-final: lane-route
+lane-eco: lane-route
+	$(FLOW_STAGE) xtc_lane eco
+
+lane-final: lane-eco
 	$(FLOW_STAGE) xtc_lane final
 
 lane-views: lane-final
@@ -61,7 +64,10 @@ top-grt: top-cts
 top-route: top-grt
 	$(FLOW_STAGE) xtc_top route
 
-top-final: top-route
+top-eco: top-route
+	$(FLOW_STAGE) xtc_top eco
+
+top-final: top-eco
 	$(FLOW_STAGE) xtc_top final
 
 top-images: top-place

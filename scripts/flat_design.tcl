@@ -1,6 +1,6 @@
 # both levels linked flat in sta, for the project's own timing and clock scripts
 # env: LANE_DIR and TOP_DIR (a level's sign-off output, with layout/final.v and
-# parasitics/CORNER.spef), SDC_MODE (func or shift), CORNERS (default slow fast)
+# parasitics/SS.spef and FF.spef, as sign-off writes them), SDC_MODE (func or shift), CORNERS (default slow fast)
 
 namespace eval flat {
   variable lane_dir [expr {[info exists ::env(LANE_DIR)] ? $::env(LANE_DIR) : "build/signoff/xtc_lane"}]
@@ -83,7 +83,7 @@ if {[llength $flat::lanes] != 4} {
 # registers, and the top's file again, because a port load set after a SPEF is
 # timed wrongly until the SPEF is read again.
 foreach corner $flat::corners {
-  read_spef -name flat_$corner -corner $corner [flat::readable $flat::top_dir/parasitics/$corner.spef]
+  read_spef -name flat_$corner -corner $corner [flat::readable $flat::top_dir/parasitics/[dict get $flat::process $corner].spef]
   set libraries {}
   foreach library [get_libs *_[dict get $flat::process $corner]_*] {
     lappend libraries [get_name $library]
@@ -131,9 +131,9 @@ rename source {}
 rename flat::source_file source
 
 foreach corner $flat::corners {
-  read_spef -name flat_$corner -corner $corner $flat::top_dir/parasitics/$corner.spef
+  read_spef -name flat_$corner -corner $corner $flat::top_dir/parasitics/[dict get $flat::process $corner].spef
   foreach lane $flat::lanes {
-    read_spef -name flat_$corner -corner $corner -path $lane [flat::readable $flat::lane_dir/parasitics/$corner.spef]
+    read_spef -name flat_$corner -corner $corner -path $lane [flat::readable $flat::lane_dir/parasitics/[dict get $flat::process $corner].spef]
   }
 }
 

@@ -8,9 +8,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 lane_netlist=build/signoff/xtc_lane/layout/final.v
-lane_spef=build/signoff/xtc_lane/parasitics/slow.spef
+lane_spef=build/signoff/xtc_lane/parasitics/SS.spef
 top_netlist=build/signoff/xtc_top/layout/final.v
-top_spef=build/signoff/xtc_top/parasitics/slow.spef
+top_spef=build/signoff/xtc_top/parasitics/SS.spef
 placed=()
 idle=idle:idle_start_ns:idle_end_ns
 full=workload:traffic_start_ns:traffic_end_ns

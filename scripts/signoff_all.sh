@@ -5,38 +5,45 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+log_dir=build/signoff_all
 results=()
 failed=0
+mkdir -p "$log_dir"
 
 item() {
   local name=$1
   shift
-  local log=build/signoff_all/$name.log
+  local log=$log_dir/$name.log
   if "$@" >"$log" 2>&1; then
     results+=("pass  $name")
   else
-    results+=("FAIL  $name  (see $log)")
+    results+=("FAIL  $name  ($log)")
     failed=$((failed + 1))
   fi
-  tail -n 3 "$log"
+  tail -n 2 "$log"
 }
 
-mkdir -p build/signoff_all
-lane=build/signoff/xtc_lane
-top=build/signoff/xtc_top
+# only SIGNOFF PASS counts; OPEN exits 0 but is not signed off
+signoff_level() {
+  signoff run "signoff/$1.toml" -j "$threads" | tee "$log_dir/$1.verdict"
+  tail -n 1 "$log_dir/$1.verdict" | grep -q "^SIGNOFF PASS"
+}
 
-# layouts
-item lane_layout make lane-views NUM_CORES="$threads"
-item top_layout make top-final NUM_CORES="$threads"
+# layouts, the lane first since the top is built on its views
+item layout_lane make lane-views NUM_CORES="$threads"
+item layout_top make top-final NUM_CORES="$threads"
 
-# the sign-off command, the lane first
-item signoff_lane signoff run signoff/xtc_lane.toml -j "$threads"
-item signoff_top signoff run signoff/xtc_top.toml -j "$threads"
+# the sign-off command
+item signoff_xtc_lane signoff_level xtc_lane
+item signoff_xtc_top signoff_level xtc_top
 
 # own checks
-item scan_shift_lane python3 scripts/scan_shift.py $lane/layout/final.v --work build/signoff_all/scan_lane
-item scan_shift_top python3 scripts/scan_shift.py $lane/layout/final.v $top/layout/final.v --work build/signoff_all/scan_top
-item reset_four_state env RESET_FOUR_STATE_OUT=build/signoff_all/reset scripts/reset_four_state.sh
+item scan_shift make scan-shift
+item reset_four_state make reset-four-state
+item flat_checks make flat-checks
+item idle_power make idle-power
+item floorplan_lane make check-floorplan
+item floorplan_top make check-floorplan-top
 
 for result in "${results[@]}"; do
   echo "$result"

@@ -17,7 +17,8 @@ sdc = ["constraints/xtc_lane.sdc", "constraints/xtc_lane.scan.sdc"]
 vars = { SDC_MODE = "shift" }
 
 # port budgets of the lane, from the bus budget in the specification; an
-# input's 100 ps exclude the setup uncertainty and the lane's clock OCV
+# input's 100 ps exclude the setup uncertainty and the lane's clock OCV, and
+# an input holds 30 ps: 10 ps from the driving lane and 20 ps of top wiring
 [[timing.port]]
 name = "fe_*"
 modes = ["func"]
@@ -33,13 +34,13 @@ against = "pin"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.798]
+input_ns = [0.030, 0.798]
 output_ns = [0.0, 0.781]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 9.857]
+input_ns = [0.030, 9.857]
 output_ns = [0.0, 9.840]
 
 [[timing.port]]
@@ -52,6 +53,11 @@ load_ff = 2
 scheme = "synchroniser"
 from = ["*u_fifo*write_gray"]
 reason = "FIFO write pointer, Gray coded, into a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_fifo*write_pointer[5]"]
+reason = "the Gray pointer's top bit, which equals the binary pointer's and is merged with it in synthesis"
 
 [[crossing]]
 scheme = "qualified"

@@ -84,3 +84,64 @@ while {[llength $nets] > 0} {
   set nets [lsort -unique $next]
 }
 puts "capture tap: $removed tree buffers without loads removed"
+
+# insertion to the capture register
+# The capture flops are port registers of fwd_clk, so they must sit near the
+# mean arrival of the FIFO's write side: the tap is delayed up to
+# CAPTURE_INSERTION, below the 150 ps that the specification allows.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_master [[ord::get_db] findMaster $::env(CAPTURE_DELAY_CELL)]
+set clock_pins {}
+foreach flop $capture {
+  lappend clock_pins [get_pins [$flop getName]/CLK]
+}
+
+proc capture_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set mean [capture_mean $clock_pins]
+set before $mean
+set delays 0
+while {$mean < $::env(CAPTURE_INSERTION) && $delays < 20} {
+  set delay [odb::dbInst_create $block $delay_master capture_clock_delay_$delays]
+  set delay_net [odb::dbNet_create $block capture_clock_delay_$delays]
+  $delay_net setSigType CLOCK
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm Y] connect $delay_net
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $delay_net
+  set port_net $delay_net
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  incr delays
+  estimate_parasitics -placement
+  set mean [capture_mean $clock_pins]
+}
+puts [format "capture tap: insertion %.1f to %.1f ps with %d delay cells" $before $mean $delays]
+
+# data matched to the clock
+# Each data path from its pin to its capture flop gets delay buffers until it
+# is less than one buffer's delay below the clock's insertion at that flop.
+set added 0
+foreach flop $capture pin $clock_pins {
+  set data_pin [get_pins [$flop getName]/D]
+  set clock_arrival [get_property $pin arrival_max_rise]
+  set path [lindex [find_timing_paths -to $data_pin -path_delay max] 0]
+  set start [get_property $path startpoint]
+  set data_delay [expr {max([get_property $data_pin arrival_max_rise], [get_property $data_pin arrival_max_fall])
+                        - max([get_property $start arrival_max_rise], [get_property $start arrival_max_fall])}]
+  set count [expr {int(floor(($clock_arrival - $data_delay) / $::env(CAPTURE_DATA_STEP)))}]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $::env(CAPTURE_DATA_CELL) -net [get_nets -of_objects $data_pin] \
+      -load_pins $data_pin -buffer_name capture_data_delay_$added -net_name capture_data_delay_$added
+    incr added
+  }
+}
+estimate_parasitics -placement
+puts "capture tap: $added data delay buffers"

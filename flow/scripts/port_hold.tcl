@@ -25,5 +25,7 @@ foreach port [all_inputs -no_clocks] {
     }
   }
 }
-estimate_parasitics {*}$::env(PORT_HOLD_PARASITICS)
+if {$::env(PORT_HOLD_PARASITICS) ne ""} {
+  estimate_parasitics {*}$::env(PORT_HOLD_PARASITICS)
+}
 puts "port hold: $endpoints endpoints, $inserted buffers"

@@ -101,6 +101,22 @@ proc scan_drive_port { block port net } {
   odb::dbNet_destroy $old
 }
 
+# a flop whose data comes from an input port, through buffers at most
+proc scan_port_fed { inst } {
+  set net [[$inst findITerm D] getNet]
+  while { $net != "NULL" } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set band [expr { 5 * [$block getDbUnitsPerMicron] }]
 
@@ -148,6 +164,17 @@ dict for {clock insts} $domains {
       lappend order [dict get $follower $inst]
     }
   }
+  # Chains neither start nor end on a register behind an input port (the
+  # capture register), whose clock is set by its data pins, not by the mean
+  # arrival that the scan ports' budgets count from.
+  for { set start 0 } { $start < [llength $order] } { incr start } {
+    set previous [lindex $order [expr { $start > 0 ? $start - 1 : [llength $order] - 1 }]]
+    if { ![scan_port_fed [lindex $order $start]] && ![scan_port_fed $previous]
+         && ![dict exists $follower $previous] } {
+      break
+    }
+  }
+  set order [concat [lrange $order $start end] [lrange $order 0 [expr { $start - 1 }]]]
   dict set ordered $clock $order
 }
 

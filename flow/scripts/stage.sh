@@ -67,8 +67,12 @@ case $stage in
     previous=grt
     inputs="$flow/$level/route.mk"
     ;;
-  final)
+  eco)
     previous=route
+    inputs="$flow/$level/route.mk $(variable ECO_TCL) $flow/scripts/port_hold.tcl"
+    ;;
+  final)
+    previous=eco
     inputs="$flow/$level/route.mk $flow/scripts/bump_sources.tcl $(variable PRE_FINAL_REPORT_TCL)"
     ;;
   abstract)
@@ -145,6 +149,15 @@ case $stage in
     ;;
   route)
     orfs do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+    cp "$results/5_route.odb" "$results/5_route_unpatched.odb"
+    ;;
+  eco)
+    # the timing ECO patches the router's database, which stays as it was
+    if [ -n "$(variable ECO_TCL)" ]; then
+      orfs run RUN_SCRIPT="$(variable ECO_TCL)" RUN_LOG_NAME_STEM=5_4_eco
+    else
+      cp "$results/5_route_unpatched.odb" "$results/5_route.odb"
+    fi
     ;;
   final)
     orfs do-finish do-gds

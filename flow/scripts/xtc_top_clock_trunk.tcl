@@ -101,14 +101,20 @@ proc trunk_node {name pins depth parent_net parent_x parent_y} {
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 trunk_node lane_trunk $lane_pins 0 $port_net $port_x [$port_box yMin]
 
-# SRAM clock pins on the nearest register's leaf
+# SRAM clock pins on a leaf of their own
+# Each SRAM gets a copy of the leaf buffer that drives the register nearest
+# to its clock pins, fed from the same net and placed at the SRAM, so that
+# the SRAM is clocked with its neighbours and the leaf keeps its slew.
+set sram_pins [dict create]
 foreach {inst_name pin_name} $::detached_clock_pins {
   set inst [$block findInst $inst_name]
-  if {[[$inst getMaster] getName] eq $::env(TRUNK_BLOCK)} {
-    continue
+  if {[[$inst getMaster] getName] ne $::env(TRUNK_BLOCK)} {
+    dict lappend sram_pins $inst_name $pin_name
   }
-  set iterm [$inst findITerm $pin_name]
-  lassign [pin_xy $iterm] x y
+}
+dict for {inst_name pin_names} $sram_pins {
+  set inst [$block findInst $inst_name]
+  lassign [pin_xy [$inst findITerm [lindex $pin_names 0]]] x y
   set best ""
   set best_distance 0
   foreach other [$block getInsts] {
@@ -127,9 +133,14 @@ foreach {inst_name pin_name} $::detached_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [$best getNet]
-  puts [format "clock pin %s/%s on the leaf of %s, %.1f um away" $inst_name $pin_name \
-    [[$best getInst] getName] [expr {$best_distance / 1000.0}]]
+  set leaf [[[$best getNet] getFirstOutput] getInst]
+  set copy [new_buffer ${inst_name}_clock [$leaf getMaster] $x $y]
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect [[$copy findITerm Y] getNet]
+  }
+  puts [format "clock pins of %s on a copy of leaf %s, %.1f um from %s" $inst_name \
+    [$leaf getName] [expr {$best_distance / 1000.0}] [[$best getInst] getName]]
 }
 
 # delay the register tree to the lanes' registers

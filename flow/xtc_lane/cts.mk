@@ -23,3 +23,9 @@ export PORT_HOLD_EXCLUDE = fe_*
 export PORT_HOLD_STEP    = 28
 export PORT_HOLD_MARGIN  = 0
 export HOLD_BUFFER_PERCENT = 20
+
+# capture register insertion, and its data matched to the clock
+export CAPTURE_INSERTION  = 134
+export CAPTURE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CAPTURE_DATA_CELL  = BUFx2_ASAP7_75t_R
+export CAPTURE_DATA_STEP  = 28

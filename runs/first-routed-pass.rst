@@ -1,0 +1,105 @@
+======================================
+First routed pass of both levels, runs
+======================================
+
+lane-9 is the first routed lane and top-4 the first routed top, built on
+lane-9's views. Together they were the first pair that the sign-off command
+and the project's own flat checks could read. What they found decided the
+changes of lane-10 and top-5.
+
+Lane (lane-9)
+=============
+
+Detailed routing converged to no violations in five passes. The sign-off run
+on it passed placement, routing, DRC, LVS, grid, IR (0.39% against 0.5%),
+power, equivalence, the gate-level bench and the electrical checks, and
+failed four:
+
+::
+
+   fail setup/func/SS: -0.12557 ns (at least 0), scan_in[3] to u_front.u_fifo.capture_data[0]$_DFF_P_/SI
+   fail hold/func/SS: -0.007778 ns (at least 0), tap_wdata[1] to tap_wdata_q[1]$_DFF_P_/D; 28 of 6480 endpoints miss
+   fail port_skew/func/SS/fwd_clk: 0.12962 ns (at most 0.04705), u_front.u_fifo.capture_data[19]$_DFF_P_/CLK at 0.04974, mean 0.1794
+   fail input_delay/func: agg_delayed[0] ... [0.03, 0.798] ns against the mean clock arrival at SS (min at most 0, ...)
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_front.u_fifo.write_pointer[5] (fwd_clk) to u_front.u_control.u_write_sync.stage1[5] (core_clk)
+
+* The fwd_clk chain began on the capture register, whose tap is clocked
+  130 ps ahead of the FIFO, and scan_in[3] came from the north edge. The
+  stitcher now keeps registers behind input ports off the chain ends, and in
+  func scan_in is held at 0 by case analysis, since scan_en is 0 there.
+* The capture flops are port registers of fwd_clk, and sign-off holds them
+  within 47 ps of the clock's mean arrival, which the FIFO's write side sets
+  near 180 ps. The tap is now delayed to about 135 ps, still under the
+  specification's 150 ps, and each front-end data path gets delay buffers to
+  match it.
+* The lane's own configuration gave its inputs no hold budget; it now states
+  the 30 ps that the constraints assume.
+* Synthesis merges the top bit of the Gray write pointer with the binary
+  pointer's, so the crossing starts at write_pointer[5]. It is listed.
+
+Top (top-4)
+===========
+
+The top's trunk reached the four lane clock pins within 2 ps of each other
+(213 ps), and the register tree was delayed behind nine BUFx4 to the lanes'
+mean arrival (475 ps against 465). After the tree, hold repair inserted 2,481
+buffers, most of them ahead of the SRAM inputs, and detailed routing took
+10 minutes. A sign-off run without DRC then failed:
+
+::
+
+   fail slew/func/SS: 63 pins over; worst place2159/Y 0.4328 ns (at most 0.32)
+   fail port_buffers: 139 ports meet logic with no buffer or pad between: apb_addr[0] ...
+   fail port_skew/func/SS/core_clk: 0.049604 ns (at most 0.04705), u_output.fec_data[21]$_DFF_P_/CLK
+   fail slew/func/TT: 118.26 ps (at most 60), u_delay_line.read_data[179]$_SDFF_PN0_/CLK; 29 of 815 pins over
+   fail drop/VDD: 6.6708 % (at most 2.5), 42 mV at u_sram3.u_macro (386.932, 96.864)
+   fail unlisted/func: 7 crossings with no [[crossing]] entry: scan_in[2] (asynchronous) to u_lane0.scan_in[2] ...
+
+* The slew misses are BUFx2 drivers of the live and delayed buses, which
+  reach three lanes over 300 um. Repair now works with a 30% slew margin.
+* Port buffers had been left out for the front-end inputs' sake; every port
+  is buffered now, which delays the front-end data by about 15 ps.
+* The SRAM clock pins had been hung on the nearest register leaf, up to
+  34 um away, which slowed that leaf's edges to 118 ps. Each SRAM now gets a
+  copy of that leaf's buffer at its pins.
+* The core grid's 5.4 um M5 straps crossed each SRAM twice. The SRAMs now
+  get their own M5 straps at 1.08 um and M6 at 2.16 um, tied to M7.
+* The scan-input crossings came from a func-mode false path on scan_in,
+  which made sign-off take those ports as asynchronous; case analysis
+  replaces it.
+
+Flat checks on the pair
+=======================
+
+``scripts/flat_checks.sh`` on lane-9 and top-4 (sign-off parasitics of
+each level, lanes read with -path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+   * - flat setup, func, SS
+     - +9.1 ps
+     - 0
+   * - flat hold, func, FF
+     - -11.0 ps (5 endpoints, scan paths in the register file)
+     - 0
+   * - core_clk insertion over 9,444 registers
+     - 501.4 ps
+     - 595 ps
+   * - core_clk skew
+     - 90.8 ps
+     - 100 ps
+   * - lane clock pins
+     - within 4.5 ps
+     - 30 ps
+   * - capture insertion, spread, data against clock
+     - 59.7 ps, 4.2 ps, -34.5 ps
+     - 150, 25, 40 ps
+   * - SLVT share of the block
+     - 18.5%
+     - 35%
+
+The capture figures predate the delayed tap of lane-10.
