@@ -69,7 +69,7 @@ case $stage in
     ;;
   eco)
     previous=route
-    inputs="$flow/$level/route.mk $(variable ECO_TCL) $flow/scripts/port_hold.tcl"
+    inputs="$flow/$level/route.mk $(variable ECO_TCL) $flow/scripts/eco_apply.tcl"
     ;;
   final)
     previous=eco
@@ -155,6 +155,7 @@ case $stage in
     # the timing ECO patches the router's database, which stays as it was
     if [ -n "$(variable ECO_TCL)" ]; then
       orfs run RUN_SCRIPT="$(variable ECO_TCL)" RUN_LOG_NAME_STEM=5_4_eco
+      orfs run RUN_SCRIPT="$flow/scripts/eco_apply.tcl" RUN_LOG_NAME_STEM=5_5_eco_apply
     else
       cp "$results/5_route_unpatched.odb" "$results/5_route.odb"
     fi
