@@ -30,7 +30,8 @@ the flow leaves it unset.
      - scan shift sign-off
    * - unset
      - as func
-     - free, with an input delay of half a core_clk period
+     - free, with an input delay of half a core_clk period; the shift paths
+       into SI and from scan_en are cut for setup
      - place and route, so that the shift paths get hold repair
 
 With TIMING_VIEWS set, set_driving_cell is left out. The lane's timing views
@@ -65,6 +66,11 @@ Budgets count from the mean core_clk or pclk arrival at the level's registers
 the fwd_clk pin. T is the clock period of the mode. Every minimum delay not
 named below is 0.
 
+A lane input's 100 ps from pin to register do not include the 28 ps of setup
+uncertainty and the 15 ps of the lane's own clock OCV, which the timer adds,
+so the external delay is T - 143. A lane output holds 10 ps past the mean
+arrival and an input 30 ps, the other 20 ps coming from the top's wiring.
+
 .. list-table::
    :header-rows: 1
 
@@ -80,12 +86,12 @@ named below is 0.
      - lane_rst_n, agg_live, agg_delayed, dl_rdata, cfg_*, tap_write,
        tap_index, tap_wdata, align_go
      - core_clk
-     - input, max T - 100 (841 in func)
+     - input, min 30, max T - 143 (798 in func)
    * - xtc_lane
      - live_out, dl_wdata, dl_wen, out_data, out_valid, tap_rdata, stat_*,
        align_holding, align_running
      - core_clk
-     - output, max T - 160 (781 in func)
+     - output, min -10, max T - 160 (781 in func)
    * - xtc_lane
      - scan_in[2:0], scan_out[2:0]; scan_in[3], scan_out[3]
      - core_clk; fwd_clk
@@ -109,7 +115,9 @@ named below is 0.
      - input, max T / 2 (only the flow times them)
 
 Lane ports chain from lane to lane through the top, so the scan ports of a
-lane take the budgets of its other ports. The bus budget of 160 ps out, 500 ps
+lane take the budgets of its other ports. In func, scan_in is held at 0 by
+case analysis and scan_out is cut for setup at both levels, since scan_en is 0
+there; their hold checks stay. The bus budget of 160 ps out, 500 ps
 across the top and 100 ps in is derived in the specification, section Timing
 budgets.
 

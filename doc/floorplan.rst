@@ -195,10 +195,8 @@ Pins
    * - west
      - pclk, presetn, rst_n, apb_*, scan_*
 
-Every port that switches has a buffer. On the front-end inputs it delays the
-data by about 15 ps against fwd_clk, whose port is not buffered, which stays
-inside the 40 ps that a data pin may differ from the clock at the capture
-register.
+Port buffers are left out at the top, because the front-end pins feed the
+lanes' capture inputs directly.
 
 Power grid
 ----------

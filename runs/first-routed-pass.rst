@@ -103,3 +103,21 @@ each level, lanes read with -path):
      - 35%
 
 The capture figures predate the delayed tap of lane-10.
+
+Top at the frozen RTL (top-5 to top-7)
+======================================
+
+top-5 added the changes above and failed global routing:
+
+::
+
+   M6              492079         98997           20.12%             9 /  0 / 8131
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow lay by the first SRAM (x 90 to 96 um, y 94 to 126 um), where
+the sample buses and the register file's nets cross the SRAM band on M6, and
+the SRAM straps at 2.16 um on M6 took tracks there. top-6 kept M6 at the
+core's pitch over the SRAMs and dropped the dense M5 straps, and still
+overflowed after 30 iterations with port buffers and a 30% slew margin in
+place. top-7 returned to top-4's settings (no port buffers, no slew margin,
+the core's straps) with the SRAM clock copies and the frozen RTL.

@@ -3,10 +3,11 @@ Runs
 ====
 
 Placed runs are timed at SS with 5% derates and 28 ps of setup uncertainty,
-ideal clocks and placement parasitics, from the flow's SDC. Hold, routing
-overflow and DRC come after the clock tree and routing, which no run has
-reached yet. Overflow is that of global placement. Top timing rests on the
-lane's placed abstract and is an estimate.
+ideal clocks and placement parasitics, from the flow's SDC; overflow is that
+of global placement. From lane-5 on, figures after the tree and at global
+route are the flow's, and routed figures are the sign-off command's on the
+extracted layout (worst of func and shift, all corners). DRC counts the kit
+deck's judged markers. Top timing on a lane abstract is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,99 @@ lane's placed abstract and is an estimate.
      - 1.52% of tiles
      - not run
      - 4,049 own, 600 um2
+   * - lane-5
+     - gates at the clock entry, capture tap
+     - xtc_lane
+     - clock tree
+     - -47
+     -
+     - -58
+     -
+     - not run
+     -
+   * - lane-6
+     - SI cut in the flow, branches balanced, 798 ps input budget
+     - xtc_lane
+     - clock tree
+     - -7.2
+     -
+     - -17.4
+     -
+     - not run
+     -
+   * - lane-7
+     - port hold, 12 ps a buffer
+     - xtc_lane
+     - clock tree
+     - -58.0
+     -
+     - +9.6
+     -
+     - not run
+     -
+   * - lane-8
+     - input hold 30 ps, 28 ps a buffer
+     - xtc_lane
+     - global route
+     - -22.8
+     -
+     - +0.2
+     - 0
+     - not run
+     -
+   * - lane-9
+     - branches within 6 ps
+     - xtc_lane
+     - sign-off
+     - -125.6 (scan_in[3] to SI)
+     - -341
+     - -7.8
+     - 0
+     - 0
+     - 28,233, 3,912 um2
+   * - top-3
+     - lane views from lane-9's global route
+     - xtc_top
+     - clock tree
+     - -104 (fwd scan outputs in the flow)
+     -
+     - +9.6
+     -
+     - not run
+     -
+   * - top-4
+     - lane-9's views, trunk and delayed register tree
+     - xtc_top
+     - sign-off without DRC
+     - ok at SS
+     -
+     - -11.0 (FF)
+     - 0
+     - not run
+     - 2,481 hold buffers
+   * - lane-10
+     - delayed capture tap with matched data, chains off the capture register, VT-swap ECO
+     - xtc_lane
+     - sign-off
+     - -11.0 (shift), -8.6 (func)
+     - -35.6
+     - +2.1
+     - 0
+     - 0
+     - 28,643, 3,946 um2
+   * - top-5
+     - SRAM M5 and M6 straps, port buffers, 30% slew margin
+     - xtc_top
+     - global route (failed)
+     -
+     -
+     -
+     - 8,155 (M6)
+     - not run
+     -
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
-``taps-choice.rst`` (taps) and ``two-tap-placement.rst`` (lane-3, top-2).
+``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
+``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
+(lane-9, top-4, lane-10, top-5). ``signoff.csv`` holds the figures of the
+last recorded sign-off run, which the command's record check compares.

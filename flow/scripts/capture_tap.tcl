@@ -110,7 +110,7 @@ set before $mean
 set delays 0
 while {$mean < $::env(CAPTURE_INSERTION) && $delays < 20} {
   set delay [odb::dbInst_create $block $delay_master capture_clock_delay_$delays]
-  set delay_net [odb::dbNet_create $block capture_clock_delay_$delays]
+  set delay_net [odb::dbNet_create $block capture_clock_delay_${delays}_out]
   $delay_net setSigType CLOCK
   [$delay findITerm A] connect $port_net
   [$delay findITerm Y] connect $delay_net

@@ -8,4 +8,14 @@ proc eco_swap {name master_name} {
 }
 
 source $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
+
+# A net that shares an instance's name becomes a wire and a cell of one name
+# in the written netlist, which no reader accepts; such nets get a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "eco: net [$net getName] renamed to [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

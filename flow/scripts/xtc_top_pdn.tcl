@@ -27,13 +27,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -macro -cells xtc_lane -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# srams: dense M5 straps cross their M4 supply rails and meet M6 and M7
-# above, since the core's 5.4 um straps left two crossings an SRAM and a
-# 6.7% drop at its pins
+# srams: the M5 straps cross their M4 supply pins
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,19 @@
+name,figure,value
+xtc_lane,bench_cycles_per_codeword,15.989
+xtc_lane,bench_idle_end_ns,2993
+xtc_lane,bench_idle_start_ns,170
+xtc_lane,bench_traffic_end_ns,6178
+xtc_lane,bench_traffic_start_ns,410
+xtc_lane,cell_area_um2,3946.25
+xtc_lane,core_area_um2,6090.1
+xtc_lane,die_area_um2,6434.07
+xtc_lane,excepted_endpoints,228
+xtc_lane,exceptions,10
+xtc_lane,hold_slack_ns,0.002108
+xtc_lane,max_delays_ns,10.941
+xtc_lane,period_ns,0.941
+xtc_lane,power_mw,9.66047
+xtc_lane,setup_slack_ns,-0.011014
+xtc_lane,synth_cells,24880
+xtc_lane,timed_endpoints,13226
+xtc_lane,wire_length_um,124208

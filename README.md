@@ -11,70 +11,100 @@ and xtc_top with four 128x64 two-port SRAMs, the sample broadcast, lane
 alignment, an APB3 register file and the output to the outer RS(544,514)
 decoder.
 
-<img src="runs/xtc_top_placed.png" width="600" alt="xtc_top placed">
+<img src="runs/xtc_lane_routed.png" width="450" alt="xtc_lane routed: capture and FIFO blue, FIR orange, LMS green, decoder red">
 
-The design is **not signed off**. It is placed at both levels; clock trees,
-routing, GDS and the full `signoff` runs are still open.
+The design is **not signed off**. The lane is routed to GDS and its full
+`signoff` run in both modes leaves two checks open, listed in
+`signoff/pending` with their figures and causes. The top was routed once
+(top-4) and judged by the command without DRC; its run at the frozen RTL is
+open.
 
 ## Targets and results
 
-Figures are from commit 9ba9793 and the runs named in `runs/runs.rst`.
-Placed figures use ideal clocks and estimated wires, and the top's rest on the
-lane's placed abstract, so they are estimates.
+Figures are from the runs named in `runs/runs.rst`: lane-10 is the lane at
+commit 34a2f59 with the ECO of the next commit, lane-9 and top-4 the first
+routed pair (commit 379c9a8, top RTL before the freeze). Figures marked as
+estimates rest on that pair, on placed netlists or on the SRAM's
+typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| cells, lane | about 24,000 | 24,880 synthesized, 25,806 placed (TAPS 2) | lane-3 | chosen by `runs/taps-choice.rst` |
-| cells, in all | about 107,000 | 103,083 synthesized, 107,273 placed | lane-3, top-2 | |
-| lane setup at SS, 941 ps | slack at least 0 | +0.6 ps placed (estimate) | lane-3 | open until routed |
-| top setup at SS, 941 ps | slack at least 0 | -1.9 ps placed (estimate; a scan input at the func period) | top-2 | open until routed |
-| hold at FF and SS | slack at least 0 | not run | | open |
-| lane utilization | 58% | 57.7% | lane-3 | met |
-| top utilization, aspect | 52%, 3:1 | 51.9%, 3.0 | top-2 | met |
-| top channels | at most 12 um | 7.6 to 8.0 um | top-2 | met |
-| SLVT share | at most 35% of cells | lane 18.4%, top 9.3% placed (estimate) | lane-3, top-2 | open until routed |
-| fwd_clk insertion, spread, pin matching | 150 ps, 25 ps, 40 ps | no clock tree yet | | open |
-| core_clk skew and insertion | 100 ps, 595 ps | no clock tree yet | | open |
-| idle standard-cell power | at most 15% of full load | not measured | | open |
-| static IR drop | 0.5% lane, 2.5% top | not measured | | open |
+| cells, lane | about 24,000 | 24,880 synthesized, 28,643 routed | lane-10 | as planned (`runs/taps-choice.rst`) |
+| lane setup, SS | slack at least 0 | -8.6 ps func (6 endpoints), -11.0 ps shift (8 endpoints) | lane-10 sign-off | open, pending |
+| lane hold, SS, TT, FF | slack at least 0 | +2.1 ps | lane-10 sign-off | met |
+| lane routing, DRC, LVS | no violation | 0 router markers, 0 judged DRC markers, LVS pass | lane-10 sign-off | met |
+| lane static IR drop | 0.5% | 0.35% | lane-10 sign-off | met |
+| lane power, workload at SS | | 9.66 mW (0.54 mW leakage) | lane-10 sign-off | |
+| flat timing, both levels | slack at least 0 | setup +9.1 ps (SS), hold -11.0 ps (FF, 5 scan paths in the top) | lane-9 with top-4, estimate | open |
+| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 501.4 ps, 90.8 ps over 9,444 registers | lane-9 with top-4, estimate | met on that pair |
+| lane core_clk pins | within 30 ps | within 4.5 ps | lane-9 with top-4 | met |
+| port registers against their level's mean | 30 ps; sign-off 47 ps | 29.9 ps (core_clk); fwd_clk capture 55.4 ps at SS | own check on lane-9 with top-4; lane-10 sign-off | open (fwd_clk) |
+| capture insertion, spread, data against clock | 150, 25, 40 ps | 59.7, 4.2, -34.5 ps on lane-9; lane-10's tap is delayed to 139 ps with matched data (flow estimate) | own check, `build/checks/capture_skew.rpt` | met on lane-9 |
+| SLVT share | at most 35% of cells | lane 18.8%, top 14.2%, block 18.5% | lane-9 with top-4 | met |
+| lane utilization | 58% | 57.7% at the floorplan, 65.2% with tree and repair cells | lane-10 | met |
+| top utilization, aspect, channels | 52%, 3:1, at most 12 um | 52.0%, 3.0, 7.6 to 8.0 um | top floorplan | met |
+| top static IR drop | 2.5% | 6.7% at the SRAMs, bump feed points by the specification | top-4 sign-off | open |
+| idle standard-cell power | at most 15% of full load | 20.1% (placed, ideal clocks), 25.2% (stock trial tree) | `scripts/idle_power.sh`, estimate | open, pending |
+| scan shift through every chain | every chain passes | lane 4 of 4 chains (723, 723, 724, 1,001 flops) on lane-10's final netlist | `make scan-shift` | met for the lane |
+| four-state reset | no unknown control output | pass, 2,546 core_clk cycles | `make reset-four-state` | met |
 | bench | every run passes | 12 of 12 | `make bench` | met |
-| coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.4% | signoff coverage | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 19, top 28 and 18 | signoff mutants | met |
-| early constraint checks | sdc, constrained, exceptions | pass: lane on its placed database, top on its synthesized netlist | signoff --early | met |
+| coverage | 90% of lines and branches | lane 100% and 100%; top at least 90% | sign-off coverage, CI | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20, top 30 and 18 | sign-off mutants | met |
 
 ## Status
 
 Closed:
 
-- the specification, the port and register reference and the design review
-  table in `doc/`, including the cases of a second reading of the plan;
-- the bit-exact reference model, the generated cases and the model tests;
-- the full-size RTL with two taps per aggressor, the self-checking bench (12
-  runs, about 28 s of simulation), coverage and mutants at both levels;
-- constraints for both levels and modes, the sign-off configuration, and the
-  flow through placement at both levels with the floorplan target check.
+- the specification, interface, design review, reference model and cases;
+- the full-size RTL, the self-checking bench (12 runs), coverage and mutants
+  at both levels; RTL freeze is declared below;
+- constraints for both levels in func and shift, the flow from synthesis to
+  GDS at both levels, the lane's views per corner, the timing ECO stage;
+- the project's own checks: floorplan targets, scan shift through every chain,
+  four-state reset, flat timing, clocks through the hierarchy, capture skew,
+  cell share and utilization, idle power.
 
-Open:
+Open (each with its row in `signoff/pending` where the command judges it):
 
-- clock trees, routing, GDS, the lane's views for each corner (the placed
-  abstract gives live_out an impossible clock-to-output of -1,759 ps, so bus
-  timing through the top waits for flat timing), and the full `signoff` runs in
-  both modes; `make signoff` stops with a message until they exist;
-- the project's own scripts for skew and insertion through the hierarchy,
-  capture skew, idle power, flat timing, scan shift simulation and the
-  four-state reset simulation;
-- the register file is placed near the first SRAM rather than at the west end,
-  since the placement regions are dropped before legalization;
-- the model test of DR6 at step 4 is a listed miss (`signoff/pending`): the
-  74-word loop delay makes steps below 6 unstable, and the reset step is 7;
-- a lane whose start reaches its pins 11 or more cycles after the first lane's
-  never joins (it abandons every hold); the allowed lane skew is 4 cycles;
-- mutants that survive and still need better tests: four of the top's (the
-  first stage of a capture reset synchronizer stuck at 1, the pointer load on
-  leaving DISABLED, two group-buffer clock-gate enables) and one of the lane's
-  (a group-buffer start flag that loses its reset).
+- lane setup: 6 func paths from agg_live into the FIR's first sample
+  registers (-8.6 ps) and 8 shift paths from scan_in[0] (-11.0 ps); their
+  registers' gated branches end ahead of the reference register that the
+  input budget counts from;
+- lane fwd_clk port skew: the capture register is 55 ps from fwd_clk's mean
+  arrival against sign-off's 47 ps, because it is held under the 150 ps of
+  capture insertion while the FIFO's write side arrives at 185 ps; shortening
+  the FIFO's tree is the fix;
+- the top at the frozen RTL: top-5 and top-6 failed global routing with M6
+  overflow by the first SRAM (denser SRAM straps, then port buffers and a
+  30% slew margin), so the routed top that the sign-off command judged
+  (top-4, on lane-9's views) predates the RTL freeze by one fix; top-7, with
+  the first routed top's settings, was not finished at this commit. The
+  top's full sign-off in both modes, with DRC, is therefore open;
+- top IR drop 6.7% at the SRAMs (top-4): denser SRAM straps cut the drop but
+  overflowed M6 where the sample buses cross the SRAM band (top-5), so the
+  plan's SRAM supply needs another layout;
+- idle power 20% to 25% of full load against 15%: counters and the FIFO read
+  side keep toggling in idle, and leakage is 28% of a lane's idle power;
+- scan shift at the top, the per-lane idle-power report and flat timing on the
+  final pair wait for the top's routed netlist;
+- surviving mutants top 105 and 109 (group-buffer clock-gate enables) change
+  no output that we could find; the bench leaves both resets together in each
+  cycle of a crossing, and rst_n in each cycle of the front-end crossing,
+  untested;
+- a lane whose start reaches its pins 11 or more cycles after the first
+  lane's never joins; the allowed lane skew is 4 cycles;
+- the register file is placed near the first SRAM rather than at the west end;
+- the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
+  makes steps below 6 unstable, and the reset step is 7.
+
+## RTL freeze
+
+The RTL is frozen at commit 9152cd5. The last change before it held the
+core side's err for 32 cycles after rst_n, because a new bench case found a
+write that was performed after rst_n and still answered with apb_slverr. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 ## Tools
 
@@ -84,17 +114,23 @@ platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout
 and Python 3 with NumPy and pytest. `.ci/run` installs the Python packages.
 
 The test command is `make ci`. It runs the model tests, `signoff run --only
-lock,design,bench,mutants` at both levels, the lane through placement, the
-floorplan target check, the top's synthesis and `signoff run --early` on both
-levels, and ends with a line `N passed, M failed`.
+lock,design,bench,coverage,mutants` at both levels, the lane through
+placement, the floorplan target check, the top's synthesis on the placed
+lane's abstract and `signoff run --early` on both levels, and ends with a line
+`N passed, M failed`.
 
 | command | what it does |
 |---|---|
 | `make test-model` | reference model tests (pytest) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | builds the bench with Verilator and runs its twelve runs |
-| `make lane-place`, `make top-place` | flow through placement, rebuilt when inputs change |
-| `make check-floorplan` | floorplan and scan targets of the placed lane |
+| `make lane-views`, `make top-final` | flow to GDS (and the lane's views), rebuilt by stage when inputs change |
+| `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets of the placed levels |
+| `make scan-shift`, `make reset-four-state` | shift through every chain of the final netlists; no unknown control output after reset |
+| `make flat-checks` | flat timing, core_clk through the hierarchy, capture skew, SLVT share, utilization |
+| `make idle-power` | per-lane idle power against full load |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the per-lane reports in `build/handoff` |
+| `make signoff` | every level from this checkout to GDS, `signoff run` on each and all the checks above |
 | `make ci` | everything that CI runs |
 
 ## Contents
