@@ -121,3 +121,24 @@ core's pitch over the SRAMs and dropped the dense M5 straps, and still
 overflowed after 30 iterations with port buffers and a 30% slew margin in
 place. top-7 returned to top-4's settings (no port buffers, no slew margin,
 the core's straps) with the SRAM clock copies and the frozen RTL.
+
+top-7 routed with no violation in 6 minutes; the ECO made 7 swaps. Its
+sign-off run met setup at every corner in both modes and passed bench,
+gate-level bench, equivalence, crossings, power, routing, grid and
+coverage, and failed:
+
+::
+
+   fail lef/xtc_lane: 25 differences from the LEF that the layout was made with: pin align_go, ...
+   fail opens: 18 of 7186 nets open: net2300 (u_lane0/scan_en with no placed shape does not reach place2285/A), ...
+   fail slew/func/SS: 57 pins over; worst place2037/A 0.4477 ns (at most 0.32)
+   fail port_buffers: 139 ports meet logic with no buffer or pad between
+   fail hold/func/FF: -0.010983 ns (at least 0), u_delay_line.read_valid$_SDFF_PN0_/QN to u_delay_line.read_data[62]$_SDFF_PN0_/D
+   fail port_skew/func/SS/core_clk: 0.063372 ns (at most 0.04705), u_output.fec_data[0]$_DFF_P_/CLK
+   fail drop/VDD: 6.6684 % (at most 2.5), 42 mV at u_sram3.u_macro (386.932, 96.864)
+
+The top's floorplan (04:35) read the lane LEF of one views stage, and the
+next views stage (04:38, after the ECO renamed four nets) wrote north-edge
+pins 0.19 um away (align_go at x 23.520 in the top's database, 23.712 in the
+LEF). Why the abstract moved is not known yet. The top must be rebuilt from
+its floorplan on the current views before its opens mean anything.

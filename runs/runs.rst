@@ -172,9 +172,29 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 8,155 (M6)
      - not run
      -
+   * - top-6
+     - core pitch on M6 over the SRAMs, port buffers, slew margin
+     - xtc_top
+     - global route (failed)
+     -
+     -
+     -
+     - not converged after 30 iterations
+     - not run
+     -
+   * - top-7
+     - top-4's settings, SRAM clock copies, frozen RTL, lane-10's views
+     - xtc_top
+     - sign-off
+     - met (worst flow path -121.8, fwd scan outputs cut in sign-off)
+     -
+     - -11.0 (FF)
+     - 0
+     - see record
+     - 1,600 hold buffers
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-7). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

@@ -11,19 +11,19 @@ and xtc_top with four 128x64 two-port SRAMs, the sample broadcast, lane
 alignment, an APB3 register file and the output to the outer RS(544,514)
 decoder.
 
-<img src="runs/xtc_lane_routed.png" width="450" alt="xtc_lane routed: capture and FIFO blue, FIR orange, LMS green, decoder red">
+<img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-The design is **not signed off**. The lane is routed to GDS and its full
-`signoff` run in both modes leaves two checks open, listed in
-`signoff/pending` with their figures and causes. The top was routed once
-(top-4) and judged by the command without DRC; its run at the frozen RTL is
-open.
+The design is **not signed off**. Both levels are routed to GDS. The lane's
+full `signoff` run in both modes leaves two checks open; the top's run
+(top-7) leaves seven, among them a lane LEF that changed under it. Every
+miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Figures are from the runs named in `runs/runs.rst`: lane-10 is the lane at
-commit 34a2f59 with the ECO of the next commit, lane-9 and top-4 the first
-routed pair (commit 379c9a8, top RTL before the freeze). Figures marked as
+commit 34a2f59 with the ECO of commit 4c2f696, top-7 the top at this commit's
+flow, lane-9 and top-4 the first routed pair (commit 379c9a8, top RTL before
+the freeze). Figures marked as
 estimates rest on that pair, on placed netlists or on the SRAM's
 typical-only view.
 
@@ -45,7 +45,10 @@ typical-only view.
 | SLVT share | at most 35% of cells | lane 18.8%, top 14.2%, block 18.5% | lane-9 with top-4 | met |
 | lane utilization | 58% | 57.7% at the floorplan, 65.2% with tree and repair cells | lane-10 | met |
 | top utilization, aspect, channels | 52%, 3:1, at most 12 um | 52.0%, 3.0, 7.6 to 8.0 um | top floorplan | met |
-| top static IR drop | 2.5% | 6.7% at the SRAMs, bump feed points by the specification | top-4 sign-off | open |
+| top setup, SS, TT, FF | slack at least 0 | met in func and shift | top-7 sign-off | met |
+| top hold, FF | slack at least 0 | -11.0 ps on 15 endpoints | top-7 sign-off | open, pending |
+| top routing | no violation | 0 router markers; 18 opens at lane pins (LEF changed under the top) | top-7 sign-off | open, pending |
+| top static IR drop | 2.5% | 6.7% VDD, 6.0% VSS at the SRAMs, bump feed points by the specification | top-7 sign-off | open, pending |
 | idle standard-cell power | at most 15% of full load | 20.1% (placed, ideal clocks), 25.2% (stock trial tree) | `scripts/idle_power.sh`, estimate | open, pending |
 | scan shift through every chain | every chain passes | lane 4 of 4 chains (723, 723, 724, 1,001 flops) on lane-10's final netlist | `make scan-shift` | met for the lane |
 | four-state reset | no unknown control output | pass, 2,546 core_clk cycles | `make reset-four-state` | met |
@@ -76,12 +79,13 @@ Open (each with its row in `signoff/pending` where the command judges it):
   arrival against sign-off's 47 ps, because it is held under the 150 ps of
   capture insertion while the FIFO's write side arrives at 185 ps; shortening
   the FIFO's tree is the fix;
-- the top at the frozen RTL: top-5 and top-6 failed global routing with M6
-  overflow by the first SRAM (denser SRAM straps, then port buffers and a
-  30% slew margin), so the routed top that the sign-off command judged
-  (top-4, on lane-9's views) predates the RTL freeze by one fix; top-7, with
-  the first routed top's settings, was not finished at this commit. The
-  top's full sign-off in both modes, with DRC, is therefore open;
+- the top: top-7, at the frozen RTL, routes with no violation and meets
+  setup in both modes at every corner, but it was floorplanned on a lane
+  LEF whose north-edge pins sit 0.19 um from the current views', so its
+  sign-off finds 25 LEF differences and 18 opens at lane pins; it needs a
+  rerun from its floorplan. It also leaves hold -11.0 ps at FF on 15
+  delay-line endpoints, 57 bus-driver pins over the slew limit, 139 ports
+  without a buffer and one output register 63 ps from the mean, all listed;
 - top IR drop 6.7% at the SRAMs (top-4): denser SRAM straps cut the drop but
   overflowed M6 where the sample buses cross the SRAM band (top-5), so the
   plan's SRAM supply needs another layout;
