@@ -137,8 +137,11 @@ coverage, and failed:
    fail port_skew/func/SS/core_clk: 0.063372 ns (at most 0.04705), u_output.fec_data[0]$_DFF_P_/CLK
    fail drop/VDD: 6.6684 % (at most 2.5), 42 mV at u_sram3.u_macro (386.932, 96.864)
 
-The top's floorplan (04:35) read the lane LEF of one views stage, and the
-next views stage (04:38, after the ECO renamed four nets) wrote north-edge
-pins 0.19 um away (align_go at x 23.520 in the top's database, 23.712 in the
-LEF). Why the abstract moved is not known yet. The top must be rebuilt from
-its floorplan on the current views before its opens mean anything.
+The lane master in top-7's database is lane-9's abstract (align_go at x
+23.520 um; lane-10's database and LEF have 23.712). ORFS reads the LEFs when
+it writes the synthesis database, and the top's synthesis stage had been
+marked up to date by hand (stage.sh --stamp) while the lane views changed,
+because the netlist does not depend on them; the pins did, since lane-10
+was placed again. The stage keys were right and the stamp was not: the top
+must be rebuilt from synthesis on the current views before its opens mean
+anything, and a clean rebuild (make signoff) does so.

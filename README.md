@@ -80,10 +80,10 @@ Open (each with its row in `signoff/pending` where the command judges it):
   capture insertion while the FIFO's write side arrives at 185 ps; shortening
   the FIFO's tree is the fix;
 - the top: top-7, at the frozen RTL, routes with no violation and meets
-  setup in both modes at every corner, but it was floorplanned on a lane
-  LEF whose north-edge pins sit 0.19 um from the current views', so its
-  sign-off finds 25 LEF differences and 18 opens at lane pins; it needs a
-  rerun from its floorplan. It also leaves hold -11.0 ps at FF on 15
+  setup in both modes at every corner, but its database holds lane-9's
+  abstract, whose pins lane-10 moved (a synthesis stage marked up to date by
+  hand), so its sign-off finds 25 LEF differences and 18 opens at lane pins;
+  it needs a rebuild from synthesis. It also leaves hold -11.0 ps at FF on 15
   delay-line endpoints, 57 bus-driver pins over the slew limit, 139 ports
   without a buffer and one output register 63 ps from the mean, all listed;
 - top IR drop 6.7% at the SRAMs (top-4): denser SRAM straps cut the drop but
