@@ -145,3 +145,27 @@ because the netlist does not depend on them; the pins did, since lane-10
 was placed again. The stage keys were right and the stamp was not: the top
 must be rebuilt from synthesis on the current views before its opens mean
 anything, and a clean rebuild (make signoff) does so.
+
+top-8: the full sign-off run
+============================
+
+top-8 is the top rebuilt from synthesis on lane-10's views (flow of commit
+e6ca830). Its full `signoff run signoff/xtc_top.toml -j 8 --record` took
+14.5 minutes (DRC 865 s, mutants 694 s) and passed 25 checks, DRC, LVS,
+macros, routing, mutants and the lane-pin consistency among them. It left:
+
+::
+
+   fail hold/func/FF: -0.003232 ns (at least 0), u_regfile.u_core.tap_value[8]$_DFFE_PP_/QN to u_regfile.u_core.tap_value[9]$_DFFE_PP_/SI; 1 of 2985 endpoints miss
+   fail slew/func/SS: 83 pins over; worst _3260_/Y 0.4989 ns (at most 0.32), place2012/Y 0.3962 ns (at most 0.32)
+   fail port_buffers: 139 ports meet logic with no buffer or pad between: apb_addr[0], apb_addr[10], apb_addr[11], apb_addr[1], apb_addr[2] and 134 more
+   fail drop/VDD: 6.4913 % (at most 2.5), 40.9 mV at u_sram3.u_macro (386.932, 96.864)
+   fail drop/VSS: 5.7533 % (at most 2.5), 36.2 mV at u_sram2.u_macro (289.732, 96.48)
+   fail xtc_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+The levels item fails because the run was made in a separate checkout of
+the same commit, holding copies of both levels' results, so that the
+layouts could be worked on meanwhile; that checkout held no lane sign-off
+report. The lane's own run is open (its setup and fwd_clk port skew), so
+levels stays open until the lane passes in any case. The 18 figures of
+this run are in ``signoff.csv``.

@@ -192,9 +192,19 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - see record
      - 1,600 hold buffers
+   * - top-8
+     - top-7 rebuilt from synthesis on lane-10's views (commit e6ca830)
+     - xtc_top
+     - sign-off, full, recorded
+     - +173.5 (SS)
+     - 0.0
+     - -3.2 (FF, 1 endpoint)
+     - 0
+     - 0
+     - 3,559 at synthesis, 814 um2 own cells
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-7). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.
