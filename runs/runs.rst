@@ -203,8 +203,19 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 3,559 at synthesis, 814 um2 own cells
 
+   * - lane-11
+     - lane-10's routed database, new ECO: swaps kept only if the other side holds, fwd_clk tree one flavour faster
+     - xtc_lane
+     - sign-off, full, recorded
+     - -11.0 (shift), -1.4 (func, 3 endpoints)
+     - -13.9 (shift)
+     - +2.1
+     - 0 (routing unchanged)
+     - 0
+     - 28,643, 3,946 um2
+
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) and ``closure-pass.rst`` (lane-11 on). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

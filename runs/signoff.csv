@@ -12,7 +12,7 @@ xtc_lane,exceptions,10
 xtc_lane,hold_slack_ns,0.002108
 xtc_lane,max_delays_ns,10.941
 xtc_lane,period_ns,0.941
-xtc_lane,power_mw,9.66047
+xtc_lane,power_mw,9.72228
 xtc_lane,setup_slack_ns,-0.011014
 xtc_lane,synth_cells,24880
 xtc_lane,timed_endpoints,13226

@@ -521,8 +521,9 @@ def main():
 
     # shift simulation
     sources = []
-    for path in netlists:
-        target = work / f"{Path(path).stem}_rvt.v"
+    # both levels' netlists are final.v: the index keeps them apart
+    for index, path in enumerate(netlists):
+        target = work / f"{index}_{Path(path).stem}_rvt.v"
         normalized_netlist(path, target)
         sources.append(str(target))
     if arguments.top:

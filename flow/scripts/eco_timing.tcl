@@ -57,7 +57,8 @@ proc swap_flavour {inst step} {
   return [$master getName]
 }
 
-# cells of a path's data part, from the launch register on
+# cells of a path's data part, from the launch register on; the launch
+# register (for hold) and the capture register (for setup) come with them
 proc path_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
@@ -66,24 +67,40 @@ proc path_cells {path} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isSequential]} {
-        lappend cells $inst
-      }
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      lappend cells [$iterm getInst]
     }
   }
   return $cells
 }
 
-proc output_slack {inst side} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      return [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
-    }
+proc launch_register {path} {
+  set pin [get_property $path startpoint]
+  if {[get_property $pin is_port]} {
+    return ""
   }
-  return 0
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  return [expr {[[$inst getMaster] isSequential] ? $inst : ""}]
+}
+
+proc capture_register {path} {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  return [expr {[[$inst getMaster] isSequential] ? $inst : ""}]
+}
+
+proc endpoint_slack {endpoint side} {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay $side] 0]
+  return [get_property $path slack]
+}
+
+# worst slack and total negative slack of one side, in ps
+proc side_figures {side} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
+               [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
 
 # endpoints are collected first, since a swap invalidates the paths found
@@ -95,36 +112,57 @@ proc failing_endpoints {side limit} {
   return $endpoints
 }
 
+# A swap stays if it mends its endpoint and the other side keeps its worst
+# slack (or the margin) and its total negative slack; otherwise it is undone.
+proc try_swap {inst step endpoint side} {
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  set floor [expr {$other eq "min" ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+  lassign [side_figures $other] worst tns
+  set before [endpoint_slack $endpoint $side]
+  set old [[$inst getMaster] getName]
+  if {[swap_flavour $inst $step] eq ""} {
+    return 0
+  }
+  lassign [side_figures $other] new_worst new_tns
+  set after [endpoint_slack $endpoint $side]
+  if {$after > $before + 0.1 && $new_worst >= min($worst, $floor) && $new_tns >= $tns - 0.01} {
+    return 1
+  }
+  $inst swapMaster [[ord::get_db] findMaster $old]
+  set ::eco_swaps [lrange $::eco_swaps 0 end-1]
+  return 0
+}
+
 set ::eco_swaps {}
 set swaps 0
 set margin $::env(ECO_HOLD_MARGIN)
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   set changed 0
 
-  # hold: slower cells where setup has room
+  # hold: slower cells, the launch register first
   foreach endpoint [failing_endpoints min $margin] {
     set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
-    foreach inst [path_cells $path] {
-      if {[output_slack $inst max] > $::env(ECO_SETUP_ROOM)} {
-        if {[swap_flavour $inst 1] ne ""} {
-          incr swaps
-          incr changed
-          break
-        }
+    set launch [launch_register $path]
+    foreach inst [concat [expr {$launch eq "" ? {} : [list $launch]}] [path_cells $path]] {
+      if {[try_swap $inst 1 $endpoint min]} {
+        incr swaps
+        incr changed
+        break
       }
     }
   }
 
-  # setup: faster cells where hold has room
-  foreach endpoint [failing_endpoints max 0] {
+  # setup: faster cells, the capture register (its setup time) last; the
+  # flow's slack on port paths reads up to 11 ps over sign-off's, so setup is
+  # mended to ECO_SETUP_MARGIN ps
+  foreach endpoint [failing_endpoints max $::env(ECO_SETUP_MARGIN)] {
     set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
-    foreach inst [path_cells $path] {
-      if {[output_slack $inst min] > $::env(ECO_HOLD_ROOM)} {
-        if {[swap_flavour $inst -1] ne ""} {
-          incr swaps
-          incr changed
-          break
-        }
+    set capture [capture_register $path]
+    foreach inst [concat [path_cells $path] [expr {$capture eq "" ? {} : [list $capture]}]] {
+      if {[try_swap $inst -1 $endpoint max]} {
+        incr swaps
+        incr changed
+        break
       }
     }
   }
@@ -132,6 +170,108 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   puts "eco: round $round, $changed swaps"
   if {$changed == 0} {
     break
+  }
+}
+
+# capture register against its clock's mean arrival
+# The capture flops hang on a tap of their own (capture_tap.tcl), held under
+# the specification's capture insertion. The clock's other tree cells are
+# swapped faster and then the tap's delay cells slower, one at a time in the
+# order of ECO_CAPTURE_CELLS, until the flops lie within ECO_CAPTURE_SKEW of the mean
+# arrival of all registers of the clock, or reach ECO_CAPTURE_MAX.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {[env_var_exists_and_non_empty ECO_CAPTURE_CELLS]} {
+  set block [ord::get_db_block]
+  set tap [$block findNet $::env(ECO_CAPTURE_NET)]
+  set capture_pins {}
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend capture_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set clock_pins [all_registers -clock $::env(ECO_CAPTURE_CLOCK) -clock_pins]
+  set cells {}
+  foreach pattern $::env(ECO_CAPTURE_CELLS) {
+    lappend cells {*}[lsort -dictionary [lmap inst [$block getInsts] {
+      expr {[string match $pattern [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+  }
+  set capture [mean_arrival $capture_pins]
+  set mean [mean_arrival $clock_pins]
+  puts [format "eco: capture %.1f ps, mean of %d %s registers %.1f ps, %d delay cells" \
+    $capture [llength $clock_pins] $::env(ECO_CAPTURE_CLOCK) $mean [llength $cells]]
+
+  # first the rest of the clock's tree one flavour faster, from its root
+  # down, which brings the mean towards the capture register; a swap stays
+  # if hold keeps its worst slack (or the margin) and setup its total
+  set nets [list [[$block findBTerm $::env(ECO_CAPTURE_CLOCK)] getNet]]
+  while {[llength $nets] > 0 && $mean - $capture > $::env(ECO_CAPTURE_SKEW)} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]
+            || [lsearch -exact $cells [$inst getName]] >= 0} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+        if {$mean - $capture <= $::env(ECO_CAPTURE_SKEW)} {
+          continue
+        }
+        lassign [side_figures min] worst_hold hold_tns
+        lassign [side_figures max] worst_setup setup_tns
+        set old [[$inst getMaster] getName]
+        if {[swap_flavour $inst -1] eq ""} {
+          continue
+        }
+        lassign [side_figures min] new_hold new_hold_tns
+        lassign [side_figures max] new_setup new_setup_tns
+        set new_mean [mean_arrival $clock_pins]
+        if {$new_mean < $mean && $new_hold >= min($worst_hold, $margin) && $new_hold_tns >= $hold_tns - 0.01
+            && $new_setup >= min($worst_setup, 0.0) && $new_setup_tns >= $setup_tns - 0.01} {
+          incr swaps
+          set mean $new_mean
+          set capture [mean_arrival $capture_pins]
+          puts [format "eco: %s to %s, capture %.1f ps, mean %.1f ps" [$inst getName] [[$inst getMaster] getName] $capture $mean]
+        } else {
+          $inst swapMaster [[ord::get_db] findMaster $old]
+          set ::eco_swaps [lrange $::eco_swaps 0 end-1]
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+
+  # then the capture tap's delay cells slower
+  foreach name $cells {
+    if {$mean - $capture <= $::env(ECO_CAPTURE_SKEW)} {
+      break
+    }
+    set inst [$block findInst $name]
+    set old [[$inst getMaster] getName]
+    if {[swap_flavour $inst 1] eq ""} {
+      continue
+    }
+    if {[mean_arrival $capture_pins] > $::env(ECO_CAPTURE_MAX)} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      set ::eco_swaps [lrange $::eco_swaps 0 end-1]
+      continue
+    }
+    incr swaps
+    set capture [mean_arrival $capture_pins]
+    set mean [mean_arrival $clock_pins]
+    puts [format "eco: %s to %s, capture %.1f ps, mean %.1f ps" $name [[$inst getMaster] getName] $capture $mean]
   }
 }
 

@@ -3,9 +3,27 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_port_hold.tcl
 
 
-# timing ECO on the routed database, by threshold-voltage swaps only
+# timing ECO on the routed database, by threshold-voltage swaps only: a swap
+# stays if it mends its endpoint and the other side keeps its worst slack
+# (hold at least ECO_HOLD_MARGIN ps) and its total negative slack
 export ECO_TCL         = $(FLOW_SCRIPTS)/eco_timing.tcl
 export ECO_ROUNDS      = 6
 export ECO_HOLD_MARGIN = 3
-export ECO_SETUP_ROOM  = 40
-export ECO_HOLD_ROOM   = 20
+# setup is mended to ECO_SETUP_MARGIN ps, since the flow read the lane's
+# port paths up to 11 ps better than sign-off did (lane-11)
+export ECO_SETUP_MARGIN = 15
+
+# the capture register within ECO_CAPTURE_SKEW ps of fwd_clk's mean arrival:
+# first the FIFO write side's tree cells one flavour faster from the root,
+# then the capture tap's delay cells slower up to ECO_CAPTURE_MAX ps. Both
+# are the flow's figures (late, slow corner, derated), which read the
+# capture at 134.7 ps and the mean at 202.3 where sign-off read 129.8 and
+# 185.1 (lane-10): 48 here is about 40 there, against sign-off's 47. The
+# project's capture check, from the top's pins through the top's wires, read
+# 146.8 ps where the flow read 134.7, so 136 leaves the tap as it is, below
+# the specification's 150 ps
+export ECO_CAPTURE_CELLS = capture_clock_delay_* capture_clock_buffer
+export ECO_CAPTURE_NET   = capture_clock
+export ECO_CAPTURE_CLOCK = fwd_clk
+export ECO_CAPTURE_SKEW  = 48
+export ECO_CAPTURE_MAX   = 136

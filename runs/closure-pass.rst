@@ -1,0 +1,141 @@
+=============================================
+Closure pass: lane-11, top-9 and the SRAM drop
+=============================================
+
+Runs after the first full pass (``first-routed-pass.rst``): the lane's
+routed database with a new timing ECO (lane-11), the top's supply grid
+studied on its floorplan, a repair ECO tried on the routed top-8, and the
+top rebuilt on lane-11's views (top-9).
+
+The SRAM drop on the top's floorplan
+====================================
+
+top-8's sign-off read 6.49% (40.9 mV) on VDD and 5.75% (36.2 mV) on VSS, both
+at an SRAM's supply pin. The sign-off's own currents (``ir/VDD.current.csv``
+of that run) put the path from the nearest bump of u_sram3 as: the M9 strap
+at x 375.76 um down from the bump (3.6 mA), one M8 strap at y 95.4 um, one M7
+strap at x 382.8 um, the core's M6 straps, and a single M5 strap at x 386.05
+um carrying 2.5 to 3.0 mA through each M5 to M6 via. With 21.6 um between
+straps of a rail on M8 and M9, a 16 um bump pad covers one strap, and an
+SRAM, 8.4 um wide, is crossed by one or two M5 straps of each rail.
+
+Variants of the grid were compared outside the flow, on the top's floorplan
+database with only the SRAMs drawing current (6 mW each, the locked
+``power.macro_mw``), the feed points made by ``bump_sources.tcl`` from each
+variant's M9 straps, and OpenROAD's analyze_power_grid. These figures are
+estimates for comparison, not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - VDD drop, mV
+     - VSS drop, mV
+   * - v0: the top-8 grid
+     - 40.5
+     - 35.6
+   * - v1: M5 straps at 1.08 um over the SRAMs
+     - 31.8
+     - 24.5
+   * - v2: v1 and M7 straps at 2.7 um over the SRAMs
+     - 32.7
+     - 21.5
+   * - v3: v2 and M6 straps at 2.16 um over the SRAMs
+     - 48.2
+     - 27.3
+   * - v4: v1 and M8, M9 at a 5.4 um pitch
+     - 14.2
+     - 12.7
+   * - v5: v1 and M8, M9 at a 10.8 um pitch
+     - 20.4
+     - 15.6
+   * - v6: v4 and M7 at a 5.4 um pitch everywhere
+     - 10.2
+     - 8.5
+   * - v7: v4 and M7 straps at 2.7 um over the SRAMs
+     - 9.25
+     - 8.06
+   * - v8: v4 without the M5 straps over the SRAMs
+     - 24.5
+     - 24.3
+
+v0 reads within 0.6 mV of sign-off's figures for top-8, so the drop is
+nearly all the SRAMs' own. The limit is 2.5%, 15.75 mV. The upper mesh
+(M8 and M9, which carry no signal) decides most of it, and the M5 straps
+over the SRAMs the rest; a macro grid of its own on M6 (v3) cut the core's
+M6 straps there and made the drop worse. The flow takes v7
+(``flow/scripts/xtc_top_pdn.tcl``): M6 keeps the core's pitch, as the buses
+cross the SRAM band on M6.
+
+A repair ECO on the routed top
+==============================
+
+``flow/scripts/eco_repair.tcl`` runs the resizer on the routed database
+against the extracted parasitics (repair_design, then setup and hold
+repair), legalizes only new and resized cells, and routes again. It was
+tried on a copy of top-8's routed database with a 10% slew margin (4
+threads, 16 minutes):
+
+::
+
+   [INFO RSZ-0034] Found 152 slew violations.
+   [INFO RSZ-0039] Resized 56 instances.
+   [INFO RSZ-0038] Inserted 10 buffers in 131 nets.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco repair: 68 new, resized or moved cells, 0 removed, 141 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+
+The flow's slew report went from 83 pins over 320 ps (worst 499 ps) to 21
+(worst 334.5 ps), and hold from -3.2 to +0.9 ps. The detailed router took
+every net's guides from the incremental global route and routed the whole
+top again, so all wires moved and a 10% margin was not enough; the top's
+ECO now aims 30% under the limit. On the lane, whose full detailed route
+took 56 minutes, the same repair was stopped, and the lane's ECO stays with
+threshold-voltage swaps.
+
+lane-11: the lane's ECO with checked swaps
+==========================================
+
+lane-10 was open on setup (-8.6 ps func on 6 endpoints, -11.0 ps shift on
+8) and on fwd_clk's port skew (the capture register at 129.8 ps, 55.4 ps
+from the mean of 185.1 against 47). lane-11 keeps lane-10's routed
+database and changes only ``flow/scripts/eco_timing.tcl``:
+
+- a swap now stays only if it mends its endpoint and the other side keeps
+  its worst slack (or the 3 ps hold margin) and its total negative slack;
+  lane-10's ECO instead barred any cell with less than 20 ps of hold room,
+  which ruled out the port paths' cells. The launch register (for hold)
+  and the capture register (for its setup time) are candidates too;
+- the fwd_clk tree cells other than the capture tap are swapped one
+  flavour faster from the root down until the capture register lies within
+  48 ps of the mean in the flow's figures. The tap's delay cells could be
+  swapped slower too, but the project's capture check already read 146.8 ps
+  from the top's pins (lane-10 with top-8), so they stay.
+
+The ECO's log (``5_4_eco.log``):
+
+::
+
+   eco: round 0, 53 swaps
+   eco: round 1, 6 swaps
+   eco: capture 134.7 ps, mean of 1003 fwd_clk registers 202.3 ps, 5 delay cells
+   eco: clkbuf_0_fwd_clk to BUFx12f_ASAP7_75t_SL, capture 134.9 ps, mean 197.3 ps
+   ...
+   eco: clkbuf_2_0__f_fwd_clk_regs to BUFx12f_ASAP7_75t_SL, capture 134.9 ps, mean 186.6 ps
+   eco: 91 threshold-voltage swaps
+   worst slack max 0.06
+   worst slack min 0.38
+
+Its full sign-off run (``signoff run signoff/xtc_lane.toml -j 5 --record``,
+11 minutes) passed 24 checks and read:
+
+::
+
+   port_skew/func/SS/fwd_clk pass 0.040866 ns (at most 0.04705), u_front.u_fifo.capture_data[20]$_DFF_P_/CLK at 0.13, mean 0.1709
+   fail setup/func/SS: -0.001365 ns (at least 0), agg_live[63] to u_fir.slot_g[1].aggressor_g[2].tap_g[0].sample[0]$_DFF_P_/D; 3 of 6482 endpoints miss
+   fail setup/shift/SS: -0.011014 ns (at least 0), scan_in[0] to u_decoder.entry_g[9].pairs[0]$_DFF_P_/SI; 5 of 6486 endpoints miss
+
+The port skew is met; clocks failed only on the pending row that no longer
+had a miss under it, which is removed. The flow read the remaining port
+paths at +0.06 ps and better, sign-off up to 11 ps worse, so the next ECO
+mends setup to 15 ps in the flow's figures (lane-12).
