@@ -6,19 +6,32 @@ set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period / 2}] $scan_controls
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_controls
 
+# chain budgets
+# Chains run from lane to lane, so in the flow (at the func period) their
+# ports have the budgets of the other lane ports. In shift the chains shift
+# at the 10 ns shift clock, and the wire from one lane's scan_out to the next
+# lane's scan_in takes half a period on each side, as the top gives its
+# tester ports.
+if {$sdc_mode eq "shift"} {
+  set scan_in_max [expr {$clock_period / 2}]
+  set scan_out_max [expr {$clock_period / 2}]
+} else {
+  set scan_in_max [expr {$clock_period - $input_budget}]
+  set scan_out_max [expr {$clock_period - 160}]
+}
+
 # core_clk chains
-# chains run from lane to lane, so their ports have the budgets of the other lane ports
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period - $input_budget}] $core_scan_in
+set_input_delay {*}[at_mean_arrival core_clk] -max $scan_in_max $core_scan_in
 set_input_delay {*}[at_mean_arrival core_clk] -min 30 $core_scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}[at_mean_arrival core_clk] -max [expr {$clock_period - 160}] $core_scan_out
+set_output_delay {*}[at_mean_arrival core_clk] -max $scan_out_max $core_scan_out
 set_output_delay {*}[at_mean_arrival core_clk] -min -10 $core_scan_out
 
 # fwd_clk chain
-set_input_delay {*}[at_mean_arrival fwd_clk] -max [expr {$clock_period - $input_budget}] [get_ports {scan_in[3]}]
+set_input_delay {*}[at_mean_arrival fwd_clk] -max $scan_in_max [get_ports {scan_in[3]}]
 set_input_delay {*}[at_mean_arrival fwd_clk] -min 30 [get_ports {scan_in[3]}]
-set_output_delay {*}[at_mean_arrival fwd_clk] -max [expr {$clock_period - 160}] [get_ports {scan_out[3]}]
+set_output_delay {*}[at_mean_arrival fwd_clk] -max $scan_out_max [get_ports {scan_out[3]}]
 set_output_delay {*}[at_mean_arrival fwd_clk] -min -10 [get_ports {scan_out[3]}]
 
 # scan ports in func

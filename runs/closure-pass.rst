@@ -139,3 +139,45 @@ The port skew is met; clocks failed only on the pending row that no longer
 had a miss under it, which is removed. The flow read the remaining port
 paths at +0.06 ps and better, sign-off up to 11 ps worse, so the next ECO
 mends setup to 15 ps in the flow's figures (lane-12).
+
+lane-12 and lane-13: the lane signed off
+========================================
+
+lane-12 mends setup to 15 ps in the flow's figures (``ECO_SETUP_MARGIN``),
+which took 852 swaps over six rounds and left the flow's worst setup at
++3.98 ps. Its sign-off run, stopped after the timing checks, read func
+setup met and shift setup still at -11.0 ps on 2 endpoints:
+
+::
+
+   fail setup/shift/SS: -0.011014 ns (at least 0), scan_in[0] to u_decoder.entry_g[9].pairs[0]$_DFF_P_/SI; 2 of 6486 endpoints miss
+
+The path is scan_in[0] through its port buffer (36 ps, SLVT already) and
+21 ps of wire to the decoder's first scan flop, against the lane's
+functional input budget of 143 ps, which the shift mode applied to a 10 ns
+shift clock (input external delay 9.857 ns). The flow does not time shift
+paths into scan inputs (they are cut for setup in the flow's mode), so no
+ECO saw it. In shift the chains run from lane to lane through the top at
+the shift clock; the scan ports now take half the period on each side, as
+the top already gives its tester ports (``constraints/xtc_lane.scan.sdc``,
+``[[timing.port]] scan_*`` in ``signoff/xtc_lane.toml``). The flow's own
+mode keeps the functional budgets, so the layout is unchanged. The top's
+flat shift timing had read +232.4 ps on the lane-to-lane chain paths
+(lane-10 with top-8).
+
+lane-13 is lane-12 with those budgets; its ECO also checks each capture
+flop's data against its clock (``ECO_CAPTURE_MATCH`` 30 ps in the flow's
+figures) and found the data at most 24.2 ps below the clock, so no cell
+changed. Its full sign-off run (11 minutes):
+
+::
+
+   PASS  slack        36 of 36 items passed, 264 s
+   PASS  drc          3 of 3 items passed, 594 s
+   PASS  mutants      2 of 2 items passed, 623 s
+   SIGNOFF PASS xtc_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Figures: setup +5.6 ps (SS), hold +0.8 ps (FF), fwd_clk port skew 40.9 ps
+(capture 130.0 ps, mean 170.9 ps), IR 0.35% VDD and 0.37% VSS, power 9.79
+mW with 0.56 mW leakage (9.72 mW at lane-11: the swaps to faster flavours
+cost 23 uW of leakage).

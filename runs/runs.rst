@@ -214,6 +214,27 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 28,643, 3,946 um2
 
+   * - lane-12
+     - lane-11 with setup mended to 15 ps in the flow's figures
+     - xtc_lane
+     - sign-off, stopped
+     - func met, -11.0 (shift, 2 endpoints)
+     -
+     -
+     - 0 (routing unchanged)
+     - not reached
+     - 852 swaps
+   * - lane-13
+     - lane-12, shift budgets of the scan ports at half the 10 ns shift period
+     - xtc_lane
+     - sign-off, full, recorded: SIGNOFF PASS
+     - +5.6
+     - 0.0
+     - +0.8 (FF)
+     - 0 (routing unchanged)
+     - 0
+     - 28,643, 3,946 um2
+
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``

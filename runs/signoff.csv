@@ -9,11 +9,11 @@ xtc_lane,core_area_um2,6090.1
 xtc_lane,die_area_um2,6434.07
 xtc_lane,excepted_endpoints,228
 xtc_lane,exceptions,10
-xtc_lane,hold_slack_ns,0.002108
+xtc_lane,hold_slack_ns,0.000845
 xtc_lane,max_delays_ns,10.941
 xtc_lane,period_ns,0.941
-xtc_lane,power_mw,9.72228
-xtc_lane,setup_slack_ns,-0.011014
+xtc_lane,power_mw,9.78571
+xtc_lane,setup_slack_ns,0.005565
 xtc_lane,synth_cells,24880
 xtc_lane,timed_endpoints,13226
 xtc_lane,wire_length_um,124208

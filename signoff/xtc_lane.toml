@@ -37,6 +37,15 @@ modes = ["func"]
 input_ns = [0.030, 0.798]
 output_ns = [0.0, 0.781]
 
+# in shift the chains run from lane to lane at the 10 ns shift clock, and
+# the wire between one lane's scan_out and the next scan_in takes half a
+# period on each side (constraints/xtc_lane.scan.sdc)
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.030, 5.0]
+output_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

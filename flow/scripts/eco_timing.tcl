@@ -273,6 +273,53 @@ if {[env_var_exists_and_non_empty ECO_CAPTURE_CELLS]} {
     set mean [mean_arrival $clock_pins]
     puts [format "eco: %s to %s, capture %.1f ps, mean %.1f ps" $name [[$inst getMaster] getName] $capture $mean]
   }
+
+  # last, each capture flop's data: its pin-to-D delay may lie at most
+  # ECO_CAPTURE_MATCH ps below the flop's clock insertion, so the data
+  # path's cells are swapped slower while setup keeps its worst slack and
+  # its total negative slack
+  set slowed 0
+  foreach clock_pin $capture_pins {
+    set flop [get_property $clock_pin full_name]
+    set flop [string range $flop 0 [expr {[string last / $flop] - 1}]]
+    set data_pin [get_pins $flop/D]
+    set path [lindex [find_timing_paths -to $data_pin -path_delay max] 0]
+    set start [get_property $path startpoint]
+    proc data_delay {data_pin start} {
+      return [expr {max([get_property $data_pin arrival_max_rise], [get_property $data_pin arrival_max_fall])
+                    - max([get_property $start arrival_max_rise], [get_property $start arrival_max_fall])}]
+    }
+    foreach inst [path_cells $path] {
+      set gap [expr {[get_property $clock_pin arrival_max_rise] - [data_delay $data_pin $start]}]
+      if {$gap <= $::env(ECO_CAPTURE_MATCH)} {
+        break
+      }
+      lassign [side_figures max] worst_setup setup_tns
+      set old [[$inst getMaster] getName]
+      if {[swap_flavour $inst 1] eq ""} {
+        continue
+      }
+      lassign [side_figures max] new_setup new_setup_tns
+      set new_gap [expr {[get_property $clock_pin arrival_max_rise] - [data_delay $data_pin $start]}]
+      if {$new_gap < $gap && $new_setup >= min($worst_setup, 0.0) && $new_setup_tns >= $setup_tns - 0.01} {
+        incr swaps
+        incr slowed
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        set ::eco_swaps [lrange $::eco_swaps 0 end-1]
+      }
+    }
+  }
+  set worst_gap -1e9
+  foreach clock_pin $capture_pins {
+    set flop [get_property $clock_pin full_name]
+    set flop [string range $flop 0 [expr {[string last / $flop] - 1}]]
+    set data_pin [get_pins $flop/D]
+    set path [lindex [find_timing_paths -to $data_pin -path_delay max] 0]
+    set gap [expr {[get_property $clock_pin arrival_max_rise] - [data_delay $data_pin [get_property $path startpoint]]}]
+    set worst_gap [expr {max($worst_gap, $gap)}]
+  }
+  puts [format "eco: %d capture data cells slower; data at most %.1f ps below the clock" $slowed $worst_gap]
 }
 
 puts "eco: $swaps threshold-voltage swaps"

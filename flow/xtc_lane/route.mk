@@ -27,3 +27,9 @@ export ECO_CAPTURE_NET   = capture_clock
 export ECO_CAPTURE_CLOCK = fwd_clk
 export ECO_CAPTURE_SKEW  = 48
 export ECO_CAPTURE_MAX   = 136
+
+# then each capture flop's data pin-to-D delay within ECO_CAPTURE_MATCH ps
+# below its clock's insertion, by slower data cells: the project's check
+# read the data up to 45.3 ps ahead from the top's pins (lane-10 with top-8),
+# against the specification's 40
+export ECO_CAPTURE_MATCH = 30
