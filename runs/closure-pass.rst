@@ -181,3 +181,59 @@ Figures: setup +5.6 ps (SS), hold +0.8 ps (FF), fwd_clk port skew 40.9 ps
 (capture 130.0 ps, mean 170.9 ps), IR 0.35% VDD and 0.37% VSS, power 9.79
 mW with 0.56 mW leakage (9.72 mW at lane-11: the swaps to faster flavours
 cost 23 uW of leakage).
+
+top-9: the top on the new grid, with the repair ECO
+===================================================
+
+top-9 rebuilds the top from synthesis on lane-11's views (the stage chain
+waited for lane-12's views; the lane LEF did not change) with the v7
+grid and the repair ECO in its eco stage (``ECO_REPAIR_TCL``, 30% slew
+margin). Its first try also buffered every port (``DONT_BUFFER_PORTS = 0``)
+and failed global routing:
+
+::
+
+   M6              489906        104944           21.42%            12 /  0 / 7668
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All 149 congested tiles lay at x 90 to 100 um, y 70 to 130 um: the first
+SRAM's west side, where the register file's cells stand in a column and
+its nets, the sample buses and the SRAM's read data cross the SRAM band
+horizontally; over the SRAM only M6 runs east-west. This is the overflow of
+top-5 and top-6 too, so the port buffers are out again and
+``port_buffers`` stays open. Without them, global routing passed (303 s),
+detailed routing took 577 s, and the ECO (754 s) read:
+
+::
+
+   [INFO RSZ-0034] Found 308 slew violations.
+   [INFO RSZ-0039] Resized 216 instances.
+   [INFO RSZ-0038] Inserted 43 buffers in 204 nets.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco repair: 260 new, resized or moved cells, 0 removed, 549 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its full sign-off run (13 minutes, judged with lane-13's views and GDS):
+
+::
+
+   ir drop/VDD pass 1.4863 % (at most 2.5), 9.36 mV at u_sram3.u_macro (386.932, 96.864)
+   ir drop/VSS pass 1.2983 % (at most 2.5), 8.18 mV at u_sram3.u_macro (386.932, 96.48)
+   electrical slew/func/SS pass 0 pins over; worst u_regfile.u_core.data[11]$_DFFE_PP_/D 0.3009 ns (at most 0.32)
+   slack hold/func/FF pass 0.000616 ns (at least 0), u_delay_line.read_data[25]$_SDFF_PN0_/QN to u_lane0/dl_rdata[25]
+   slack setup/func/SS pass 0.086669 ns (at least 0), u_lane2/live_out[20] to u_lane0/agg_live[48]
+   PASS  levels       1 of 1 items passed, 0 s
+   fail port_buffers: 139 ports meet logic with no buffer or pad between
+   fail port_skew/func/SS/core_clk: 0.067624 ns (at most 0.04705), u_output.fec_data[4]$_DFF_P_/CLK at 0.4645, mean 0.3968; 1 of 36 port registers over
+
+The drop at the SRAMs fell from 6.49% to 1.49%, as the floorplan study
+estimated (9.25 mV), and the slew and hold misses are gone; the three
+pending rows with nothing left under them are removed. The new miss is one
+port register: fec_data[4], placed at (105.6, 66.7) um among delay-line
+registers, hangs on clkbuf_leaf_1_core_clk, which stands 129 um from its
+driver (the repair buffer wire2318 at x 234 um, which feeds eleven leaf
+buffers from x 105 to 185 um); the leaf alone takes 105 ps. Its seven
+neighbours fec_data[0] to [7], 21 um away on clkbuf_leaf_30_core_clk, are
+within the limit. The repair ECO now moves such a port register to the
+clock net of the nearest register near the mean (``ECO_PORT_SKEW``), in
+top-10.

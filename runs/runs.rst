@@ -235,6 +235,17 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 28,643, 3,946 um2
 
+   * - top-9
+     - lane-11's views, SRAM and upper supply grid (v7), repair ECO on the routed top with a 30% slew margin; port buffers overflowed global route and were left out
+     - xtc_top
+     - sign-off, full, recorded
+     - +86.7 (SS)
+     - 0.0
+     - +0.6 (FF)
+     - 0 (7,668 on M6 with port buffers)
+     - 0
+     - 3,559 at synthesis, 821 um2 own cells
+
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``

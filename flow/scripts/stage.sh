@@ -69,7 +69,7 @@ case $stage in
     ;;
   eco)
     previous=route
-    inputs="$flow/$level/route.mk $(variable ECO_TCL) $flow/scripts/eco_apply.tcl"
+    inputs="$flow/$level/route.mk $(variable ECO_TCL) $flow/scripts/eco_apply.tcl $(variable ECO_REPAIR_TCL)"
     ;;
   final)
     previous=eco
@@ -156,6 +156,10 @@ case $stage in
     if [ -n "$(variable ECO_TCL)" ]; then
       orfs run RUN_SCRIPT="$(variable ECO_TCL)" RUN_LOG_NAME_STEM=5_4_eco
       orfs run RUN_SCRIPT="$flow/scripts/eco_apply.tcl" RUN_LOG_NAME_STEM=5_5_eco_apply
+      # then the resizer's repair, with the changed nets routed again
+      if [ -n "$(variable ECO_REPAIR_TCL)" ]; then
+        orfs run RUN_SCRIPT="$(variable ECO_REPAIR_TCL)" RUN_LOG_NAME_STEM=5_6_eco_repair
+      fi
     else
       cp "$results/5_route_unpatched.odb" "$results/5_route.odb"
     fi

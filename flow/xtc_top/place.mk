@@ -3,9 +3,12 @@ export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/xtc_top_pins.tcl
 
-# the front-end pins feed the lanes' capture inputs straight, and a port
-# buffer there would unbalance the data against fwd_clk; with buffers on the
-# other ports, global routing overflowed M6 by the first SRAM (top-5, top-6)
+# The front-end pins feed the lanes' capture inputs straight, and a port
+# buffer there would unbalance the data against fwd_clk. With buffers on
+# every port, global routing overflowed M6 at the first SRAM's west side
+# (x 90 to 100 um, y 70 to 130 um: 7,668 in top-9, and in top-5 and top-6),
+# where the register file's and the sample buses' nets cross the SRAM band;
+# so no port gets one, and the sign-off's port_buffers item stays open.
 export DONT_BUFFER_PORTS = 1
 
 # the top's core_clk flops extend the lanes' core_clk chains, the fwd_clk

@@ -13,5 +13,18 @@ export BUMP_SOURCES_FILE = $(REPO_DIR)/signoff/xtc_top.power.toml
 export ECO_TCL         = $(FLOW_SCRIPTS)/eco_timing.tcl
 export ECO_ROUNDS      = 6
 export ECO_HOLD_MARGIN = 3
-export ECO_SETUP_ROOM  = 40
-export ECO_HOLD_ROOM   = 20
+export ECO_SETUP_MARGIN = 0
+
+# then a repair on the routed database against the extracted parasitics:
+# the bus drivers' slew reads up to 500 ps routed where placement estimated
+# it under 320, so the repair aims ECO_SLEW_MARGIN percent under the limit
+# (at 10% the rerouted nets still left 21 pins up to 335 ps)
+export ECO_REPAIR_TCL       = $(FLOW_SCRIPTS)/eco_repair.tcl
+export ECO_SLEW_MARGIN      = 30
+export ECO_CAP_MARGIN       = 10
+export ECO_ROUTE_ITERATIONS = 64
+
+# and core_clk port registers more than ECO_PORT_SKEW ps from the mean (the
+# flow's figures) move to the clock net of the nearest register near it
+export ECO_PORT_CLOCKS = core_clk
+export ECO_PORT_SKEW   = 40

@@ -1,0 +1,190 @@
+# repair ECO on the routed database
+# After the threshold-voltage swaps, the slew, capacitance, setup and hold
+# misses that remain against the extracted parasitics are repaired by the
+# resizer: buffers are added and cells resized, only new and resized cells
+# move, and only the nets whose pins changed or moved are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc eco_report {when} {
+  puts "eco repair: $when"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report before
+
+set block [ord::get_db_block]
+
+# cells as they were, by name: master and location
+array set was {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  set was([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# port registers near their clock's mean arrival
+# A register on a port path whose clock pin lies more than ECO_PORT_SKEW ps
+# from the mean arrival of its clock's registers moves to the clock net of
+# the nearest register of that clock whose arrival lies within half that.
+# The tree builder can leave a port register on a leaf buffer far from its
+# driver (top-9: fec_data[4] 68 ps late on a leaf 129 um from its driver,
+# while its neighbours 21 um away were on time).
+proc register_of {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  return [expr {[[$inst getMaster] isSequential] ? $inst : ""}]
+}
+set ::eco_nets {}
+if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
+  foreach clock_name $::env(ECO_PORT_CLOCKS) {
+    set clock_pins [all_registers -clock $clock_name -clock_pins -edge_triggered]
+    set arrival {}
+    set sum 0.0
+    foreach pin $clock_pins {
+      set value [get_property $pin arrival_max_rise]
+      dict set arrival [get_full_name $pin] $value
+      set sum [expr {$sum + $value}]
+    }
+    set mean [expr {$sum / [llength $clock_pins]}]
+    set port_registers {}
+    foreach port [all_outputs] {
+      foreach pin [all_fanin -to $port -startpoints_only -flat] {
+        if {[register_of $pin] ne ""} { lappend port_registers [register_of $pin] }
+      }
+    }
+    foreach port [all_inputs] {
+      foreach pin [all_fanout -from $port -endpoints_only -flat] {
+        if {[register_of $pin] ne ""} { lappend port_registers [register_of $pin] }
+      }
+    }
+    set moved 0
+    foreach register [lsort -unique $port_registers] {
+      set clock_pin [get_pins [$register getName]/CLK]
+      set name [get_full_name $clock_pin]
+      if {![dict exists $arrival $name] || abs([dict get $arrival $name] - $mean) <= $::env(ECO_PORT_SKEW)} {
+        continue
+      }
+      lassign [$register getLocation] x y
+      set best ""
+      set best_distance 1e18
+      dict for {other value} $arrival {
+        if {abs($value - $mean) > $::env(ECO_PORT_SKEW) / 2.0 || $other eq $name} {
+          continue
+        }
+        set other_inst [[sta::sta_to_db_pin [get_pins $other]] getInst]
+        lassign [$other_inst getLocation] ox oy
+        set distance [expr {hypot($ox - $x, $oy - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $other_inst
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set iterm [$register findITerm CLK]
+      set target [[$best findITerm CLK] getNet]
+      puts [format "eco repair: %s clock %.1f ps against the mean %.1f ps moves to %s, %.1f um away" \
+        [$register getName] [dict get $arrival $name] $mean [$target getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      lappend ::eco_nets [$iterm getNet] $target
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+    puts "eco repair: $moved $clock_name port registers moved to another clock net"
+  }
+}
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) / 1000.0}] -setup_margin 0
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists was($name)] && [lindex $was($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets whose pins changed or moved lose their wires
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists was($name)] && $was($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique [concat $nets $::eco_nets]]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set removed 0
+foreach name [array names was] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco repair: $changed new, resized or moved cells, $removed removed, [llength $nets] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "eco repair: the design has unrouted nets"
+}
+
+# same net-name rule as eco_apply.tcl
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "eco repair: net [$net getName] renamed to [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# figures after the repair, on the routed wires; extraction changes the
+# database, which is written already
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_report after
