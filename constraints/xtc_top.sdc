@@ -62,6 +62,14 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 set_load 2 [all_outputs]
 set_load 5 [get_ports {fec_data* fec_valid* apb_rdata* apb_ready apb_slverr}]
 
+# slew limit on every pin, the lanes' pins too
+# The lanes' timing views carry no slew limit on their pins, so nothing held
+# the nets from one lane's live_out to the other lanes' agg_live: unbuffered
+# across the die they reached 1.66 ns of slew in flat timing, and setup there
+# missed by 79 ps (lane-13 with top-9), while the views read it met. 320 ps
+# is the cells' own limit at the slow corner.
+set_max_transition 320 [current_design]
+
 # front-end capture
 # each lane's word is valid 300 ps either side of its fwd_clk rise, counted at the pin
 for {set lane 0} {$lane < 4} {incr lane} {

@@ -95,7 +95,8 @@ arrival and an input 30 ps, the other 20 ps coming from the top's wiring.
    * - xtc_lane
      - scan_in[2:0], scan_out[2:0]; scan_in[3], scan_out[3]
      - core_clk; fwd_clk
-     - as the other lane inputs and outputs
+     - as the other lane inputs and outputs in the flow; in shift input and
+       output max T / 2
    * - xtc_top
      - fec_data, fec_valid
      - core_clk
@@ -114,12 +115,25 @@ arrival and an input 30 ps, the other 20 ps coming from the top's wiring.
      - core_clk
      - input, max T / 2 (only the flow times them)
 
-Lane ports chain from lane to lane through the top, so the scan ports of a
-lane take the budgets of its other ports. In func, scan_in is held at 0 by
+Lane ports chain from lane to lane through the top, so in the flow the scan
+ports of a lane take the budgets of its other ports. In shift the chains
+shift at the 10 ns shift clock, and the wire between one lane's scan_out and
+the next lane's scan_in takes half a period on each side, as the top gives
+its tester ports: the functional 143 ps against a 10 ns clock left one scan
+path of the lane 11 ps short in shift while the top's flat shift timing read
++232 ps on those paths. In func, scan_in is held at 0 by
 case analysis and scan_out is cut for setup at both levels, since scan_en is 0
 there; their hold checks stay. The bus budget of 160 ps out, 500 ps
 across the top and 100 ps in is derived in the specification, section Timing
 budgets.
+
+The top's SDC sets a slew limit of 320 ps, the cells' own at the slow
+corner, on every pin, the lanes' pins included. The lanes' timing views
+carry no slew limit on their pins, so without it nothing held the nets from
+one lane's live_out to the other lanes' agg_live: routed unbuffered across
+the die they reached 1.66 ns of slew in flat timing and missed setup by
+79 ps there (lane-13 with top-9), while the top's timing on the views read
+those paths met.
 
 Exceptions
 ==========

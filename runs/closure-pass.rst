@@ -237,3 +237,69 @@ neighbours fec_data[0] to [7], 21 um away on clkbuf_leaf_30_core_clk, are
 within the limit. The repair ECO now moves such a port register to the
 clock net of the nearest register near the mean (``ECO_PORT_SKEW``), in
 top-10.
+
+top-10 and top-11: port registers, the lanes' slew and port buffers
+===================================================================
+
+top-10 added to the repair ECO a move of late port registers onto the clock
+net of a nearby register near the mean (``ECO_PORT_SKEW``, in the flow's
+figures, and ``ECO_PORT_DISTANCE``). Its first try stopped on
+``all_fanin``, which the timer lacks (port paths are now found with
+find_timing_paths); a dry run then moved fec_data[4] (495.2 ps against a
+mean of 424.5 in the flow's figures) to a leaf 13.9 um away. top-10 was not
+finished, because flat timing on lane-13 with top-9 showed a larger miss:
+
+::
+
+   FAIL  flat timing func: worst setup -79.0 ps (slow), worst hold -0.3 ps (fast)
+   u_lane2/output357/Y (BUFx2_ASAP7_75t_SL)  108.5 fF  360.8 ps slew
+   u_lane0/input141/A                        1661.7 ps slew, 555.3 ps of wire
+   FAIL  core_clk skew 117.7 ps (378.2 to 495.9), limit 100 ps
+   FAIL  port registers within 40.6 ps of their level's mean (u_output.fec_data[4]$_DFF_P_/CLK in top), limit 30 ps
+
+The net agg_live[110] runs from lane 2's live_out[26] to three other lanes
+with no buffer: the lanes' views carry no slew limit on their pins, so
+neither the flow's repair nor the top's sign-off held it (the top's timing
+on the views read these paths met, +86.7 ps). The top's SDC now sets a
+320 ps slew limit on every pin (``constraints/xtc_top.sdc``). top-11 was
+rebuilt from synthesis with it. Its first global route, without port
+buffers, ended with 53 of overflow on M6 in 8 tiles over the first SRAM; a
+second build of the same netlist with ``port_buffers.tcl`` before global
+placement routed with none, and was finished as top-11. Its buffers did not
+survive: the timing-driven placement's remove_buffers runs after that hook
+and took them out, so the two builds differ only by the placer's start,
+and the overflow there stands at the edge of M6's capacity. The hook now
+runs after global placement (top-12).
+
+top-11's full sign-off run (13 minutes):
+
+::
+
+   fail hold/func/FF: -0.022037 ns (at least 0), u_regfile.u_core.clear[1]$_SDFF_PN0_/QN to u_regfile.u_core.clear[3]$_SDFF_PN0_/SI; 1 of 2985 endpoints miss
+   fail slew/func/SS: 1 pins over; worst scan_out[6] 0.3428 ns (at most 0.32)
+   fail port_buffers: 139 ports meet logic with no buffer or pad between
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL xtc_top (not signed off): 27 passed; failed: slack, electrical
+
+The hold miss is a scan path in the register file whose capture leaf
+(clkbuf_leaf_7_core_clk, 68.6 ps behind 36 fF of wire) ends 58 ps after the
+launch leaf; the repair ECO had read no hold miss before it routed the
+changed nets again, so its hold repair now keeps a 20 ps margin
+(``ECO_REPAIR_HOLD_MARGIN``). The project's checks on lane-13 with top-11:
+
+::
+
+   FAIL  flat timing func: worst setup +15.9 ps (slow), worst hold -22.0 ps (fast)
+   FAIL  flat timing shift: worst setup +232.7 ps (slow), worst hold -22.0 ps (fast)
+   PASS  core_clk insertion 486.9 ps
+   FAIL  core_clk skew 103.0 ps (383.9 to 486.9), limit 100 ps
+   FAIL  lane core_clk pins balanced within 30.0 ps (182.9 to 212.9), limit 30 ps
+   PASS  port registers within 26.6 ps of their level's mean
+   PASS  capture insertion +147.0 ps; PASS capture spread +5.5 ps
+   FAIL  capture match -45.5 ps (fe_data0[0] of u_lane0), limit 40 ps
+   PASS  SLVT share block 18.7 %
+
+The slew limit mended flat setup (-79.0 to +15.9 ps); the flat hold miss is
+the register file's path above.

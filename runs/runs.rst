@@ -246,6 +246,27 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 3,559 at synthesis, 821 um2 own cells
 
+   * - top-10
+     - top-9's layout, repair ECO moving late port registers to a nearer clock net
+     - xtc_top
+     - ECO (stopped)
+     -
+     -
+     -
+     -
+     -
+     - first try stopped on a command the timer lacks (all_fanin); stopped for top-11
+   * - top-11
+     - slew limit of 320 ps on every pin, the lanes' too; port-register clock move; port buffers inserted before placement (removed again by the flow)
+     - xtc_top
+     - sign-off, full, recorded
+     - +60.7 (SS)
+     - 0.0
+     - -22.0 (FF, 1 endpoint)
+     - 0 (53 on M6 in a run of the same netlist without the port-buffer hook)
+     - 0
+     - 3,559 at synthesis, 900 um2 own cells
+
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``

@@ -22,16 +22,16 @@ xtc_top,bench_idle_end_ns,2993
 xtc_top,bench_idle_start_ns,170
 xtc_top,bench_traffic_end_ns,6178
 xtc_top,bench_traffic_start_ns,410
-xtc_top,cell_area_um2,821.277
+xtc_top,cell_area_um2,900.053
 xtc_top,core_area_um2,52775.6
 xtc_top,die_area_um2,55098.6
 xtc_top,excepted_endpoints,188
 xtc_top,exceptions,14
-xtc_top,hold_slack_ns,0.000616
+xtc_top,hold_slack_ns,-0.022037
 xtc_top,max_delays_ns,10.941
 xtc_top,period_ns,0.941
-xtc_top,power_mw,90.4389
-xtc_top,setup_slack_ns,0.086669
+xtc_top,power_mw,90.89
+xtc_top,setup_slack_ns,0.060714
 xtc_top,synth_cells,3559
 xtc_top,timed_endpoints,6115
-xtc_top,wire_length_um,204179
+xtc_top,wire_length_um,203703

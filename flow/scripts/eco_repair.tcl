@@ -41,8 +41,9 @@ global_route -start_incremental
 
 # port registers near their clock's mean arrival
 # A register on a port path whose clock pin lies more than ECO_PORT_SKEW ps
-# from the mean arrival of its clock's registers moves to the clock net of
-# the nearest register of that clock whose arrival lies within half that.
+# from the mean arrival of its clock's flip-flops moves to the clock net of
+# the nearest flip-flop of that clock whose arrival lies within half that,
+# if it stands within ECO_PORT_DISTANCE um.
 # The tree builder can leave a port register on a leaf buffer far from its
 # driver (top-9: fec_data[4] 68 ps late on a leaf 129 um from its driver,
 # while its neighbours 21 um away were on time).
@@ -57,26 +58,34 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
     set arrival {}
     set sum 0.0
     foreach pin $clock_pins {
+      # the level's own flip-flops: macros' and blocks' clock pins are not counted
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
       set value [get_property $pin arrival_max_rise]
-      dict set arrival [get_full_name $pin] $value
+      dict set arrival [[$iterm getInst] getName] $value
       set sum [expr {$sum + $value}]
     }
-    set mean [expr {$sum / [llength $clock_pins]}]
+    set mean [expr {$sum / [dict size $arrival]}]
+    # the last register before each output and the first after each input
     set port_registers {}
-    foreach port [all_outputs] {
-      foreach pin [all_fanin -to $port -startpoints_only -flat] {
-        if {[register_of $pin] ne ""} { lappend port_registers [register_of $pin] }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -unique_paths_to_endpoint \
+                    -group_path_count 100000 -endpoint_path_count 1000] {
+      set pin [get_property $path startpoint]
+      if {![get_property $pin is_port] && [register_of $pin] ne ""} {
+        lappend port_registers [register_of $pin]
       }
     }
-    foreach port [all_inputs] {
-      foreach pin [all_fanout -from $port -endpoints_only -flat] {
-        if {[register_of $pin] ne ""} { lappend port_registers [register_of $pin] }
+    foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port] && [register_of $pin] ne ""} {
+        lappend port_registers [register_of $pin]
       }
     }
     set moved 0
     foreach register [lsort -unique $port_registers] {
-      set clock_pin [get_pins [$register getName]/CLK]
-      set name [get_full_name $clock_pin]
+      set name [$register getName]
       if {![dict exists $arrival $name] || abs([dict get $arrival $name] - $mean) <= $::env(ECO_PORT_SKEW)} {
         continue
       }
@@ -87,7 +96,7 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
         if {abs($value - $mean) > $::env(ECO_PORT_SKEW) / 2.0 || $other eq $name} {
           continue
         }
-        set other_inst [[sta::sta_to_db_pin [get_pins $other]] getInst]
+        set other_inst [$block findInst $other]
         lassign [$other_inst getLocation] ox oy
         set distance [expr {hypot($ox - $x, $oy - $y)}]
         if {$distance < $best_distance} {
@@ -95,7 +104,7 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
           set best $other_inst
         }
       }
-      if {$best eq ""} {
+      if {$best eq "" || $best_distance > $::env(ECO_PORT_DISTANCE) * [$block getDbUnitsPerMicron]} {
         continue
       }
       set iterm [$register findITerm CLK]
@@ -112,9 +121,17 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
   }
 }
 
+# ECO_REPAIR_DRY stops here, after the port-register moves are reported
+if {[env_var_exists_and_non_empty ECO_REPAIR_DRY]} {
+  exit
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) / 1000.0}] -setup_margin 0
+# the margin covers what routing the changed nets again moves: top-11's
+# repair read no hold miss, and sign-off read -22 ps on a register file's
+# scan path whose leaf clock wire changed
+repair_timing -hold -hold_margin [expr {$::env(ECO_REPAIR_HOLD_MARGIN) / 1000.0}] -setup_margin 0
 
 # only new and resized cells move in legalization
 set locked {}

@@ -74,17 +74,9 @@ proc path_cells {path} {
   return $cells
 }
 
-proc launch_register {path} {
-  set pin [get_property $path startpoint]
-  if {[get_property $pin is_port]} {
-    return ""
-  }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  return [expr {[[$inst getMaster] isSequential] ? $inst : ""}]
-}
-
-proc capture_register {path} {
-  set pin [get_property $path endpoint]
+# the register at a path's start or end, or "" for a port
+proc path_register {path end} {
+  set pin [get_property $path $end]
   if {[get_property $pin is_port]} {
     return ""
   }
@@ -142,7 +134,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   # hold: slower cells, the launch register first
   foreach endpoint [failing_endpoints min $margin] {
     set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
-    set launch [launch_register $path]
+    set launch [path_register $path startpoint]
     foreach inst [concat [expr {$launch eq "" ? {} : [list $launch]}] [path_cells $path]] {
       if {[try_swap $inst 1 $endpoint min]} {
         incr swaps
@@ -157,7 +149,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   # mended to ECO_SETUP_MARGIN ps
   foreach endpoint [failing_endpoints max $::env(ECO_SETUP_MARGIN)] {
     set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
-    set capture [capture_register $path]
+    set capture [path_register $path endpoint]
     foreach inst [concat [path_cells $path] [expr {$capture eq "" ? {} : [list $capture]}]] {
       if {[try_swap $inst -1 $endpoint max]} {
         incr swaps

@@ -8,7 +8,7 @@ level=$1
 stage=$2
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 flow=$repo/flow
-work=$repo/build/flow/$level
+work=${XTC_FLOW_DIR:-$repo/build/flow}/$level
 config=$flow/$level/config.mk
 num_cores=${NUM_CORES:-8}
 
@@ -50,7 +50,7 @@ case $stage in
     previous=floorplan
     inputs="$flow/$level/place.mk $flow/scripts/${level}_pins.tcl
             $flow/scripts/scan_stitch.tcl $flow/scripts/drop_regions.tcl
-            $flow/scripts/place_repair.tcl $flow/scripts/place_report.tcl"
+            $flow/scripts/place_repair.tcl $flow/scripts/place_report.tcl $(variable PRE_RESIZE_TCL)"
     ;;
   cts)
     previous=place

@@ -22,9 +22,14 @@ export ECO_SETUP_MARGIN = 0
 export ECO_REPAIR_TCL       = $(FLOW_SCRIPTS)/eco_repair.tcl
 export ECO_SLEW_MARGIN      = 30
 export ECO_CAP_MARGIN       = 10
+export ECO_REPAIR_HOLD_MARGIN = 20
 export ECO_ROUTE_ITERATIONS = 64
 
-# and core_clk port registers more than ECO_PORT_SKEW ps from the mean (the
-# flow's figures) move to the clock net of the nearest register near it
-export ECO_PORT_CLOCKS = core_clk
-export ECO_PORT_SKEW   = 40
+# and core_clk port registers more than ECO_PORT_SKEW ps from the mean move
+# to the clock net of the nearest flip-flop near it, within
+# ECO_PORT_DISTANCE um. The flow's figures (late, derated) read the mean at
+# 424.5 ps where sign-off read 396.8 (top-9), so 46 here is about 43 there,
+# against sign-off's 47.
+export ECO_PORT_CLOCKS   = core_clk
+export ECO_PORT_SKEW     = 46
+export ECO_PORT_DISTANCE = 30

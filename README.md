@@ -13,44 +13,49 @@ decoder.
 
 <img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-The design is **not signed off**. Both levels are routed to GDS. The lane's
-full `signoff` run in both modes leaves two checks open; the top's last
-run (top-8, partial) leaves electrical, hold at FF and IR open. Every
+The design is **not signed off**. xtc_lane is: its full `signoff` run in
+func and shift ends in SIGNOFF PASS (lane-13). xtc_top's last full run
+(top-11, on lane-13's views and GDS) leaves three items open: hold at one register-file scan path (-22.0 ps at FF), one
+pin over the slew limit and the port buffers. Every
 miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.rst`: lane-10 is the lane at
-commit 34a2f59 with the ECO of commit 4c2f696, top-7 the top at this commit's
-flow, lane-9 and top-4 the first routed pair (commit 379c9a8, top RTL before
-the freeze). Figures marked as
-estimates rest on that pair, on placed netlists or on the SRAM's
-typical-only view.
+Figures name their run in `runs/runs.rst`. lane-13 is the lane at commit
+c2912d6 (the routed database of lane-10, commit 34a2f59, with the ECO of
+that commit); top-11 the top at this commit, on lane-13's views. The
+project's own checks ran on the sign-off outputs of lane-13 and top-11. Figures marked as estimates rest on placed
+netlists or on the SRAM's typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| cells, lane | about 24,000 | 24,880 synthesized, 28,643 routed | lane-10 | as planned (`runs/taps-choice.rst`) |
-| lane setup, SS | slack at least 0 | -8.6 ps func (6 endpoints), -11.0 ps shift (8 endpoints) | lane-10 sign-off | open, pending |
-| lane hold, SS, TT, FF | slack at least 0 | +2.1 ps | lane-10 sign-off | met |
-| lane routing, DRC, LVS | no violation | 0 router markers, 0 judged DRC markers, LVS pass | lane-10 sign-off | met |
-| lane static IR drop | 0.5% | 0.35% | lane-10 sign-off | met |
-| lane power, workload at SS | | 9.66 mW (0.54 mW leakage) | lane-10 sign-off | |
-| flat timing, both levels | slack at least 0 | setup +9.1 ps (SS), hold -11.0 ps (FF, 5 scan paths in the top) | lane-9 with top-4, estimate | open |
-| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 501.4 ps, 90.8 ps over 9,444 registers | lane-9 with top-4, estimate | met on that pair |
-| lane core_clk pins | within 30 ps | within 4.5 ps | lane-9 with top-4 | met |
-| port registers against their level's mean | 30 ps; sign-off 47 ps | 29.9 ps (core_clk); fwd_clk capture 55.4 ps at SS | own check on lane-9 with top-4; lane-10 sign-off | open (fwd_clk) |
-| capture insertion, spread, data against clock | 150, 25, 40 ps | 59.7, 4.2, -34.5 ps on lane-9; lane-10's tap is delayed to 139 ps with matched data (flow estimate) | own check, `build/checks/capture_skew.rpt` | met on lane-9 |
-| SLVT share | at most 35% of cells | lane 18.8%, top 14.2%, block 18.5% | lane-9 with top-4 | met |
-| lane utilization | 58% | 57.7% at the floorplan, 65.2% with tree and repair cells | lane-10 | met |
+| cells, lane | about 24,000 | 24,880 synthesized, 28,643 routed | lane-13 | as planned (`runs/taps-choice.rst`) |
+| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 26 checks | lane-13 sign-off | met |
+| lane setup, hold | slack at least 0 | +5.6 ps (SS), +0.8 ps (FF) | lane-13 sign-off | met |
+| lane routing, DRC, LVS | no violation | 0 router markers, 0 judged DRC markers, LVS pass | lane-13 sign-off | met |
+| lane static IR drop | 0.5% | 0.35% VDD, 0.37% VSS | lane-13 sign-off | met |
+| lane power, workload at SS | | 9.79 mW (0.56 mW leakage) | lane-13 sign-off | |
+| fwd_clk port registers (capture) against fwd_clk's mean | sign-off 47 ps | 40.9 ps (capture 130.0, mean 170.9 ps) | lane-13 sign-off | met |
+| top sign-off, func and shift | SIGNOFF PASS | 27 checks pass; slack, electrical fail | top-11 sign-off | open, pending |
+| top setup, SS, TT, FF | slack at least 0 | +60.7 ps (SS) | top-11 sign-off | met |
+| top hold, SS, TT, FF | slack at least 0 | -22.0 ps at FF, -6.9 ps at SS on 1 of 2,985 endpoints | top-11 sign-off | open, pending |
+| top slew, port buffers | 320 ps; a buffer at each switching port | 1 pin at 342.8 ps (scan_out[6]); 139 ports unbuffered | top-11 sign-off | open, pending |
+| top routing, DRC, LVS, levels | no violation | 0 router markers, 0 judged DRC markers, LVS and levels pass | top-11 sign-off | met |
+| top core_clk port registers | sign-off 47 ps | within the limit at every corner | top-11 sign-off | met |
+| top static IR drop, bump feed points by the specification | 2.5% | 1.49% VDD, 1.30% VSS at an SRAM | top-9 sign-off; top-11 passes | met |
+| block power, workload at SS | | 90.9 mW, four lanes at their own run's 9.79 mW and the SRAMs at 6 mW each (estimate: the SRAM's typical-only view) | top-11 sign-off | |
+| flat timing, both levels, both modes | slack at least 0 | func setup +15.9 ps, shift +232.7 ps (SS); hold -22.0 ps (FF, the register-file path above) | own checks, lane-13 with top-11 | open (hold) |
+| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 486.9 ps, 103.0 ps over 9,444 registers | own checks, lane-13 with top-11 | open (skew) |
+| lane core_clk pins | within 30 ps | within 30.0 ps (182.9 to 212.9) | own checks, lane-13 with top-11 | met |
+| port registers against their level's mean | 30 ps | 26.6 ps (core_clk); fwd_clk capture 40.9 ps at sign-off (limit 47) | own checks, lane-13 with top-11 | met |
+| capture insertion, spread, data against clock | 150, 25, 40 ps | 147.0, 5.5, -45.5 ps | own checks, lane-13 with top-11 | open (data against clock) |
+| SLVT share | at most 35% of cells | lane 19.1%, top 14.0%, block 18.7% | own checks, lane-13 with top-11 | met |
+| lane utilization | 58% | 57.7% at the floorplan, 65.2% with tree and repair cells | lane-13 | met |
 | top utilization, aspect, channels | 52%, 3:1, at most 12 um | 52.0%, 3.0, 7.6 to 8.0 um | top floorplan | met |
-| top setup, SS, TT, FF | slack at least 0 | met in func and shift | top-7 sign-off | met |
-| top hold, FF | slack at least 0 | -3.2 ps on 1 endpoint | top-8 sign-off (partial) | open, pending |
-| top routing, LVS | no violation | 0 router markers (top-7); LVS passes on top-8 | top-7, top-8 sign-off | met |
-| top static IR drop | 2.5% | 6.7% VDD, 6.0% VSS at the SRAMs, bump feed points by the specification | top-7 sign-off | open, pending |
-| idle standard-cell power | at most 15% of full load | 20.1% (placed, ideal clocks), 25.2% (stock trial tree) | `scripts/idle_power.sh`, estimate | open, pending |
-| scan shift through every chain | every chain passes | lane 4 of 4 chains (723, 723, 724, 1,001 flops) on lane-10's final netlist | `make scan-shift` | met for the lane |
+| idle standard-cell power | at most 15% of full load | 24.60%, lanes 22.6% to 22.8%, top own 45.5% | `scripts/idle_power.sh`, lane-13 with top-11 | open, pending |
+| scan shift through every chain | every chain passes | lane 4 of 4 chains (723, 723, 724, 1,001 flops); top 8 of 8 (3,146, 3,146, 3,150, 4 x 1,001, 49) | `make scan-shift`, lane-13 with top-11 | met |
 | four-state reset | no unknown control output | pass, 2,546 core_clk cycles | `make reset-four-state` | met |
 | bench | every run passes | 12 of 12 | `make bench` | met |
 | coverage | 90% of lines and branches | lane 100% and 100%; top at least 90% | sign-off coverage, CI | met |
@@ -64,42 +69,54 @@ Closed:
 - the full-size RTL, the self-checking bench (12 runs), coverage and mutants
   at both levels; RTL freeze is declared below;
 - constraints for both levels in func and shift, the flow from synthesis to
-  GDS at both levels, the lane's views per corner, the timing ECO stage;
+  GDS at both levels, the lane's views per corner, the timing ECO stage and
+  the top's repair ECO on the routed database;
+- xtc_lane signed off (lane-13);
+- the top's supply drop at the SRAMs (6.49% in top-8, 1.49% in top-9), its slew
+  and hold misses, and the lane's fwd_clk port skew and setup misses of the
+  first pass; `runs/closure-pass.rst` has each cause and fix;
 - the project's own checks: floorplan targets, scan shift through every chain,
   four-state reset, flat timing, clocks through the hierarchy, capture skew,
   cell share and utilization, idle power.
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
-- lane setup: 6 func paths from agg_live into the FIR's first sample
-  registers (-8.6 ps) and 8 shift paths from scan_in[0] (-11.0 ps); their
-  registers' gated branches end ahead of the reference register that the
-  input budget counts from;
-- lane fwd_clk port skew: the capture register is 55 ps from fwd_clk's mean
-  arrival against sign-off's 47 ps, because it is held under the 150 ps of
-  capture insertion while the FIFO's write side arrives at 185 ps; shortening
-  the FIFO's tree is the fix;
-- the top: top-8, rebuilt from synthesis on lane-10's views after top-7 was
-  found holding lane-9's abstract (a synthesis stage marked up to date by
-  hand), now matches the lane LEF and has no open at lane pins (sign-off run
-  of macros, lvs, slack, electrical, clocks and ir only, before the stop);
-  it leaves hold -3.2 ps at FF on one scan path, 83 bus-driver pins over the
-  slew limit and 139 unbuffered ports, all listed. DRC, mutants and the full
-  run of top-8 were not reached;
-- top IR drop 6.7% at the SRAMs (top-4): denser SRAM straps cut the drop but
-  overflowed M6 where the sample buses cross the SRAM band (top-5), so the
-  plan's SRAM supply needs another layout;
-- idle power 20% to 25% of full load against 15%: counters and the FIFO read
-  side keep toggling in idle, and leakage is 28% of a lane's idle power;
-- scan shift at the top, the per-lane idle-power report and flat timing on the
-  final pair wait for the top's routed netlist;
+- the top (top-11): hold -22.0 ps at FF on one scan path in the register
+  file, whose capture leaf buffer stands behind 36 fF of wire and which the
+  repair ECO's second routing moved after its timing (the ECO now keeps a
+  20 ps hold margin); scan_out[6] at 342.8 ps of slew; 139 ports without a
+  buffer: the flow's own port buffering and the project's
+  `flow/scripts/port_buffers.tcl` both leave global routing with 53 to
+  7,668 of overflow on M6 over and beside the first SRAM, where M6 is the
+  only east-west layer over the macro and the register file's cells stand
+  in a column at its west side;
+- through the hierarchy: core_clk skew 103.0 ps against 100 and the lane
+  clock pins at 30.0 ps against 30 (the top's tree after the repair ECO's
+  routing), flat hold -22.0 ps (the path above);
+- idle power 24.60% of full load against 15% (lane-13 with top-11): with
+  every lane invalid, the decoder's pointer and counters and the FIFO's read
+  side keep running, a lane's clock tree still takes about 930 uW and its
+  leakage 820 uW at 100 C; the top's register file and clock trunk are
+  ungated (its own idle power is 45.5% of its full load). Closing it needs
+  RTL changes (gating the counters and the read side in idle), which the
+  freeze admits with this report as their reason, and a leakage-minded VT
+  mix;
+- capture data against clock: in each lane 12 of the 30 capture flops see
+  their rising data 40.3 to 45.5 ps ahead of the clock, from the top's pins,
+  against 40 (falling data is about 10 ps later). The tap's data buffers
+  were matched at the tree stage on placement estimates and the later edge,
+  and the lane ECO's own measure, which also takes the later edge, read
+  24.2 ps and changed nothing; a delay buffer more on those flops, a
+  placement ECO in the lane, is the fix;
 - surviving mutants top 105 and 109 (group-buffer clock-gate enables) change
-  no output that we could find; the bench leaves both resets together in each
-  cycle of a crossing, and rst_n in each cycle of the front-end crossing,
-  untested;
+  no output that the bench observes; the bench leaves both resets together
+  in each cycle of a crossing, and rst_n in each cycle of the front-end
+  crossing, untested;
 - a lane whose start reaches its pins 11 or more cycles after the first
   lane's never joins; the allowed lane skew is 4 cycles;
-- the register file is placed near the first SRAM rather than at the west end;
+- the register file is placed near the first SRAM rather than at the west
+  end, and the nets around that SRAM are where the top's global routing
+  overflowed with port buffers on every port;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
   makes steps below 6 unstable, and the reset step is 7.
 
