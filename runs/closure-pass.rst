@@ -268,8 +268,7 @@ second build of the same netlist with ``port_buffers.tcl`` before global
 placement routed with none, and was finished as top-11. Its buffers did not
 survive: the timing-driven placement's remove_buffers runs after that hook
 and took them out, so the two builds differ only by the placer's start,
-and the overflow there stands at the edge of M6's capacity. The hook now
-runs after global placement (top-12).
+and the overflow there stands at the edge of M6's capacity.
 
 top-11's full sign-off run (13 minutes):
 
@@ -286,8 +285,7 @@ top-11's full sign-off run (13 minutes):
 The hold miss is a scan path in the register file whose capture leaf
 (clkbuf_leaf_7_core_clk, 68.6 ps behind 36 fF of wire) ends 58 ps after the
 launch leaf; the repair ECO had read no hold miss before it routed the
-changed nets again, so its hold repair now keeps a 20 ps margin
-(``ECO_REPAIR_HOLD_MARGIN``). The project's checks on lane-13 with top-11:
+changed nets again. The project's checks on lane-13 with top-11:
 
 ::
 
@@ -303,3 +301,21 @@ changed nets again, so its hold repair now keeps a 20 ps margin
 
 The slew limit mended flat setup (-79.0 to +15.9 ps); the flat hold miss is
 the register file's path above.
+
+top-12: port buffers that stay
+==============================
+
+top-12 ran ``port_buffers.tcl`` after global placement (the resize step's
+hook), where its 38 input and 78 output buffers stay, with a 20 ps hold
+margin in the repair ECO. Global routing failed:
+
+::
+
+   M6              489906         77351           15.79%             2 /  0 / 75
+   Total          4278202        375730            8.78%             3 /  0 / 79
+
+in 6 tiles at x 90 to 100 um, y 110 to 130 um, over the first SRAM. Allowed
+to finish with that overflow, the global route's repair added a buffer that
+legalization could not place (``DPL-0036``, wire4784). The flow keeps
+top-11's configuration, and the port buffers, the hold margin and the
+register file's place stay open.

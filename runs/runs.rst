@@ -267,6 +267,17 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 3,559 at synthesis, 900 um2 own cells
 
+   * - top-12
+     - top-11 with the port buffers inserted after global placement (kept); then global routing with congestion allowed
+     - xtc_top
+     - global route (failed)
+     -
+     -
+     -
+     - 79 (M6, over the first SRAM)
+     - not run
+     - 38 input and 78 output buffers
+
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``

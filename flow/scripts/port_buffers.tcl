@@ -2,9 +2,7 @@
 # This stands in for the flow's buffer_ports, which buffers every port: at
 # the top the front-end inputs and forwarded clocks go straight to the lanes'
 # pins, where the lanes buffer them, and the clock ports feed their trees.
-# Inputs that nothing reads get no buffer. It runs after global placement,
-# since the timing-driven placement removes buffers first; legalization
-# then places them by their ports.
+# Inputs that nothing reads get no buffer.
 set block [ord::get_db_block]
 set inputs 0
 foreach port [$block getBTerms] {

@@ -50,7 +50,7 @@ case $stage in
     previous=floorplan
     inputs="$flow/$level/place.mk $flow/scripts/${level}_pins.tcl
             $flow/scripts/scan_stitch.tcl $flow/scripts/drop_regions.tcl
-            $flow/scripts/place_repair.tcl $flow/scripts/place_report.tcl $(variable PRE_RESIZE_TCL)"
+            $flow/scripts/place_repair.tcl $flow/scripts/place_report.tcl $(variable PRE_GLOBAL_PLACE_TCL)"
     ;;
   cts)
     previous=place

@@ -22,7 +22,6 @@ export ECO_SETUP_MARGIN = 0
 export ECO_REPAIR_TCL       = $(FLOW_SCRIPTS)/eco_repair.tcl
 export ECO_SLEW_MARGIN      = 30
 export ECO_CAP_MARGIN       = 10
-export ECO_REPAIR_HOLD_MARGIN = 20
 export ECO_ROUTE_ITERATIONS = 64
 
 # and core_clk port registers more than ECO_PORT_SKEW ps from the mean move

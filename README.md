@@ -83,13 +83,16 @@ Open (each with its row in `signoff/pending` where the command judges it):
 
 - the top (top-11): hold -22.0 ps at FF on one scan path in the register
   file, whose capture leaf buffer stands behind 36 fF of wire and which the
-  repair ECO's second routing moved after its timing (the ECO now keeps a
-  20 ps hold margin); scan_out[6] at 342.8 ps of slew; 139 ports without a
-  buffer: the flow's own port buffering and the project's
-  `flow/scripts/port_buffers.tcl` both leave global routing with 53 to
-  7,668 of overflow on M6 over and beside the first SRAM, where M6 is the
-  only east-west layer over the macro and the register file's cells stand
-  in a column at its west side;
+  repair ECO's second routing moved after its timing (a hold margin in that
+  repair is the next step); scan_out[6] at 342.8 ps of slew; 139 ports
+  without a buffer. Global routing over the first SRAM stands at M6's
+  capacity, M6 being the only east-west layer over the macro, with the
+  register file's cells in a column at its west side: buffers on every port
+  overflowed it by 7,668 (top-9's first try), the project's port buffers by
+  79 (top-12), and a build of top-11's netlist without the port-buffer hook
+  by 53. top-11's own placement routed clean; a rebuild at another thread
+  count may not. Placing the register file at the west end, as planned, is
+  the fix;
 - through the hierarchy: core_clk skew 103.0 ps against 100 and the lane
   clock pins at 30.0 ps against 30 (the top's tree after the repair ECO's
   routing), flat hold -22.0 ps (the path above);
@@ -114,9 +117,6 @@ Open (each with its row in `signoff/pending` where the command judges it):
   crossing, untested;
 - a lane whose start reaches its pins 11 or more cycles after the first
   lane's never joins; the allowed lane skew is 4 cycles;
-- the register file is placed near the first SRAM rather than at the west
-  end, and the nets around that SRAM are where the top's global routing
-  overflowed with port buffers on every port;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
   makes steps below 6 unstable, and the reset step is 7.
 
@@ -138,7 +138,12 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`.
+`N passed, M failed`. `.ci/run` on a clean clone of commit b2d07c9 with an
+empty HOME: 8 passed, 0 failed in 15 minutes; the later commit changes the
+top's placement hooks and the records only, which CI does not run.
+
+`flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
+for a second build of a level beside the first.
 
 | command | what it does |
 |---|---|
