@@ -15,17 +15,18 @@ decoder.
 
 The design is **not signed off**. xtc_lane is: its full `signoff` run in
 func and shift ends in SIGNOFF PASS (lane-13). xtc_top's last full run
-(top-11, on lane-13's views and GDS) leaves three items open: hold at one register-file scan path (-22.0 ps at FF), one
-pin over the slew limit and the port buffers. Every
-miss is listed in `signoff/pending` with its figure and cause.
+(top-11, on lane-13's views and GDS) leaves three items open: hold on one
+register-file scan path (-22.0 ps at FF), one pin over the slew limit and
+the port buffers. Every miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Figures name their run in `runs/runs.rst`. lane-13 is the lane at commit
 c2912d6 (the routed database of lane-10, commit 34a2f59, with the ECO of
 that commit); top-11 the top at this commit, on lane-13's views. The
-project's own checks ran on the sign-off outputs of lane-13 and top-11. Figures marked as estimates rest on placed
-netlists or on the SRAM's typical-only view.
+project's own checks ran on the sign-off outputs of lane-13 and top-11.
+Figures marked as estimates rest on placed netlists or on the SRAM's
+typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
@@ -48,7 +49,7 @@ netlists or on the SRAM's typical-only view.
 | block power, workload at SS | | 90.9 mW, four lanes at their own run's 9.79 mW and the SRAMs at 6 mW each (estimate: the SRAM's typical-only view) | top-11 sign-off | |
 | flat timing, both levels, both modes | slack at least 0 | func setup +15.9 ps, shift +232.7 ps (SS); hold -22.0 ps (FF, the register-file path above) | own checks, lane-13 with top-11 | open (hold) |
 | core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 486.9 ps, 103.0 ps over 9,444 registers | own checks, lane-13 with top-11 | open (skew) |
-| lane core_clk pins | within 30 ps | within 30.0 ps (182.9 to 212.9) | own checks, lane-13 with top-11 | met |
+| lane core_clk pins | within 30 ps | 30.0 ps (182.9 to 212.9); the check fails at the limit | own checks, lane-13 with top-11 | open |
 | port registers against their level's mean | 30 ps | 26.6 ps (core_clk); fwd_clk capture 40.9 ps at sign-off (limit 47) | own checks, lane-13 with top-11 | met |
 | capture insertion, spread, data against clock | 150, 25, 40 ps | 147.0, 5.5, -45.5 ps | own checks, lane-13 with top-11 | open (data against clock) |
 | SLVT share | at most 35% of cells | lane 19.1%, top 14.0%, block 18.7% | own checks, lane-13 with top-11 | met |
