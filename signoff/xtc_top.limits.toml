@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 22000
+cells = 7200
 
 [limits]
 ir_drop_pct = 2.5
@@ -57,3 +57,7 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 55700.0
