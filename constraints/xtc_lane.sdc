@@ -50,7 +50,14 @@ if {$sdc_mode eq "func"} {
 if {![info exists ::env(TIMING_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 2 [all_outputs]
+# Each output carries the load of its net at the top, from the top's
+# extracted nets (top-11, largest of the four lanes, rounded up): the
+# lane-to-lane and status nets run along the band over the lanes, the delay
+# line's write data only to the SRAM above the lane.
+set_load 4 [all_outputs]
+set_load 44 [get_ports {live_out* scan_out*}]
+set_load 30 [get_ports {align_* tap_rdata*}]
+set_load 22 [get_ports {stat_* out_data* out_valid dl_wen}]
 
 # front-end capture
 # the word is valid 300 ps either side of each fwd_clk rise, counted at the pin

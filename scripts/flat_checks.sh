@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# flat timing, clocks through the hierarchy, capture skew, cell share and utilization
+# flat timing, clocks through the hierarchy, capture skew, lane output loads, cell share and utilization
 # usage: scripts/flat_checks.sh, with LANE_DIR, TOP_DIR (sign-off outputs), LANE_ODB, TOP_ODB,
 #   LANE_FLOORPLAN_ODB, TOP_FLOORPLAN_ODB and REPORT_DIR as needed
 set -u
@@ -32,10 +32,11 @@ wait
 run clock_report $sta_run scripts/clock_report.tcl &
 run capture_skew $sta_run scripts/capture_skew.tcl &
 wait
+run lane_loads $sta_run scripts/lane_loads.tcl
 run cell_share openroad -exit -no_init -threads 1 scripts/cell_share.tcl
 
 failed=0
-for name in flat_timing_func flat_timing_shift clock_report capture_skew cell_share; do
+for name in flat_timing_func flat_timing_shift clock_report capture_skew lane_loads cell_share; do
   read -r status seconds < "$REPORT_DIR/$name.status"
   grep -E '^(PASS|FAIL)  ' "$REPORT_DIR/$name.log"
   if [ "$status" -ne 0 ] || ! grep -qE '^PASS  ' "$REPORT_DIR/$name.log"; then

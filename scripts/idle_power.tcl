@@ -47,9 +47,14 @@ if {[regexp -line {^.*(not found|Error).*$} $spef_log missing]} {
 # port drivers and loads, as the constraints state them
 set_cmd_units -time ns -capacitance pF
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 0.002 [all_outputs]
 if {$::env(POWER_TOP) eq "xtc_top"} {
+  set_load 0.002 [all_outputs]
   set_load 0.005 [get_ports {fec_* apb_*} -filter "direction == output"]
+} else {
+  set_load 0.004 [all_outputs]
+  set_load 0.044 [get_ports {live_out* scan_out*}]
+  set_load 0.030 [get_ports {align_* tap_rdata*}]
+  set_load 0.022 [get_ports {stat_* out_data* out_valid dl_wen}]
 }
 
 # cells without Liberty must be macros or physical cells, which have no signal pin

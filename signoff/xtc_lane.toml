@@ -6,6 +6,12 @@ synth = "build/flow/xtc_lane/results/asap7/xtc_lane/base/1_2_yosys.v"
 odb = "build/flow/xtc_lane/results/asap7/xtc_lane/base/6_final.odb"
 gds = "build/flow/xtc_lane/results/asap7/xtc_lane/base/6_final.gds"
 
+# power over the workload's traffic window (FIGURE traffic_start_ns and
+# traffic_end_ns of test=workload), the full load that idle power is judged against
+[power]
+from_ns = 410.0
+to_ns = 6178.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xtc_lane.sdc", "constraints/xtc_lane.scan.sdc"]
@@ -55,7 +61,36 @@ output_ns = [0.0, 9.840]
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 2
+load_ff = 4
+
+# outputs carry their nets' load at the top (constraints/xtc_lane.sdc)
+[[timing.port]]
+name = "live_out*"
+load_ff = 44
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 44
+
+[[timing.port]]
+name = "align_*"
+load_ff = 30
+
+[[timing.port]]
+name = "tap_rdata*"
+load_ff = 30
+
+[[timing.port]]
+name = "stat_*"
+load_ff = 22
+
+[[timing.port]]
+name = "out_*"
+load_ff = 22
+
+[[timing.port]]
+name = "dl_wen"
+load_ff = 22
 
 # crossings
 [[crossing]]

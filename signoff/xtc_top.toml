@@ -11,6 +11,12 @@ synth = "build/flow/xtc_top/results/asap7/xtc_top/base/1_2_yosys.v"
 odb = "build/flow/xtc_top/results/asap7/xtc_top/base/6_final.odb"
 gds = "build/flow/xtc_top/results/asap7/xtc_top/base/6_final.gds"
 
+# power over the workload's traffic window (FIGURE traffic_start_ns and
+# traffic_end_ns of test=workload), the full load that idle power is judged against
+[power]
+from_ns = 410.0
+to_ns = 6178.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xtc_top.sdc", "constraints/xtc_top.scan.sdc"]
