@@ -55,18 +55,26 @@ foreach lane $flat::lanes {
     dict for {data_pin entry} [dict get $flops $lane] {
       lassign $entry port clock_pin clock
       set insertion [flat::arrival [get_pins $clock_pin] $clock $scene max]
-      set data_arrival [flat::arrival [get_pins $data_pin] $clock $scene max]
       set port_arrival [flat::arrival [flat::port_pin $port] $clock $scene max]
-      if {$insertion eq "" || $data_arrival eq "" || $port_arrival eq ""} {
+      if {$insertion eq "" || $port_arrival eq ""} {
         flat::fail "$clock does not time $port to $data_pin at $scene"
       }
-      set delay [expr {$data_arrival - $port_arrival}]
-      set match [expr {$delay - $insertion}]
       lappend insertions $insertion
-      if {abs($match) >= abs([lindex $worst_match 0])} {
-        set worst_match [list $match $port]
+
+      # both data edges against the clock's rising edge
+      foreach edge {rise fall} {
+        set data_arrival [flat::arrival [get_pins $data_pin] $clock $scene max $edge]
+        if {$data_arrival eq ""} {
+          flat::fail "$clock does not time the $edge of $port at $data_pin at $scene"
+        }
+        set delay [expr {$data_arrival - $port_arrival}]
+        set match [expr {$delay - $insertion}]
+        if {abs($match) >= abs([lindex $worst_match 0])} {
+          set worst_match [list $match "$port $edge"]
+        }
+        lappend rows [format "%-8s %-6s %-14s %-4s %-52s %9.1f %9.1f %+9.1f" $lane $scene $port $edge \
+          [file dirname $data_pin] $insertion $delay $match]
       }
-      lappend rows [format "%-8s %-6s %-14s %-52s %9.1f %9.1f %+9.1f" $lane $scene $port [file dirname $data_pin] $insertion $delay $match]
     }
     set sorted [lsort -real $insertions]
     dict set summary $lane $scene [list [llength $insertions] [lindex $sorted 0] [lindex $sorted end] \
@@ -90,7 +98,7 @@ dict for {lane scenes} $summary {
     puts $line
   }
 }
-puts $file "\n[format "%-8s %-6s %-14s %-52s %9s %9s %9s" lane corner pin "capture flop" "clock ps" "data ps" "diff ps"]"
+puts $file "\n[format "%-8s %-6s %-14s %-4s %-52s %9s %9s %9s" lane corner pin edge "capture flop" "clock ps" "data ps" "diff ps"]"
 foreach row $rows {
   puts $file $row
 }

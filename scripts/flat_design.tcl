@@ -151,10 +151,11 @@ foreach lane $flat::lanes {
 }
 
 # arrival of a clock's rising edge at a pin in ps, the latest (max) or the
-# earliest (min) over its paths in one scene, or "" when the clock does not reach it
-proc flat::arrival {pin clock scene side} {
+# earliest (min) over its paths in one scene, or "" when the clock does not
+# reach it; edge is the pin's own transition
+proc flat::arrival {pin clock scene side {edge rise}} {
   set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ (\S+) \S+ (\S+) \^} [$path tag] -> path_scene path_clock]} {

@@ -128,13 +128,14 @@ puts [format "capture tap: insertion %.1f to %.1f ps with %d delay cells" $befor
 # data matched to the clock
 # Each data path from its pin to its capture flop gets delay buffers until it
 # is less than one buffer's delay below the clock's insertion at that flop.
+# The data's earlier edge counts, as in the project's capture check.
 set added 0
 foreach flop $capture pin $clock_pins {
   set data_pin [get_pins [$flop getName]/D]
   set clock_arrival [get_property $pin arrival_max_rise]
   set path [lindex [find_timing_paths -to $data_pin -path_delay max] 0]
   set start [get_property $path startpoint]
-  set data_delay [expr {max([get_property $data_pin arrival_max_rise], [get_property $data_pin arrival_max_fall])
+  set data_delay [expr {min([get_property $data_pin arrival_max_rise], [get_property $data_pin arrival_max_fall])
                         - max([get_property $start arrival_max_rise], [get_property $start arrival_max_fall])}]
   set count [expr {int(floor(($clock_arrival - $data_delay) / $::env(CAPTURE_DATA_STEP)))}]
   for {set step 0} {$step < $count} {incr step} {
