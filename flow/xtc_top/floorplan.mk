@@ -9,5 +9,7 @@ export LANE_CHANNEL_MAX    = 12
 export SRAM_GAP            = 4
 export SRAM_PIN_EDGE       = 0.87
 
-# register file
+# register file, in a region at the west end that stays through legalization
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/xtc_top_regions.tcl
+export REGISTER_FILE_WIDTH  = 40
+export KEEP_REGIONS         = register_file
