@@ -5,7 +5,7 @@ FLOW_STAGE = $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/stage.sh
 export LANE_VIEWS_FROM ?= views
 
 LANE_STAGES = synth floorplan place cts grt route eco final views abstract images images-routed
-TOP_STAGES  = synth floorplan place cts grt route eco final images images-routed
+TOP_STAGES  = synth floorplan place cts grt route eco final images images-routed congestion
 
 .PHONY: $(addprefix lane-,$(LANE_STAGES)) $(addprefix top-,$(TOP_STAGES))
 
@@ -75,3 +75,6 @@ top-images: top-place
 
 top-images-routed: top-final
 	$(FLOW_STAGE) xtc_top images_routed
+
+top-congestion: top-grt
+	$(FLOW_STAGE) xtc_top congestion

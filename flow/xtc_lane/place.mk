@@ -8,6 +8,7 @@ export SCAN_CHAINS = core_clk core_clk core_clk fwd_clk
 
 # picture colours: capture and fifo, fir, lms, decoder, rest
 export IMAGE_GROUPS = u_front* u_fir* u_lms* u_decoder*
+export IMAGE_LABELS = front_end FIR LMS decoder
 
 # The routability pass of global placement diverged (GPL-0307) right after its
 # snapshot on the two-tap lane, and the lane's overflow was 0.4% without it.
