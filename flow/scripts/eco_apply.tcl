@@ -1,13 +1,15 @@
 # the ECO's swaps on the router's database
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_unpatched.odb 5_route.sdc
+set source [expr {[env_var_exists_and_non_empty ECO_SOURCE] ? $::env(ECO_SOURCE) : "5_route_unpatched"}]
+set stem [expr {[env_var_exists_and_non_empty ECO_STEM] ? $::env(ECO_STEM) : "5_4"}]
+load_design $source.odb 5_route.sdc
 
 proc eco_swap {name master_name} {
   set inst [[ord::get_db_block] findInst $name]
   $inst swapMaster [[ord::get_db] findMaster $master_name]
 }
 
-source $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
+source $::env(RESULTS_DIR)/${stem}_eco_swaps.tcl
 
 # A net that shares an instance's name becomes a wire and a cell of one name
 # in the written netlist, which no reader accepts; such nets get a suffix.

@@ -85,11 +85,15 @@ case $stage in
     ;;
   images_routed)
     previous=final
-    inputs="$flow/scripts/layout_dump.tcl $flow/scripts/layout_image.py"
+    inputs="$flow/scripts/layout_dump.tcl $flow/scripts/layout_image.py $flow/scripts/image_text.py"
     ;;
   images)
     previous=place
-    inputs="$flow/scripts/layout_dump.tcl $flow/scripts/layout_image.py"
+    inputs="$flow/scripts/layout_dump.tcl $flow/scripts/layout_image.py $flow/scripts/image_text.py"
+    ;;
+  congestion)
+    previous=grt
+    inputs="$flow/scripts/congestion_dump.tcl $flow/scripts/congestion_image.py $flow/scripts/image_text.py"
     ;;
   *)
     echo "unknown stage $stage" >&2
@@ -159,6 +163,10 @@ case $stage in
       # then the resizer's repair, with the changed nets routed again
       if [ -n "$(variable ECO_REPAIR_TCL)" ]; then
         orfs run RUN_SCRIPT="$(variable ECO_REPAIR_TCL)" RUN_LOG_NAME_STEM=5_6_eco_repair
+        # the rerouted database gets a last round of swaps against its own parasitics
+        cp "$results/5_route.odb" "$results/5_6_eco_repaired.odb"
+        ECO_SOURCE=5_6_eco_repaired ECO_STEM=5_7 orfs run RUN_SCRIPT="$(variable ECO_TCL)" RUN_LOG_NAME_STEM=5_7_eco
+        ECO_SOURCE=5_6_eco_repaired ECO_STEM=5_7 orfs run RUN_SCRIPT="$flow/scripts/eco_apply.tcl" RUN_LOG_NAME_STEM=5_8_eco_apply
       fi
     else
       cp "$results/5_route_unpatched.odb" "$results/5_route.odb"
@@ -201,6 +209,11 @@ case $stage in
     orfs run RUN_SCRIPT="$flow/scripts/layout_dump.tcl" RUN_LOG_NAME_STEM=3_6_layout
     python3 "$flow/scripts/layout_image.py" "$work/reports/asap7/$level/base/3_place_layout.txt" \
       "$work/${level}_placed.png" 1600
+    ;;
+  congestion)
+    orfs run RUN_SCRIPT="$flow/scripts/congestion_dump.tcl" RUN_LOG_NAME_STEM=5_1_congestion
+    python3 "$flow/scripts/congestion_image.py" "$work/reports/asap7/$level/base/5_1_grt_congestion.txt" \
+      "$work/${level}_congestion.png" 1600
     ;;
 esac
 echo "$level $stage: $(( $(date +%s) - start )) s" | tee -a "$work/runtimes.txt"

@@ -8,10 +8,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_port_hold.tcl
 # (hold at least ECO_HOLD_MARGIN ps) and its total negative slack
 export ECO_TCL         = $(FLOW_SCRIPTS)/eco_timing.tcl
 export ECO_ROUNDS      = 6
-export ECO_HOLD_MARGIN = 3
+# hold inside a lane read 4 to 6 ps worse in flat timing than in the lane
+# alone, so the lane keeps 9 ps
+export ECO_HOLD_MARGIN = 9
 # setup is mended to ECO_SETUP_MARGIN ps, since the flow read the lane's
 # port paths up to 11 ps better than sign-off did (lane-11)
 export ECO_SETUP_MARGIN = 15
+
+# then logic with at least ECO_LEAKAGE_SLACK ps of setup slack goes a flavour
+# slower for leakage (on lane-13's database, 5,308 cells and 528 to 381 uW
+# at SS, with the worst setup slack unchanged)
+export ECO_LEAKAGE_SLACK = 25
 
 # the capture register within ECO_CAPTURE_SKEW ps of fwd_clk's mean arrival:
 # first the FIFO write side's tree cells one flavour faster from the root,
