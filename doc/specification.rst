@@ -272,12 +272,14 @@ cycles after lane_rst_n.
 Delay line
 ----------
 
-Each lane writes its SRAM at the end of every cycle c5 with the word below.
-The top's write address is a free-running 7-bit count, and the read address in
-the same cycle is that count minus D = 65, so a word written at the end of c5
-is read at the end of c70, held in the top's read register in c72, and reaches
-the lanes' input registers in c73. Read and write never use one address in the
-same cycle.
+Each lane presents the word below on dl_wdata in every cycle c5, and the top
+writes it into the lane's SRAM at the end of that cycle. The write address is a
+7-bit count that advances every cycle, and the read address in the same cycle
+is that count minus D = 65, so a word written at the end of c5 is read at the
+end of c70, held in the top's read register in c72, and reaches the lanes'
+input registers in c73. Read and write never use one address in the same
+cycle. An invalid word is written as zero, so the delayed samples of an idle
+lane are zero.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +295,32 @@ The delayed bus carries bits [63:36] of each SRAM read register to the other
 lanes' agg_delayed inputs, and bits [35:0] go back to the lane itself as
 dl_rdata. Both broadcast buses order the aggressors as lanes i+1, i+2 and i+3
 modulo 4, aggressor position a in bits [28a+27:28a].
+
+Idle accesses
+~~~~~~~~~~~~~
+
+The top drops an SRAM access only where the delayed bus and dl_rdata carry
+exactly the same words in every cycle as with the access. For each lane it
+counts the cycles in a row in which the lane writes an all-zero word, starting
+with the first read after reset. A count of 128 means that every word of the
+SRAM has been overwritten with zero since the lane's last nonzero word, and
+the SRAM is then zeroed. While a lane's SRAM is zeroed:
+
+- a write of an all-zero word is dropped, since it would store zero over zero,
+- every read is dropped, since every address holds zero, and the read register
+  loads zero in place of the SRAM output.
+
+A nonzero word is always written, and it ends the zeroed state in the same
+cycle, so the count starts again from zero. The reads of the next 64 cycles
+return words from before it, which are zero, and the word itself is read D
+cycles later, by which time the lane is read in every cycle again. Only the
+stored value counts, so a valid word that is all zero is treated like an
+invalid one. An idle lane's SRAM is therefore zeroed at most 128 cycles after
+its last valid word.
+
+While every SRAM is zeroed and every lane writes zero, the write and read
+addresses stop as well, since no word is written or read. Both resume from the
+values they held, so the distance D between them is kept.
 
 Crossing FIFO and alignment
 ===========================
@@ -585,6 +613,33 @@ most 15% of the power at full load, both at SS, 0.63 V, 100 C. Leakage at that
 corner is roughly a tenth of full load, so the clock gates sit at the lane clock
 entry, flip-flops and clock buffers use RVT, logic uses LVT, and SLVT is kept
 for critical paths, at most 35% of cells.
+
+In the top, clock gates hold each group of registers while its enable is low.
+The reset synchronizers and pipeline, the other synchronizers and the fec output
+registers stay on the ungated clock, so that the output registers keep their
+place at the mean clock arrival that the port budget counts from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock enabled when
+   * - APB side of the register file
+     - presetn is active, apb_sel is high, or an access is in progress
+   * - core side of the register file, except the counters
+     - rst_n is active, or req is seen, or ack or err is high, or a transfer
+       is in progress
+   * - the four counters of lane N
+     - rst_n is active, CLEAR is written for lane N, or one of its counters
+       has an event in this cycle or an increment from the previous one
+   * - alignment controller
+     - rst_n is active, the controller has left IDLE, or an enabled lane holds
+   * - delay-line registers of lane N (zero count and read register)
+     - rst_n is active, or lane N's SRAM is not zeroed, or lane N writes a
+       nonzero word or was read in the previous cycle
+   * - delay-line addresses
+     - rst_n is active, or some SRAM is not zeroed or some lane writes a
+       nonzero word
 
 Scan
 ====

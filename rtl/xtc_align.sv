@@ -1,6 +1,7 @@
 module xtc_align (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [3:0] lane_enable,
   input  logic [3:0] holding,
   input  logic [3:0] running,
@@ -31,6 +32,8 @@ module xtc_align (
   logic [3:0]   holding_enabled;
   logic [3:0]   running_enabled;
   logic         seek_start;
+  logic         align_enable;
+  logic         align_clk;
 
   assign holding_enabled = holding & lane_enable;
   assign running_enabled = running & lane_enable;
@@ -38,7 +41,18 @@ module xtc_align (
   // common start needed
   assign seek_start = state == IDLE || (state == RUN && running_enabled == 4'd0);
 
-  always_ff @(posedge clk) begin
+  // in IDLE with no lane holding only count and group move, and both are
+  // loaded again on the way to RUN
+  assign align_enable = !rst_n || state != IDLE || holding_enabled != 4'd0;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (align_enable),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk)
+  );
+
+  always_ff @(posedge align_clk) begin
     if (!rst_n) begin
       state      <= IDLE;
       count      <= '0;

@@ -3,6 +3,7 @@ module xtc_apb_slave #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [11:0] apb_addr,
   input  logic        apb_sel,
   input  logic        apb_write,
@@ -42,6 +43,8 @@ module xtc_apb_slave #(
   logic        acknowledge_seen;
   logic        error_seen;
   logic [31:0] read_value;
+  logic        access_enable;
+  logic        access_clk;
 
   synchronizer #(
     .WIDTH (2)
@@ -49,6 +52,16 @@ module xtc_apb_slave #(
     .clk      (clk),
     .data_in  ({error, acknowledge}),
     .data_out ({error_seen, acknowledge_seen})
+  );
+
+  // the access registers hold while idle without apb_sel
+  assign access_enable = !rst_n || apb_sel || state != IDLE;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
   );
 
   // address check
@@ -72,7 +85,7 @@ module xtc_apb_slave #(
   // presetn drops request at once. A transfer the core side has already
   // taken is acknowledged and released within about 14 ns, well before this
   // side leaves a 20 ns reset, so no old acknowledge ends a new access.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       state      <= IDLE;
       request    <= 1'b0;
@@ -137,7 +150,7 @@ module xtc_apb_slave #(
   end
 
   // held while request is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == WAIT && !error_seen && !acknowledge_seen) begin
       request_address <= apb_addr[8:2];
       request_write   <= apb_write;

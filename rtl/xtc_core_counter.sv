@@ -5,7 +5,8 @@ module xtc_core_counter #(
   input  logic              rst_n,
   input  logic              clear,
   input  logic [EVENTS-1:0] events,
-  output logic [15:0]       count
+  output logic [15:0]       count,
+  output logic              active
 );
 
   logic [2:0]  increment;
@@ -20,7 +21,8 @@ module xtc_core_counter #(
     return total;
   endfunction
 
-  assign sum = {1'b0, count} + {14'd0, increment};
+  assign sum    = {1'b0, count} + {14'd0, increment};
+  assign active = increment != '0;
 
   always_ff @(posedge clk) begin
     increment <= ones(events);

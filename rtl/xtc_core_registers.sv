@@ -1,6 +1,7 @@
 module xtc_core_registers (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             request,
   input  logic [6:0]       request_address,
   input  logic             request_write,
@@ -55,6 +56,11 @@ module xtc_core_registers (
   logic [15:0]      selected_count;
   logic [15:0]      count_value;
   read_source_t     source;
+  logic             transfer_enable;
+  logic             transfer_clk;
+  logic [15:0]      counter_active;
+  logic [3:0]       lane_events;
+  logic [3:0]       lane_clk;
 
   synchronizer u_request_sync (
     .clk      (clk),
@@ -62,11 +68,21 @@ module xtc_core_registers (
     .data_out (request_seen)
   );
 
+  // transfer registers load only while a transfer is open or err is high
+  assign transfer_enable = !rst_n || request_seen || acknowledge || error || phase != 3'd0;
+
+  clock_gate u_transfer_gate (
+    .clk         (clk),
+    .enable      (transfer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
   // rst_n raises error, which falls only once request has been seen low,
   // so a request left over from before the reset is never performed. It is
   // held for 32 cycles first, so that a request that the pclk side raised
   // before its synchronizer showed error has reached this side by then.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (!rst_n) begin
       error_hold <= '1;
     end else if (error_hold != '0) begin
@@ -74,7 +90,7 @@ module xtc_core_registers (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (!rst_n) begin
       phase       <= '0;
       acknowledge <= 1'b0;
@@ -96,7 +112,7 @@ module xtc_core_registers (
   end
 
   // the pclk side holds these while request is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (phase == 3'd0 && request_seen && !acknowledge && !error) begin
       address <= request_address;
       write   <= request_write;
@@ -112,7 +128,7 @@ module xtc_core_registers (
   assign decode_write  = phase == DECODE && write;
 
   // control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (!rst_n) begin
       lane_enable <= 4'hf;
       lms_enable  <= 1'b1;
@@ -125,7 +141,7 @@ module xtc_core_registers (
   end
 
   // clear
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (!rst_n) begin
       clear <= '0;
     end else if (decode_write && !is_tap && word == 5'd3) begin
@@ -136,7 +152,7 @@ module xtc_core_registers (
   end
 
   // tap access
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (!rst_n) begin
       tap_write <= '0;
       tap_index <= '0;
@@ -154,7 +170,7 @@ module xtc_core_registers (
   end
 
   // read source
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (phase == DECODE) begin
       counter_select <= 16'd1 << counter_index;
       if (is_tap) begin
@@ -177,7 +193,7 @@ module xtc_core_registers (
   end
 
   // tap_rdata follows tap_index by two cycles at the lane pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (phase == CAPTURE) begin
       tap_value   <= tap_rdata[lane];
       count_value <= selected_count;
@@ -186,45 +202,64 @@ module xtc_core_registers (
 
   // counters
   for (genvar i = 0; i < 4; i++) begin : g_lane
+    assign lane_events[i] = !rst_n
+                         || clear[i]
+                         || corrected[i] != '0
+                         || uncorrectable[i] != '0
+                         || misalign[i]
+                         || align_miss[i]
+                         || counter_active[4 * i +: 4] != '0;
+
+    clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (lane_events[i]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[i])
+    );
+
     xtc_core_counter #(
       .EVENTS (4)
     ) u_corrected (
-      .clk    (clk),
+      .clk    (lane_clk[i]),
       .rst_n  (rst_n),
       .clear  (clear[i]),
       .events (corrected[i]),
-      .count  (counts[4 * i])
+      .count  (counts[4 * i]),
+      .active (counter_active[4 * i])
     );
 
     xtc_core_counter #(
       .EVENTS (4)
     ) u_uncorrectable (
-      .clk    (clk),
+      .clk    (lane_clk[i]),
       .rst_n  (rst_n),
       .clear  (clear[i]),
       .events (uncorrectable[i]),
-      .count  (counts[4 * i + 1])
+      .count  (counts[4 * i + 1]),
+      .active (counter_active[4 * i + 1])
     );
 
     xtc_core_counter u_misalign (
-      .clk    (clk),
+      .clk    (lane_clk[i]),
       .rst_n  (rst_n),
       .clear  (clear[i]),
       .events (misalign[i]),
-      .count  (counts[4 * i + 2])
+      .count  (counts[4 * i + 2]),
+      .active (counter_active[4 * i + 2])
     );
 
     xtc_core_counter u_align_miss (
-      .clk    (clk),
+      .clk    (lane_clk[i]),
       .rst_n  (rst_n),
       .clear  (clear[i]),
       .events (align_miss[i]),
-      .count  (counts[4 * i + 3])
+      .count  (counts[4 * i + 3]),
+      .active (counter_active[4 * i + 3])
     );
   end
 
-  // status
-  always_ff @(posedge clk) begin
+  // status is read only at LAST, so it need not follow the lanes between transfers
+  always_ff @(posedge transfer_clk) begin
     status <= {holding, running};
   end
 
@@ -240,7 +275,7 @@ module xtc_core_registers (
 
   // no reset: after rst_n the pclk side can still sample it under an old
   // acknowledge, so it changes only in a transfer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     if (phase == LAST && !write) begin
       snapshot <= read_value;
     end

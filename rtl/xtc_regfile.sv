@@ -3,6 +3,7 @@ module xtc_regfile #(
 ) (
   input  logic             pclk,
   input  logic             apb_rst_n,
+  input  logic             scan_en,
   input  logic [11:0]      apb_addr,
   input  logic             apb_sel,
   input  logic             apb_write,
@@ -40,6 +41,7 @@ module xtc_regfile #(
   ) u_apb (
     .clk             (pclk),
     .rst_n           (apb_rst_n),
+    .scan_en         (scan_en),
     .apb_addr        (apb_addr),
     .apb_sel         (apb_sel),
     .apb_write       (apb_write),
@@ -59,6 +61,7 @@ module xtc_regfile #(
   xtc_core_registers u_core (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .request         (request),
     .request_address (request_address),
     .request_write   (request_write),

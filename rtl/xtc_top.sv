@@ -68,7 +68,8 @@ module xtc_top (
 
   logic [6:0]        write_address;
   logic [6:0]        read_address;
-  logic              read_enable;
+  logic [3:0]        sram_write;
+  logic [3:0]        sram_read;
   logic [3:0][63:0]  sram_data;
   logic [3:0][63:0]  read_data;
 
@@ -232,40 +233,40 @@ module xtc_top (
   // delay line
   sram_2p_128x64 u_sram0 (
     .clk           (core_clk),
-    .write_enable  (dl_wen[0]),
+    .write_enable  (sram_write[0]),
     .write_address (write_address),
     .write_data    (dl_wdata[0]),
-    .read_enable   (read_enable),
+    .read_enable   (sram_read[0]),
     .read_address  (read_address),
     .read_data     (sram_data[0])
   );
 
   sram_2p_128x64 u_sram1 (
     .clk           (core_clk),
-    .write_enable  (dl_wen[1]),
+    .write_enable  (sram_write[1]),
     .write_address (write_address),
     .write_data    (dl_wdata[1]),
-    .read_enable   (read_enable),
+    .read_enable   (sram_read[1]),
     .read_address  (read_address),
     .read_data     (sram_data[1])
   );
 
   sram_2p_128x64 u_sram2 (
     .clk           (core_clk),
-    .write_enable  (dl_wen[2]),
+    .write_enable  (sram_write[2]),
     .write_address (write_address),
     .write_data    (dl_wdata[2]),
-    .read_enable   (read_enable),
+    .read_enable   (sram_read[2]),
     .read_address  (read_address),
     .read_data     (sram_data[2])
   );
 
   sram_2p_128x64 u_sram3 (
     .clk           (core_clk),
-    .write_enable  (dl_wen[3]),
+    .write_enable  (sram_write[3]),
     .write_address (write_address),
     .write_data    (dl_wdata[3]),
-    .read_enable   (read_enable),
+    .read_enable   (sram_read[3]),
     .read_address  (read_address),
     .read_data     (sram_data[3])
   );
@@ -273,17 +274,21 @@ module xtc_top (
   xtc_core_delay_line u_delay_line (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .lane_write    (dl_wen),
+    .write_data    (dl_wdata),
     .sram_data     (sram_data),
     .write_address (write_address),
     .read_address  (read_address),
-    .read_enable   (read_enable),
+    .sram_write    (sram_write),
+    .sram_read     (sram_read),
     .read_data     (read_data)
   );
 
   xtc_align u_align (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .lane_enable (lane_enable),
     .holding     (align_holding),
     .running     (align_running),
@@ -297,6 +302,7 @@ module xtc_top (
   ) u_regfile (
     .pclk          (pclk),
     .apb_rst_n     (apb_rst_n),
+    .scan_en       (scan_en),
     .apb_addr      (apb_addr),
     .apb_sel       (apb_sel),
     .apb_write     (apb_write),
