@@ -586,6 +586,104 @@ corner is roughly a tenth of full load, so the clock gates sit at the lane clock
 entry, flip-flops and clock buffers use RVT, logic uses LVT, and SLVT is kept
 for critical paths, at most 35% of cells.
 
+Idle clock gating
+-----------------
+
+Each lane has three root clock gates at its core_clk entry, one for each
+branch of the datapath. The stage gates of the FIR, the decoder and the LMS
+hang below them. A root gate is open in reset, while the lane is active, and
+for the LMS also for tap accesses. The lane is active in the cycle in which a
+valid word stands at c0 and for HOLD_CYCLES = 76 cycles after it, counted by
+a 7-bit counter that every valid word reloads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+   * - u_gate_fir
+     - reset, lane active
+     - FIR valid and group-start pipes, FIR stages c1 to c6, activity counter
+   * - u_gate_decoder
+     - reset, lane active
+     - group count and buffer pointer, syndrome accumulators, decode, group
+       buffer, read-side group count, out_data, out_valid, stat_corrected,
+       stat_uncorrectable
+   * - u_gate_lms
+     - reset, lane active, tap write at the lane, tap read back pending
+     - update valids, stages c73 to c75, taps, tap_rdata and its index copy
+   * - none (core_clk)
+     -
+     - lane pin registers, lane control (state, read pointer, group count,
+       FIFO read register)
+   * - none (fwd_clk)
+     -
+     - capture register, FIFO write side
+
+The hold covers the last load that a valid word causes. For the last valid
+word before a gap, at group cycle g, the loads end as follows (cycle c76 means
+that the gated clock must still rise at the end of c76).
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - last cycle
+   * - FIR stages, sliced pairs, live_out and dl_wdata back to zero
+     - c6
+   * - accumulation to the group end, syndrome capture and error positions
+     - c71 - g
+   * - stat_corrected and stat_uncorrectable back to zero
+     - c72 - g
+   * - accumulators cleared by the next group's word at group cycle 0
+     - c70 - g
+   * - group buffer read, 66 entries after the write at c6, and the entry
+       rewritten as invalid
+     - c72
+   * - delayed word (SRAM written at the end of c5, read with D = 65) in the
+       LMS input registers
+     - c72
+   * - out_data and out_valid back to zero
+     - c73
+   * - LMS stages c73 to c75 and the tap register
+     - c75
+   * - tap_rdata following the updated tap
+     - c76
+
+The latest load is at c76, at any g, so HOLD_CYCLES is 76. When a lane goes
+to sleep, every valid flag in its pipeline and group buffer is clear, its
+outputs are at their idle values and its syndrome accumulators are zero.
+
+Outside the hold, the LMS gate opens for tap_write at the lane and in the
+next cycle, and whenever the tap_index input differs from the index that
+tap_rdata was last loaded with. APB reads and writes of taps therefore work on
+an idle lane with the same timing as on an active one.
+
+Wake-up
+-------
+
+A valid word at c0 while the counter is zero wakes the lane. The gated
+branches have stood still, but the lane control has kept counting the group
+cycle. A group start always comes with a valid word, so no group restart
+happened during the sleep, and the waking word's group cycle G gives the group
+cycle of every word behind it. In the wake-up cycle the decoder loads its
+group count at c6 with G - 5 and its read-side count at c72 with G - 8 (72
+words behind, modulo 64). Only the start flag of a valid word restarts either
+count, and the group buffer stores a start flag only for a valid word. The
+entries read in the first 66 cycles after a wake were written before the
+sleep, are all invalid and restart nothing.
+
+A group whose word at group cycle 0 passed during the sleep starts from zero,
+because the accumulators were zero when the lane went to sleep and invalid
+words add nothing. Groups that end during the sleep are not decoded. They hold
+no valid word, so their decode would change no output. The error positions of
+the last decoded group stay in their registers during the sleep but are never
+applied after a wake. The read side passes a group end, which ends the
+correction window, within 72 cycles of the wake and before the first valid
+word reaches c72, and a decode in the first six cycles after a wake captures
+zero syndromes.
+
 Scan
 ====
 

@@ -2,8 +2,10 @@ module xtc_decoder (
   input  logic       clk,
   input  logic       rst,
   input  logic       scan_en,
+  input  logic       wake,
+  input  logic [5:0] word_group,
   input  logic       valid_c6,
-  input  logic       first_c5,
+  input  logic       start_c5,
   input  logic [7:0] pairs_c6,
   output logic [7:0] out_data,
   output logic       out_valid,
@@ -102,6 +104,8 @@ module xtc_decoder (
   logic [7:0]        bits_c6;
 
   // group cycle and buffer pointer
+  // the clock stops on an idle lane, so a waking word reloads the count from
+  // its group at c0, five words ahead; only a valid start restarts it
   assign pointer_next = (pointer == 7'(ENTRIES - 1)) ? '0 : pointer + 7'd1;
 
   always_ff @(posedge clk) begin
@@ -109,7 +113,9 @@ module xtc_decoder (
       group_c6 <= '0;
       pointer <= '0;
     end else begin
-      if (first_c5) begin
+      if (wake) begin
+        group_c6 <= word_group - 6'd5;
+      end else if (start_c5) begin
         group_c6 <= '0;
       end else begin
         group_c6 <= group_c6 + 6'd1;
@@ -212,10 +218,10 @@ module xtc_decoder (
     logic       first;
     logic [7:0] pairs;
 
-    // written only when it has or gets a flag, so an idle lane leaves it stopped
+    // written only when it holds or gets a valid word
     clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      (rst | ((pointer == 7'(entry)) & (valid_c6 | first_c6 | valid | first))),
+      .enable      (rst | ((pointer == 7'(entry)) & (valid_c6 | valid))),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
@@ -226,7 +232,7 @@ module xtc_decoder (
         first <= 1'b0;
       end else begin
         valid <= valid_c6;
-        first <= first_c6;
+        first <= valid_c6 & first_c6;
       end
       pairs <= pairs_c6;
     end
@@ -242,6 +248,8 @@ module xtc_decoder (
   assign read_pairs = entry_pairs[pointer];
 
   // group cycle of the word at c72, restarted by its stored flag
+  // a waking word reloads it from its group 72 words ahead; the entries read
+  // in the 66 cycles after a wake are invalid and carry no flag
   assign group_c72 = read_first ? '0 : group_c73 + 6'd1;
 
   // error positions hold for the 64 words of the decoded group
@@ -250,7 +258,11 @@ module xtc_decoder (
       group_c73 <= '0;
       active <= 1'b0;
     end else begin
-      group_c73 <= group_c72;
+      if (wake) begin
+        group_c73 <= word_group - 6'd8;
+      end else begin
+        group_c73 <= group_c72;
+      end
       if (pending) begin
         active <= 1'b1;
       end else if (group_c72 == 6'd63) begin

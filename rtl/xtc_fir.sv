@@ -12,7 +12,7 @@ module xtc_fir #(
   output logic [27:0]                 live_out,
   output logic [63:0]                 dl_wdata,
   output logic                        valid_c6,
-  output logic                        first_c5,
+  output logic                        start_c5,
   output logic [7:0]                  pairs_c6
 );
 
@@ -29,6 +29,7 @@ module xtc_fir #(
   logic first_c2;
   logic first_c3;
   logic first_c4;
+  logic first_c5;
 
   logic clk_c1;
   logic clk_c2;
@@ -74,6 +75,9 @@ module xtc_fir #(
       first_c5 <= first_c4;
     end
   end
+
+  // group start of a valid word, the only one that restarts the decoder's group count
+  assign start_c5 = valid_c5 & first_c5;
 
   // stage clock gates
   clock_gate u_gate_c1 (

@@ -44,6 +44,18 @@ module xtc_lane #(
   logic [11:0] tap_wdata_q;
   logic        align_go_q;
 
+  // cycles after a valid word's c0 in which the gated branches still load
+  localparam int HOLD_CYCLES = 76;
+
+  logic [6:0]  hold_count;
+  logic        busy;
+  logic        lane_active;
+  logic        wake;
+  logic        fir_clk;
+  logic        decoder_clk;
+  logic        lms_clk;
+  logic        tap_refresh;
+
   logic        word_valid;
   logic [27:0] word_data;
   logic [5:0]  word_group;
@@ -52,7 +64,7 @@ module xtc_lane #(
   logic        misalign;
 
   logic                    valid_c6;
-  logic                    first_c5;
+  logic                    start_c5;
   logic [7:0]              pairs_c6;
   logic                    valid_c71;
   logic                    valid_c72;
@@ -113,11 +125,49 @@ module xtc_lane #(
     .misalign   (misalign)
   );
 
+  // lane activity, held from each valid word until its last load
+  assign busy = hold_count != '0;
+  assign lane_active = word_valid | busy;
+  assign wake = word_valid & ~busy;
+
+  always_ff @(posedge fir_clk) begin
+    if (rst) begin
+      hold_count <= '0;
+    end else if (word_valid) begin
+      hold_count <= 7'(HOLD_CYCLES);
+    end else if (busy) begin
+      hold_count <= hold_count - 7'd1;
+    end
+  end
+
+  // root clock gates at the lane clock entry
+  clock_gate u_gate_fir (
+    .clk         (core_clk),
+    .enable      (rst | lane_active),
+    .test_enable (scan_en),
+    .gated_clk   (fir_clk)
+  );
+
+  clock_gate u_gate_decoder (
+    .clk         (core_clk),
+    .enable      (rst | lane_active),
+    .test_enable (scan_en),
+    .gated_clk   (decoder_clk)
+  );
+
+  // tap writes and reads are served while the lane is idle
+  clock_gate u_gate_lms (
+    .clk         (core_clk),
+    .enable      (rst | lane_active | tap_write_q | tap_refresh),
+    .test_enable (scan_en),
+    .gated_clk   (lms_clk)
+  );
+
   // canceller and slicer
   xtc_fir #(
     .TAPS (TAPS)
   ) u_fir (
-    .clk        (core_clk),
+    .clk        (fir_clk),
     .rst        (rst),
     .scan_en    (scan_en),
     .word_valid (word_valid),
@@ -128,17 +178,19 @@ module xtc_lane #(
     .live_out   (live_out),
     .dl_wdata   (dl_wdata),
     .valid_c6   (valid_c6),
-    .first_c5   (first_c5),
+    .start_c5   (start_c5),
     .pairs_c6   (pairs_c6)
   );
 
   // deinterleave and decode
   xtc_decoder u_decoder (
-    .clk                (core_clk),
+    .clk                (decoder_clk),
     .rst                (rst),
     .scan_en            (scan_en),
+    .wake               (wake),
+    .word_group         (word_group),
     .valid_c6           (valid_c6),
-    .first_c5           (first_c5),
+    .start_c5           (start_c5),
     .pairs_c6           (pairs_c6),
     .out_data           (out_data),
     .out_valid          (out_valid),
@@ -155,7 +207,7 @@ module xtc_lane #(
   xtc_lms #(
     .TAPS (TAPS)
   ) u_lms (
-    .clk         (core_clk),
+    .clk         (lms_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .dl_rdata    (dl_rdata),
@@ -171,7 +223,8 @@ module xtc_lane #(
     .tap_index   (tap_index_q),
     .tap_wdata   (tap_wdata_q),
     .taps        (taps),
-    .tap_rdata   (tap_rdata)
+    .tap_rdata   (tap_rdata),
+    .tap_refresh (tap_refresh)
   );
 
   // chains are stitched on the database

@@ -17,7 +17,8 @@ module xtc_lms #(
   input  logic [3:0]              tap_index,
   input  logic [11:0]             tap_wdata,
   output logic [3*TAPS-1:0][11:0] taps,
-  output logic [11:0]             tap_rdata
+  output logic [11:0]             tap_rdata,
+  output logic                    tap_refresh
 );
 
   localparam int PREVIOUS = TAPS - 1;
@@ -46,6 +47,8 @@ module xtc_lms #(
 
   logic [3:0] nonzero;
   logic [3:0] negative;
+  logic [3:0] read_index;
+  logic       tap_written;
 
   // update valids
   always_ff @(posedge clk) begin
@@ -215,6 +218,9 @@ module xtc_lms #(
   end
 
   // tap read back
+  // the clock keeps running until tap_rdata has followed a new index or a written tap
+  assign tap_refresh = tap_written | (tap_index != read_index);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tap_rdata <= '0;
@@ -223,6 +229,15 @@ module xtc_lms #(
     end else begin
       tap_rdata <= '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tap_written <= 1'b0;
+    end else begin
+      tap_written <= tap_write;
+    end
+    read_index <= tap_index;
   end
 
 endmodule
