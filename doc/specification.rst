@@ -605,3 +605,133 @@ of a synchronizer. Clock gates pass the clock while scan_en is high.
      - scan_in[2:0] on core_clk through the four lanes in order and the top's
        own core_clk flops, scan_in[3+N] through lane N's fwd_clk chain, and
        scan_in[7] on pclk
+
+Verification
+============
+
+The top-level testbench (tb/xtc_tb.sv) drives the ports of xtc_top and checks
+them against the reference model. The model writes each case into
+tests/cases: the front-end words of every slot, the expected fec_data and
+fec_valid, and the counters and taps at the end. The testbench plays a case on
+random fwd_clk phases, lane skews and wander, follows the outputs from the
+first valid one, compares every output bit in every cycle, and reads the
+counters and taps back over APB at the end. Each run ends with BENCH PASS or
+BENCH FAIL. ``make bench`` builds the testbench with Verilator and runs the
+twelve runs below, four at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - workload, workload seed 2
+     - sustained traffic on four lanes, FIGURE cycles_per_codeword
+   * - idle
+     - every lane invalid for 3,000 cycles, FIGURE idle_start_ns and
+       idle_end_ns, a lane disabled inside the alignment wait
+   * - errors
+     - single and double errors, invalid words inside groups, a missed and a
+       stray start, a forwarded clock that stops
+   * - align, join, realign
+     - lane skew at the common start, lanes joining running groups, restarts
+       off the grid
+   * - lane1_idle
+     - lane 1 invalid for 1,550 slots while the others run, no coupling, and
+       the idle gaps of every lane
+   * - apb
+     - register map, accesses that meet, and the APB3 protocol runs
+   * - reset_core, reset_apb, reset_both
+     - each reset alone, in mid-traffic, together and in each cycle of a
+       transfer
+
+Idle gaps
+---------
+
+In case gap_phase every lane runs four and a half groups, then is invalid for
+364 slots, which is longer than the 128-word delay line and than the lane's
+awake time. The lanes leave a few slots apart and come back on the old grid at
+group cycles 20 to 41, so their first valid words carry no start and fill the
+rest of a group whose first words were invalid. Invalid words in the gap carry
+random start bits. No lane leaves RUN.
+
+Case gap_regroup follows gap_phase after a gap of over 2,000 cycles, with its
+first start 37 cycles off the old grid. Every lane leaves RUN at that start,
+counts one misalignment, and the lanes align again on the new grid. The model
+starts gap_regroup from the taps that gap_phase leaves, so the taps are not
+written between the two cases. Both cases are compared bit for bit like every
+other case.
+
+APB3 protocol
+-------------
+
+A monitor on the APB pins checks every pclk edge outside presetn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - check
+   * - completion
+     - apb_ready is high only in an access phase (apb_sel and apb_enable high)
+   * - error
+     - apb_slverr is high only with apb_ready
+   * - order
+     - an access phase follows a setup phase, apb_enable is high only with
+       apb_sel, and no setup phase starts while a transfer is open
+   * - stability
+     - apb_addr, apb_write and, for a write, apb_wdata keep their setup values
+       and apb_sel stays high until completion
+   * - read data
+     - apb_rdata is zero without apb_ready, and apb_ready and apb_rdata are low
+       during presetn
+
+The protocol runs issue random transfers over the register map with the next
+transfer either back to back (apb_sel held high through the cycle after
+completion), after one idle cycle, or after two to four. Each transfer is
+checked against a register model of CONTROL, CLEAR, STATUS, the counters and
+the taps, so a write that is lost or performed twice shows in a later read.
+A transfer that crosses to core_clk takes exactly six pclk cycles from its
+setup phase to completion. A read of ID or CLEAR, and a refused access, takes
+two. The first run has idle lanes and random CONTROL values. The second runs
+case disabled, with writes to the taps of the disabled lane 3 and unchanged
+CONTROL writes while the other lanes' outputs are compared.
+
+Clock gates
+-----------
+
+These checks probe inside the lanes, so only ``make bench`` builds them
+(defines XTC_GATE_CHECKS and XTC_ROOT_GATES). The bench on netlists sees the
+ports alone.
+
+Each group-buffer entry takes the word at c6 when that word or the word the
+entry holds is valid or a group start, and keeps its content otherwise. No
+entry is written while the decoder's root gate is closed. The testbench keeps
+the buffer's content by this rule, with the decoder's own group-start flags,
+and compares all 66 entries with the RTL in every cycle. It also checks that
+the entry gate passes the clock whenever a valid word or a group start is
+written.
+
+The root gates u_gate_fir, u_gate_decoder and u_gate_lms at the lane clock
+entry are checked once xtc_lane has them. The awake time N is xtc_lane's
+localparam AWAKE_CYCLES. A lane is idle in a cycle when, in that cycle and
+the N cycles before it, the lane was out of reset, scan_en was low and no
+valid word stood at c0. No root gate passes a clock edge at the end of an idle
+cycle, except the LMS gate in the cycle in which tap_write reaches the lane
+pin and the cycle after. Each gate's enable must be high in every cycle in
+which its registers load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - root gate
+     - enable high while a valid word stands at
+     - and also
+   * - u_gate_fir
+     - c0 to c6
+     - reset
+   * - u_gate_decoder
+     - c5 to c73
+     - reset
+   * - u_gate_lms
+     - c71 to c75
+     - reset, and the cycle after tap_write reaches the lane pin

@@ -253,7 +253,37 @@ def preset():
     return Case("preset", words, [FIRST_START] * LANES, [None] * LANES, control=control, initial_taps=taps)
 
 
-BUILDERS = (workload, nocoupling, errors, lane1_idle, idle, join, late, disabled, saturate, preset)
+# every lane invalid for GAP_LENGTH slots from group cycle 40, longer than the 128-word delay line and the
+# lanes' awake time. The lanes leave a few slots apart and return on the old grid at group cycles 20 to 41,
+# where their first valid words carry no start.
+GAP_FIRST = FIRST_START + 4 * GROUP_CYCLES + 40
+GAP_LENGTH = 364
+
+
+def gap_phase():
+    slots = 1250
+    traffic = Traffic(slots, seed=21)
+    for lane in range(LANES):
+        traffic.send_groups(lane, FIRST_START, groups_until(slots))
+        traffic.drop(lane, GAP_FIRST - 5 * lane, GAP_FIRST + GAP_LENGTH + 7 * lane)
+    words = traffic.render(coupling_matrix(0.125, second=0.06, far=0.03), noise=3.0, idle_start=0.05)
+    return Case("gap_phase", words, [FIRST_START] * LANES, [None] * LANES)
+
+
+# played after gap_phase, with its first start off that case's grid, so it begins with the taps that
+# gap_phase leaves
+def gap_regroup():
+    slots = 1000
+    traffic = Traffic(slots, seed=22)
+    for lane in range(LANES):
+        traffic.send_groups(lane, FIRST_START, groups_until(slots))
+    words = traffic.render(coupling_matrix(0.125, second=0.06, far=0.03), noise=3.0)
+    taps = gap_phase().simulate().taps
+    return Case("gap_regroup", words, [FIRST_START] * LANES, [None] * LANES, initial_taps=taps)
+
+
+BUILDERS = (workload, nocoupling, errors, lane1_idle, idle, join, late, disabled, saturate, preset, gap_phase,
+            gap_regroup)
 
 
 def hex_lines(values, digits):

@@ -442,9 +442,6 @@ module xtc_tb;
       if (!apb_ready && apb_rdata != 32'h0) begin
         fail($sformatf("apb_rdata %h without apb_ready", apb_rdata));
       end
-      if (apb_ready && !apb_sel) begin
-        fail("apb_ready outside an access");
-      end
     end
     if (apb_check && !presetn && reset_edges >= 2) begin
       if (apb_ready || apb_rdata != 32'h0) begin
@@ -453,10 +450,91 @@ module xtc_tb;
     end
   end
 
+  // apb3 protocol at the pins, from each setup phase to its completion
+  bit          apb_in_transfer = 1'b0;
+  bit          apb_completed = 1'b0;
+  int          apb_length = 0;
+  int          apb_last_length = 0;
+  int          apb_idle_edges = 0;
+  logic [11:0] apb_held_address;
+  bit          apb_held_write;
+  logic [31:0] apb_held_wdata;
+
+  // kinds of transfer seen
+  int apb_transfers = 0;
+  int apb_back_to_back = 0;
+  int apb_one_idle = 0;
+  int apb_dropped = 0;
+  int apb_waited = 0;
+
+  always @(posedge pclk) begin
+    if (!apb_check || !presetn || !presetn_at_edge) begin
+      apb_in_transfer = 1'b0;
+      apb_completed = 1'b0;
+      apb_idle_edges = 0;
+    end else begin
+      if (apb_ready && !(apb_sel && apb_enable)) begin
+        fail($sformatf("apb_ready outside an access phase: apb_sel %0d apb_enable %0d", apb_sel, apb_enable));
+      end
+      if (apb_slverr && !apb_ready) begin
+        fail("apb_slverr without apb_ready");
+      end
+      if (apb_enable && !apb_sel) begin
+        fail("apb_enable without apb_sel");
+      end
+
+      if (apb_sel && !apb_enable) begin
+        if (apb_in_transfer) begin
+          fail($sformatf("setup phase while the transfer to %03h is open", apb_held_address));
+        end
+        if (apb_completed) begin
+          apb_back_to_back++;
+        end else if (apb_idle_edges == 1) begin
+          apb_one_idle++;
+        end
+        apb_in_transfer = 1'b1;
+        apb_length = 1;
+        apb_held_address = apb_addr;
+        apb_held_write = apb_write;
+        apb_held_wdata = apb_wdata;
+      end else if (apb_sel && apb_enable) begin
+        if (!apb_in_transfer) begin
+          fail($sformatf("access phase to %03h without a setup phase", apb_addr));
+        end else begin
+          apb_length++;
+          if (apb_addr != apb_held_address || apb_write != apb_held_write
+              || (apb_write && apb_wdata != apb_held_wdata)) begin
+            fail($sformatf("transfer to %03h changed to %03h write %0d data %08h before completion", apb_held_address,
+                           apb_addr, apb_write, apb_wdata));
+          end
+        end
+      end else if (apb_in_transfer) begin
+        fail($sformatf("apb_sel fell before the transfer to %03h completed", apb_held_address));
+        apb_in_transfer = 1'b0;
+      end
+
+      if (!apb_sel && apb_completed) begin
+        apb_dropped++;
+      end
+      apb_idle_edges = apb_sel ? 0 : apb_idle_edges + 1;
+      apb_completed = 1'b0;
+      if (apb_in_transfer && apb_enable && apb_ready) begin
+        apb_in_transfer = 1'b0;
+        apb_completed = 1'b1;
+        apb_last_length = apb_length;
+        apb_transfers++;
+        apb_waited += (apb_length > 2) ? 1 : 0;
+      end
+    end
+  end
+
   // apb master, driven and sampled at the falling edge of pclk; a transfer that follows at once starts
   // in the cycle after the previous one completed
   longint apb_free_time = -1;
   longint apb_setup_time = -1;
+
+  // apb_sel stays high after completion, for a transfer that the caller starts at once
+  bit     apb_keep_select = 1'b0;
 
   task automatic wait_setup(longint after);
     wait (apb_setup_time >= after);
@@ -501,10 +579,16 @@ module xtc_tb;
       error = apb_slverr;
       @(negedge pclk);
     end
-    apb_sel = 1'b0;
+    apb_sel = apb_keep_select && !aborted;
     apb_enable = 1'b0;
     apb_write = 1'b0;
     apb_wdata = 32'h0;
+    apb_free_time = $time;
+  endtask
+
+  // idle cycles before the next transfer
+  task automatic apb_idle(int cycles);
+    repeat (cycles) @(negedge pclk);
     apb_free_time = $time;
   endtask
 
@@ -812,6 +896,13 @@ module xtc_tb;
     $display("FIGURE idle_start_ns %0d", $time / 1000);
     wait_core(3000);
     $display("FIGURE idle_end_ns %0d", $time / 1000);
+`ifdef XTC_ROOT_GATES
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (root_idle_cycles(lane) < 2000) begin
+        fail($sformatf("lane %0d was idle in only %0d cycles of the idle run", lane, root_idle_cycles(lane)));
+      end
+    end
+`endif
     expect_register(STATUS_ADDRESS, 32'h0, "status with idle lanes");
     for (int lane = 0; lane < LANES; lane++) begin
       for (int offset = 0; offset < 16; offset += 4) begin
@@ -837,8 +928,10 @@ module xtc_tb;
     stim_start = setup_cycle + 21 - run_start[0] - 10;
     check_idle(CHECK_ZERO);
     all_lanes(DRIVE_CASE);
-    #(setup_time - $time);
-    apb_free_time = $time;
+    // the transfer waits for the falling edge at setup_time; starting on that edge itself would race
+    // the clock and skip the setup phase
+    #(setup_time - 1000 - $time);
+    apb_free_time = -1;
     apb_write_register(CONTROL_ADDRESS, 32'h0000_0710);
     wait_core(120);
     expect_register(STATUS_ADDRESS, 32'h0, "status with the holding lane disabled in the wait");
@@ -1111,6 +1204,38 @@ module xtc_tb;
     expect_register(STATUS_ADDRESS, 32'hF, "status after a restart in every group");
   endtask
 
+  // every lane invalid for over 300 cycles, then back on the old grid in the middle of a group, and after
+  // a second gap on a new grid
+  task automatic test_idle_gap();
+    int idle_before [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+      wander[lane] = 300;
+    end
+    case_begin("gap_phase");
+`ifdef XTC_ROOT_GATES
+    // the lanes must have gone idle inside the gap, so that they wake on their first words after it
+    wait_slot(350);
+    for (int lane = 0; lane < LANES; lane++) begin
+      idle_before[lane] = root_idle_cycles(lane);
+    end
+    wait_slot(730);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (root_idle_cycles(lane) == idle_before[lane]) begin
+        fail($sformatf("lane %0d was never idle in the gap of gap_phase", lane));
+      end
+    end
+`endif
+    case_end(1'b1);
+    expect_counters(8, '{0, 0, 0, 0}, "misalign after a gap on the old grid");
+    case_prepare("gap_regroup", 1'b0);
+    case_start(grid_start(37));
+    case_end(1'b1);
+    expect_counters(8, '{1, 1, 1, 1}, "misalign after a gap and a new grid");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a gap and a new grid");
+    expect_register(STATUS_ADDRESS, 32'hF, "status after a gap and a new grid");
+  endtask
+
   // taps for lane 1 hold still while it is invalid, and stay near zero with no coupling
   task automatic test_lane1_idle();
     int idle_first;
@@ -1125,11 +1250,15 @@ module xtc_tb;
     logic [31:0] data;
     int compared;
     int worst;
+    int idle_before;
 
     for (int lane = 0; lane < LANES; lane++) begin
       skew[lane] = $urandom_range(4, 0);
     end
     case_begin("lane1_idle");
+`ifdef XTC_ROOT_GATES
+    idle_before = root_idle_cycles(1);
+`endif
 
     // longest run of invalid lane 1 words inside traffic
     idle_first = 0;
@@ -1181,6 +1310,11 @@ module xtc_tb;
       fail($sformatf("only %0d of %0d taps for lane 1 read twice inside the gap", compared, owners.size()));
     end
     case_end(1'b1);
+`ifdef XTC_ROOT_GATES
+    if (root_idle_cycles(1) - idle_before < 1000) begin
+      fail($sformatf("lane 1 was idle in only %0d cycles of the case", root_idle_cycles(1) - idle_before));
+    end
+`endif
 
     // no coupling
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1403,9 +1537,292 @@ module xtc_tb;
     case_abort();
   endtask
 
+  // register model of the protocol runs. CONTROL and the taps are known once written or read, and the
+  // counters once cleared. In traffic the counters of running lanes only grow, and STATUS is known once
+  // the lanes run.
+  typedef enum int {ACCESS_CROSSING, ACCESS_LOCAL, ACCESS_REFUSED} access_t;
+
+  localparam int CROSSING_CYCLES = 6;
+  localparam int LOCAL_CYCLES = 2;
+
+  logic [31:0] control_shadow;
+  bit          control_known = 1'b0;
+  bit          model_traffic = 1'b0;
+  logic [31:0] model_status;
+  bit          status_known = 1'b0;
+  int          counter_floor [LANES][4];
+  bit          counter_grows [LANES][4];
+
+  function automatic access_t access_kind(bit write, logic [11:0] address);
+    int word;
+    word = int'(address[11:2]);
+    if (address[1:0] != 2'b00) begin
+      return ACCESS_REFUSED;
+    end
+    if (word == 0) begin
+      return write ? ACCESS_REFUSED : ACCESS_LOCAL;
+    end
+    if (word == 1) begin
+      return ACCESS_CROSSING;
+    end
+    if (word == 2) begin
+      return write ? ACCESS_REFUSED : ACCESS_CROSSING;
+    end
+    if (word == 3) begin
+      return write ? ACCESS_CROSSING : ACCESS_LOCAL;
+    end
+    if (word >= 8 && word < 24) begin
+      return write ? ACCESS_REFUSED : ACCESS_CROSSING;
+    end
+    if (address[11:8] == 4'h1 && int'(address[5:2]) < 3 * taps) begin
+      return ACCESS_CROSSING;
+    end
+    return ACCESS_REFUSED;
+  endfunction
+
+  function automatic void clear_counter_model(logic [3:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = 0; offset < 4 && lanes[lane]; offset++) begin
+        counter_floor[lane][offset] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void model_write(logic [11:0] address, logic [31:0] data);
+    if (address == CONTROL_ADDRESS) begin
+      control_shadow = data & CONTROL_MASK;
+      control_known = 1'b1;
+    end else if (address == CLEAR_ADDRESS) begin
+      clear_counter_model(data[3:0]);
+    end else begin
+      learn_tap(address, data);
+    end
+  endfunction
+
+  function automatic void model_read(logic [11:0] address, logic [31:0] data);
+    int word;
+    int lane;
+    int offset;
+    word = int'(address[11:2]);
+    if (address == ID_ADDRESS) begin
+      if (data !== 32'h5854_4300 + 32'(taps)) begin
+        fail($sformatf("ID reads %08h", data));
+      end
+    end else if (address == CONTROL_ADDRESS) begin
+      if (control_known && data !== control_shadow) begin
+        fail($sformatf("CONTROL reads %08h, last written %08h", data, control_shadow));
+      end
+      control_shadow = data;
+      control_known = 1'b1;
+    end else if (address == STATUS_ADDRESS) begin
+      if (status_known && data !== model_status) begin
+        fail($sformatf("STATUS reads %08h, expected %08h", data, model_status));
+      end
+    end else if (address == CLEAR_ADDRESS) begin
+      if (data !== 32'h0) begin
+        fail($sformatf("CLEAR reads %08h", data));
+      end
+    end else if (word >= 8 && word < 24) begin
+      lane = (word - 8) / 4;
+      offset = word % 4;
+      if (counter_grows[lane][offset] ? (data < 32'(counter_floor[lane][offset]) || data > 32'hFFFF)
+                                      : data !== 32'(counter_floor[lane][offset])) begin
+        fail($sformatf("counter %03h reads %08h, expected %s%0d", address, data,
+                       counter_grows[lane][offset] ? "at least " : "", counter_floor[lane][offset]));
+      end
+      counter_floor[lane][offset] = counter_grows[lane][offset] ? int'(data) : counter_floor[lane][offset];
+    end else begin
+      lane = int'(address[7:6]);
+      offset = int'(address[5:2]);
+      if (tap_known[lane][offset] && data !== tap_word(tap_shadow[lane][offset])) begin
+        fail($sformatf("tap %03h reads %08h, last written %08h", address, data, tap_word(tap_shadow[lane][offset])));
+      end
+      learn_tap(address, data);
+    end
+  endfunction
+
+  // one transfer, its response and its length against the register map
+  task automatic protocol_access(bit write, logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int cycles;
+    int length;
+    access_t kind;
+    kind = access_kind(write, address);
+    status_known = !model_traffic || current_slot() >= run_start[0] + GROUP;
+    apb_transfer(write, address, data, read_data, error, aborted, cycles);
+    length = apb_last_length;
+    if (aborted) begin
+      fail($sformatf("%s of %03h did not end", write ? "write" : "read", address));
+      return;
+    end
+    if (error != (kind == ACCESS_REFUSED)) begin
+      fail($sformatf("%s of %03h: apb_slverr %0d", write ? "write" : "read", address, error));
+      return;
+    end
+    if (length != ((kind == ACCESS_CROSSING) ? CROSSING_CYCLES : LOCAL_CYCLES)) begin
+      fail($sformatf("%s of %03h took %0d pclk cycles from its setup phase to completion", write ? "write" : "read",
+                     address, length));
+    end
+    if (error) begin
+      return;
+    end
+    if (write) begin
+      model_write(address, data);
+    end else begin
+      model_read(address, read_data);
+    end
+  endtask
+
+  function automatic logic [11:0] unmapped_address();
+    logic [11:0] choices [$];
+    choices = '{12'h010, 12'h01C, 12'h060, 12'h0FC, 12'h200, 12'h804, 12'hFFC};
+    choices.push_back(tap_address($urandom_range(LANES - 1, 0), 3 * taps));
+    choices.push_back(tap_address($urandom_range(LANES - 1, 0), 15));
+    return choices[$urandom_range(choices.size() - 1, 0)];
+  endfunction
+
+  function automatic logic [11:0] misaligned_address();
+    logic [11:0] choices [$];
+    choices = '{ID_ADDRESS, CONTROL_ADDRESS, STATUS_ADDRESS, CLEAR_ADDRESS};
+    choices.push_back(counter_address($urandom_range(LANES - 1, 0), 0));
+    choices.push_back(tap_address($urandom_range(LANES - 1, 0), 0));
+    return choices[$urandom_range(choices.size() - 1, 0)] | 12'($urandom_range(3, 1));
+  endfunction
+
+  // random transfers over the register map; the tap writes go to tap_pool. The next gap is drawn first,
+  // so that apb_sel stays high only when a transfer follows at once.
+  task automatic protocol_accesses(int count, logic [11:0] tap_pool [$], longint until_slot = -1);
+    int gap;
+    int next_gap;
+    int pick;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    next_gap = 1;
+    for (int i = 0; ; i++) begin
+      if (next_gap != 0 && (i >= count || (until_slot >= 0 && current_slot() >= until_slot))) begin
+        break;
+      end
+      gap = next_gap;
+      pick = $urandom_range(99, 0);
+      next_gap = (pick < 45) ? 0 : (pick < 75) ? 1 : $urandom_range(4, 2);
+
+      write = 1'b0;
+      data = $urandom;
+      pick = $urandom_range(99, 0);
+      if (pick < 22) begin
+        address = CONTROL_ADDRESS;
+        write = 1'b1;
+        data = model_traffic ? (case_control | (data & ~CONTROL_MASK)) : data;
+      end else if (pick < 34) begin
+        address = CONTROL_ADDRESS;
+      end else if (pick < 68) begin
+        address = tap_pool[$urandom_range(tap_pool.size() - 1, 0)];
+        write = (pick < 54);
+      end else if (pick < 75) begin
+        address = ID_ADDRESS;
+        write = (pick >= 73);
+      end else if (pick < 81) begin
+        address = STATUS_ADDRESS;
+        write = (pick >= 79);
+      end else if (pick < 87) begin
+        address = CLEAR_ADDRESS;
+        write = (pick >= 84);
+        data = model_traffic ? {data[31:4], 4'h8} : data;
+      end else if (pick < 93) begin
+        address = counter_address($urandom_range(LANES - 1, 0), 4 * $urandom_range(3, 0));
+        write = (pick >= 91);
+      end else begin
+        address = (pick < 96) ? unmapped_address() : misaligned_address();
+        write = $urandom_range(1, 0);
+      end
+
+      if (gap > 0) begin
+        apb_idle(gap);
+      end
+      apb_keep_select = (next_gap == 0);
+      protocol_access(write, address, data);
+      apb_keep_select = 1'b0;
+    end
+  endtask
+
+  // transfers back to back with apb_sel held high, after one idle cycle or more, and with apb_sel dropped
+  // after an access, each checked against the register model; idle lanes first, then in traffic
+  task automatic test_apb_protocol();
+    logic [11:0] tap_pool [$];
+    int seen [4];
+    int counts [4];
+    string kinds [4];
+
+    quiesce();
+    apb_write_register(CLEAR_ADDRESS, 32'hF);
+    model_traffic = 1'b0;
+    model_status = 32'h0;
+    control_known = 1'b0;
+    forget_taps();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        counter_floor[lane][offset] = 0;
+        counter_grows[lane][offset] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      tap_pool.push_back(tap_address($urandom_range(LANES - 1, 0), $urandom_range(3 * taps - 1, 0)));
+    end
+    seen = '{apb_back_to_back, apb_one_idle, apb_dropped, apb_waited};
+    protocol_accesses(64, tap_pool);
+    apb_idle(1);
+    protocol_access(1'b0, CONTROL_ADDRESS, 32'h0);
+    foreach (tap_pool[i]) begin
+      protocol_access(1'b0, tap_pool[i], 32'h0);
+    end
+    counts = '{apb_back_to_back - seen[0], apb_one_idle - seen[1], apb_dropped - seen[2], apb_waited - seen[3]};
+    kinds = '{"back to back", "after one idle cycle", "followed by an idle cycle", "with wait states"};
+    note($sformatf("protocol run: %0d transfers back to back, %0d after one idle cycle, %0d followed by one",
+                   counts[0], counts[1], counts[2]));
+    note($sformatf("protocol run: %0d transfers with wait states", counts[3]));
+    foreach (counts[i]) begin
+      if (counts[i] < 4) begin
+        fail($sformatf("only %0d transfers %s in the protocol run", counts[i], kinds[i]));
+      end
+    end
+
+    // lane 3 is disabled, so its taps are free while the other lanes' outputs are compared
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+    end
+    case_prepare("disabled", 1'b1);
+    model_traffic = 1'b1;
+    control_shadow = case_control;
+    control_known = 1'b1;
+    model_status = 32'h7;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        counter_floor[lane][offset] = 0;
+        counter_grows[lane][offset] = run_start[lane] >= 0 && offset < 2;
+      end
+    end
+    tap_pool.delete();
+    for (int index = 0; index < 3 * taps; index++) begin
+      tap_pool.push_back(tap_address(3, index));
+    end
+    case_start();
+    protocol_accesses(1000, tap_pool, slots - 100);
+    for (int index = 0; index < 3 * taps; index++) begin
+      if (!tap_known[3][index] || tap_shadow[3][index] != tap_value(initial_tap(3, index))) begin
+        apb_write_register(tap_address(3, index), initial_tap(3, index));
+      end
+    end
+    model_traffic = 1'b0;
+    case_end(1'b1);
+  endtask
+
   task automatic test_apb();
     test_registers();
     test_collisions();
+    test_apb_protocol();
   endtask
 
   // presetn in each pclk cycle of a transfer
@@ -1734,6 +2151,225 @@ module xtc_tb;
     end
   endtask
 
+`ifdef XTC_GATE_CHECKS
+  // clock gates inside the lanes. These probes reach into the design, so only tests/run_bench.sh builds
+  // them; the bench that runs on netlists sees the ports alone.
+  localparam int HISTORY = OUTPUT_LATENCY + 2;
+
+  wire [LANES-1:0]          probe_reset_pin;
+  wire [LANES-1:0]          probe_word_valid;
+  wire [LANES-1:0]          probe_first_c6;
+  wire [LANES-1:0]          probe_tap_write;
+  wire [6:0]                probe_pointer [LANES];
+  wire [7:0]                probe_pairs_c6 [LANES];
+  wire [BUFFER_ENTRIES-1:0] probe_entry_gate [LANES];
+  wire [BUFFER_ENTRIES-1:0] probe_entry_valid [LANES];
+  wire [BUFFER_ENTRIES-1:0] probe_entry_first [LANES];
+  wire [BUFFER_ENTRIES*8-1:0] probe_entry_pairs [LANES];
+
+`define XTC_LANE_PROBES(LANE) \
+  assign probe_reset_pin[LANE] = dut.u_lane``LANE.lane_rst_n; \
+  assign probe_word_valid[LANE] = dut.u_lane``LANE.word_valid; \
+  assign probe_first_c6[LANE] = dut.u_lane``LANE.u_decoder.first_c6; \
+  assign probe_tap_write[LANE] = dut.u_lane``LANE.tap_write; \
+  assign probe_pointer[LANE] = dut.u_lane``LANE.u_decoder.pointer; \
+  assign probe_pairs_c6[LANE] = dut.u_lane``LANE.pairs_c6; \
+  assign probe_entry_valid[LANE] = dut.u_lane``LANE.u_decoder.entry_valid; \
+  assign probe_entry_first[LANE] = dut.u_lane``LANE.u_decoder.entry_first; \
+  assign probe_entry_pairs[LANE] = dut.u_lane``LANE.u_decoder.entry_pairs; \
+  for (genvar entry = 0; entry < BUFFER_ENTRIES; entry++) begin : entry_probe_``LANE \
+    assign probe_entry_gate[LANE][entry] = dut.u_lane``LANE.u_decoder.entry_g[entry].u_gate_entry.enable \
+                                         | dut.u_lane``LANE.u_decoder.entry_g[entry].u_gate_entry.test_enable; \
+  end
+
+  `XTC_LANE_PROBES(0)
+  `XTC_LANE_PROBES(1)
+  `XTC_LANE_PROBES(2)
+  `XTC_LANE_PROBES(3)
+
+  // pipeline seen from c0, bit k of the history being the word k cycles ago
+  bit [HISTORY-1:0] valid_history [LANES];
+  bit               reset_pin_before [LANES];
+  bit               tap_write_before [LANES];
+  int               since_reset [LANES];
+  bit               gate_checking = 1'b0;
+
+  // group buffer as the pipeline fills it: an entry takes the word at c6 when that word or the word it
+  // holds is valid or a group start, and keeps its content otherwise. The start flag is the decoder's
+  // own, since group cycles are checked at the outputs.
+  bit         buffer_predicted [LANES];
+  bit         buffer_valid [LANES][BUFFER_ENTRIES];
+  bit         buffer_first [LANES][BUFFER_ENTRIES];
+  logic [7:0] buffer_pairs [LANES][BUFFER_ENTRIES];
+  int         flagged_writes [LANES];
+
+  function automatic void copy_buffer(int lane);
+    for (int entry = 0; entry < BUFFER_ENTRIES; entry++) begin
+      buffer_valid[lane][entry] = probe_entry_valid[lane][entry];
+      buffer_first[lane][entry] = probe_entry_first[lane][entry];
+      buffer_pairs[lane][entry] = probe_entry_pairs[lane][8*entry +: 8];
+    end
+  endfunction
+
+  function automatic void compare_buffer(int lane);
+    for (int entry = 0; entry < BUFFER_ENTRIES; entry++) begin
+      if (buffer_valid[lane][entry] != probe_entry_valid[lane][entry]
+          || buffer_first[lane][entry] != probe_entry_first[lane][entry]
+          || buffer_pairs[lane][entry] != probe_entry_pairs[lane][8*entry +: 8]) begin
+        fail($sformatf("lane %0d group buffer entry %0d holds valid %0d start %0d pairs %02h, expected %0d %0d %02h",
+                       lane, entry, probe_entry_valid[lane][entry], probe_entry_first[lane][entry],
+                       probe_entry_pairs[lane][8*entry +: 8], buffer_valid[lane][entry], buffer_first[lane][entry],
+                       buffer_pairs[lane][entry]));
+        copy_buffer(lane);
+        return;
+      end
+    end
+  endfunction
+
+`ifdef XTC_ROOT_GATES
+  // root gates at the lane clock entry. A lane is idle in a cycle when it is out of reset, scan_en is low
+  // and no valid word has stood at c0 in that cycle or the AWAKE_CYCLES cycles before it.
+  int awake_cycles;
+
+  initial begin
+    awake_cycles = dut.u_lane0.AWAKE_CYCLES;
+  end
+
+  typedef enum int {BRANCH_FIR, BRANCH_DECODER, BRANCH_LMS} branch_t;
+
+  wire [2:0] probe_root_enable [LANES];
+  wire [2:0] probe_root_clock [LANES];
+
+`define XTC_ROOT_PROBES(LANE) \
+  assign probe_root_enable[LANE] = {dut.u_lane``LANE.u_gate_lms.enable \
+                                      | dut.u_lane``LANE.u_gate_lms.test_enable, \
+                                    dut.u_lane``LANE.u_gate_decoder.enable \
+                                      | dut.u_lane``LANE.u_gate_decoder.test_enable, \
+                                    dut.u_lane``LANE.u_gate_fir.enable \
+                                      | dut.u_lane``LANE.u_gate_fir.test_enable}; \
+  assign probe_root_clock[LANE] = {dut.u_lane``LANE.u_gate_lms.gated_clk, dut.u_lane``LANE.u_gate_decoder.gated_clk, \
+                                   dut.u_lane``LANE.u_gate_fir.gated_clk};
+
+  `XTC_ROOT_PROBES(0)
+  `XTC_ROOT_PROBES(1)
+  `XTC_ROOT_PROBES(2)
+  `XTC_ROOT_PROBES(3)
+
+  int quiet [LANES];
+  bit lane_idle [LANES];
+  bit tap_load_near [LANES];
+  int idle_cycles [LANES];
+
+  // a branch loads while a valid word enters, stands in or leaves one of its stages, at reset, and for
+  // the LMS when a tap written over APB reaches its register
+  function automatic bit must_load(int lane, branch_t branch, bit reset_now);
+    bit [HISTORY-1:0] history;
+    history = valid_history[lane];
+    case (branch)
+      BRANCH_FIR: return reset_now || history[6:0] != '0;
+      BRANCH_DECODER: return reset_now || history[OUTPUT_LATENCY - 1:5] != '0;
+      default: return reset_now || history[OUTPUT_LATENCY + 1:OUTPUT_LATENCY - 3] != '0 || tap_write_before[lane];
+    endcase
+  endfunction
+
+  function automatic void check_root_gates(int lane, bit reset_now);
+    string names [3];
+    names = '{"fir", "decoder", "lms"};
+    for (int branch = 0; branch < 3; branch++) begin
+      if (must_load(lane, branch_t'(branch), reset_now) && !probe_root_enable[lane][branch]) begin
+        fail($sformatf("lane %0d root gate of the %s is closed in a cycle in which its registers must load", lane,
+                       names[branch]));
+      end
+    end
+    quiet[lane] = (reset_now || probe_word_valid[lane] || scan_en) ? 0 : quiet[lane] + 1;
+    lane_idle[lane] = quiet[lane] > awake_cycles;
+    tap_load_near[lane] = probe_tap_write[lane] || tap_write_before[lane];
+    idle_cycles[lane] += lane_idle[lane] ? 1 : 0;
+  endfunction
+
+  function automatic int root_idle_cycles(int lane);
+    return idle_cycles[lane];
+  endfunction
+
+  function automatic void root_clock_rose(int lane, branch_t branch);
+    string names [3];
+    names = '{"fir", "decoder", "lms"};
+    if (gate_checking && lane_idle[lane] && !(branch == BRANCH_LMS && tap_load_near[lane])) begin
+      fail($sformatf("lane %0d root gate of the %s passed a clock edge while the lane was idle", lane,
+                     names[branch]));
+    end
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : root_edge_g
+    always @(posedge probe_root_clock[lane][0]) root_clock_rose(lane, BRANCH_FIR);
+    always @(posedge probe_root_clock[lane][1]) root_clock_rose(lane, BRANCH_DECODER);
+    always @(posedge probe_root_clock[lane][2]) root_clock_rose(lane, BRANCH_LMS);
+  end
+`endif
+
+  // sampled in the middle of each core_clk cycle
+  always @(negedge core_clk) begin
+    bit reset_now;
+    bit valid_c6;
+    bit first_c6;
+    bit decoder_clocked;
+    int pointer;
+    for (int lane = 0; lane < LANES; lane++) begin
+      // every lane input is a register at the pin, and a reset empties the pipeline
+      reset_now = !reset_pin_before[lane];
+      valid_history[lane] = reset_now ? '0 : {valid_history[lane][HISTORY-2:0], probe_word_valid[lane]};
+      since_reset[lane] = reset_now ? 0 : since_reset[lane] + 1;
+      gate_checking = gate_checking || (reset_now && rst_n);
+
+      decoder_clocked = 1'b1;
+`ifdef XTC_ROOT_GATES
+      if (gate_checking) begin
+        check_root_gates(lane, reset_now);
+      end
+      decoder_clocked = probe_root_enable[lane][BRANCH_DECODER];
+`endif
+
+      // the entry at the pointer takes the word at c6
+      if (buffer_predicted[lane]) begin
+        compare_buffer(lane);
+      end else begin
+        copy_buffer(lane);
+      end
+      buffer_predicted[lane] = gate_checking && since_reset[lane] > 7;
+      pointer = int'(probe_pointer[lane]);
+      valid_c6 = valid_history[lane][6];
+      first_c6 = probe_first_c6[lane];
+      if (buffer_predicted[lane] && pointer < BUFFER_ENTRIES && decoder_clocked) begin
+        if (valid_c6 || first_c6) begin
+          flagged_writes[lane]++;
+          if (!probe_entry_gate[lane][pointer]) begin
+            fail($sformatf("lane %0d group buffer entry %0d is not clocked for a word with valid %0d start %0d", lane,
+                           pointer, valid_c6, first_c6));
+          end
+        end
+        if (valid_c6 || first_c6 || buffer_valid[lane][pointer] || buffer_first[lane][pointer]) begin
+          buffer_valid[lane][pointer] = valid_c6;
+          buffer_first[lane][pointer] = first_c6;
+          buffer_pairs[lane][pointer] = probe_pairs_c6[lane];
+        end
+      end
+      reset_pin_before[lane] = probe_reset_pin[lane];
+      tap_write_before[lane] = probe_tap_write[lane];
+    end
+  end
+
+  task automatic gate_check_report();
+    for (int lane = 0; lane < LANES; lane++) begin
+`ifdef XTC_ROOT_GATES
+      note($sformatf("lane %0d gate checks: %0d flagged buffer writes, idle in %0d cycles", lane, flagged_writes[lane],
+                     idle_cycles[lane]));
+`else
+      note($sformatf("lane %0d gate checks: %0d flagged buffer writes", lane, flagged_writes[lane]));
+`endif
+    end
+  endtask
+`endif
+
   // main
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1782,14 +2418,22 @@ module xtc_tb;
       "align": test_align();
       "join": test_join();
       "realign": test_realign();
-      "lane1_idle": test_lane1_idle();
+      "lane1_idle": begin
+        test_lane1_idle();
+        test_idle_gap();
+      end
+      "idle_gap": test_idle_gap();
       "apb": test_apb();
+      "apb_protocol": test_apb_protocol();
       "reset_apb": test_reset_apb();
       "reset_core": test_reset_core();
       "reset_both": test_reset_both();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(16);
+`ifdef XTC_GATE_CHECKS
+    gate_check_report();
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

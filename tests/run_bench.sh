@@ -33,15 +33,22 @@ fi
 mkdir -p "$out/logs"
 cd "$root"
 
-# build, unless the program is newer than every source
+# the clock-gate checks probe inside the lanes, and the root-gate ones need the lane's root gates
+defines=(-DXTC_GATE_CHECKS)
+if grep -q "u_gate_fir" rtl/xtc_lane.sv; then
+  defines+=(-DXTC_ROOT_GATES)
+fi
+
+# build, unless the program is newer than every source and was built with the same defines
 sources=("$cells" rtl/models/*.sv rtl/*.sv tb/xtc_tb.sv)
 stale=1
-if [ -x "$out/obj/bench" ] && [ -z "$(find "${sources[@]}" -newer "$out/obj/bench" 2>/dev/null)" ]; then
+if [ -x "$out/obj/bench" ] && [ -z "$(find "${sources[@]}" -newer "$out/obj/bench" 2>/dev/null)" ] \
+    && [ "$(cat "$out/obj/defines" 2>/dev/null)" = "${defines[*]}" ]; then
   stale=0
 fi
-[ $stale -eq 1 ] && echo "building into $out"
+[ $stale -eq 1 ] && echo "building into $out with ${defines[*]}"
 if [ $stale -eq 1 ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" \
     --x-initial unique --x-assign unique -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$out/obj" \
     --top-module xtc_tb -o bench "${sources[@]}" \
     > "$out/build.log" 2>&1; then
@@ -49,6 +56,7 @@ if [ $stale -eq 1 ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fa
   echo "0 passed, ${#runs[@]} failed (build)"
   exit 1
 fi
+[ $stale -eq 1 ] && echo "${defines[*]}" > "$out/obj/defines"
 
 # one run: name, verdict, seconds
 run_one() {
