@@ -869,7 +869,7 @@ written.
 
 The root gates u_gate_fir, u_gate_decoder and u_gate_lms at the lane clock
 entry are checked once xtc_lane has them. The awake time N is xtc_lane's
-localparam AWAKE_CYCLES. A lane is idle in a cycle when, in that cycle and
+localparam HOLD_CYCLES. A lane is idle in a cycle when, in that cycle and
 the N cycles before it, the lane was out of reset, scan_en was low and no
 valid word stood at c0. No root gate passes a clock edge at the end of an idle
 cycle, except the LMS gate in the cycle in which tap_write reaches the lane

@@ -2191,6 +2191,7 @@ module xtc_tb;
   bit [HISTORY-1:0] valid_history [LANES];
   bit               reset_pin_before [LANES];
   bit               tap_write_before [LANES];
+  bit               tap_write_earlier [LANES];
   int               since_reset [LANES];
   bit               gate_checking = 1'b0;
 
@@ -2228,11 +2229,11 @@ module xtc_tb;
 
 `ifdef XTC_ROOT_GATES
   // root gates at the lane clock entry. A lane is idle in a cycle when it is out of reset, scan_en is low
-  // and no valid word has stood at c0 in that cycle or the AWAKE_CYCLES cycles before it.
+  // and no valid word has stood at c0 in that cycle or the HOLD_CYCLES cycles before it.
   int awake_cycles;
 
   initial begin
-    awake_cycles = dut.u_lane0.AWAKE_CYCLES;
+    awake_cycles = dut.u_lane0.HOLD_CYCLES;
   end
 
   typedef enum int {BRANCH_FIR, BRANCH_DECODER, BRANCH_LMS} branch_t;
@@ -2254,6 +2255,15 @@ module xtc_tb;
   `XTC_ROOT_PROBES(1)
   `XTC_ROOT_PROBES(2)
   `XTC_ROOT_PROBES(3)
+
+  // the tap index at the lane's pin register; a tap read back follows it on an idle lane
+  wire [3:0] probe_tap_index [LANES];
+  assign probe_tap_index[0] = dut.u_lane0.tap_index_q;
+  assign probe_tap_index[1] = dut.u_lane1.tap_index_q;
+  assign probe_tap_index[2] = dut.u_lane2.tap_index_q;
+  assign probe_tap_index[3] = dut.u_lane3.tap_index_q;
+  logic [3:0] index_sampled [LANES];
+  logic [3:0] index_read [LANES];
 
   int quiet [LANES];
   bit lane_idle [LANES];
@@ -2283,7 +2293,9 @@ module xtc_tb;
     end
     quiet[lane] = (reset_now || probe_word_valid[lane] || scan_en) ? 0 : quiet[lane] + 1;
     lane_idle[lane] = quiet[lane] > awake_cycles;
-    tap_load_near[lane] = probe_tap_write[lane] || tap_write_before[lane];
+    // the written tap loads at the end of the cycle after the write reaches the pin, and tap_rdata one later
+    tap_load_near[lane] = tap_write_before[lane] || tap_write_earlier[lane];
+    index_sampled[lane] = probe_tap_index[lane];
     idle_cycles[lane] += lane_idle[lane] ? 1 : 0;
   endfunction
 
@@ -2293,8 +2305,14 @@ module xtc_tb;
 
   function automatic void root_clock_rose(int lane, branch_t branch);
     string names [3];
+    bit tap_access;
     names = '{"fir", "decoder", "lms"};
-    if (gate_checking && lane_idle[lane] && !(branch == BRANCH_LMS && tap_load_near[lane])) begin
+    // the LMS gate also opens for a tap write and for a new tap index to read back
+    tap_access = branch == BRANCH_LMS && (tap_load_near[lane] || index_sampled[lane] != index_read[lane]);
+    if (branch == BRANCH_LMS) begin
+      index_read[lane] = index_sampled[lane];
+    end
+    if (gate_checking && lane_idle[lane] && !tap_access) begin
       fail($sformatf("lane %0d root gate of the %s passed a clock edge while the lane was idle", lane,
                      names[branch]));
     end
@@ -2340,20 +2358,22 @@ module xtc_tb;
       valid_c6 = valid_history[lane][6];
       first_c6 = probe_first_c6[lane];
       if (buffer_predicted[lane] && pointer < BUFFER_ENTRIES && decoder_clocked) begin
-        if (valid_c6 || first_c6) begin
+        // an entry takes a valid word, with its start flag, and an invalid word over a valid one
+        if (valid_c6) begin
           flagged_writes[lane]++;
           if (!probe_entry_gate[lane][pointer]) begin
-            fail($sformatf("lane %0d group buffer entry %0d is not clocked for a word with valid %0d start %0d", lane,
-                           pointer, valid_c6, first_c6));
+            fail($sformatf("lane %0d group buffer entry %0d is not clocked for a valid word with start %0d", lane,
+                           pointer, first_c6));
           end
         end
-        if (valid_c6 || first_c6 || buffer_valid[lane][pointer] || buffer_first[lane][pointer]) begin
+        if (valid_c6 || buffer_valid[lane][pointer]) begin
           buffer_valid[lane][pointer] = valid_c6;
-          buffer_first[lane][pointer] = first_c6;
+          buffer_first[lane][pointer] = first_c6 && valid_c6;
           buffer_pairs[lane][pointer] = probe_pairs_c6[lane];
         end
       end
       reset_pin_before[lane] = probe_reset_pin[lane];
+      tap_write_earlier[lane] = tap_write_before[lane];
       tap_write_before[lane] = probe_tap_write[lane];
     end
   end
