@@ -48,6 +48,60 @@ foreach clock $::env(BALANCED_CLOCKS) {
   }
   set target [mean_arrival $all_sinks]
 
+  # The tree builder delays the ungated registers to the latency it expects
+  # behind the root gates, and overshot by 24 ps (lane with root gates): the
+  # delay buffers ahead of their tree are taken out one at a time while
+  # their mean lies more than the tolerance over the target (a buffer is
+  # about 16 ps, so half the tolerance took one too many).
+  if {[dict exists $branches ""]} {
+    set pins [dict get $branches ""]
+    set mean [mean_arrival $pins]
+    set before $mean
+    set removed 0
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    while {$mean > $target + $tolerance} {
+      # the delay buffer nearest the root on the way to the first ungated register
+      set chain {}
+      set walk $net
+      while {[set driver [$walk getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match delaybuf_* [$inst getName]]} {
+          lappend chain $inst
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+          }
+        }
+        if {$input eq ""} {
+          break
+        }
+        set walk $input
+      }
+      if {[llength $chain] == 0} {
+        break
+      }
+      set buffer [lindex $chain end]
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [[$buffer findITerm Y] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      incr removed
+      estimate_parasitics -placement
+      set mean [mean_arrival $pins]
+      set target [mean_arrival $all_sinks]
+    }
+    puts [format "balance %s: ungated registers %.1f to %.1f ps with %d delay buffers removed, against %.1f" \
+      $clock $before $mean $removed $target]
+  }
+
   set delayed 0
   set added 0
   dict for {gate pins} $branches {

@@ -24,6 +24,16 @@ foreach port [$block getBTerms] {
     continue
   }
 
+  # A root gate drives a whole branch's tree: ICGx1 took 47 to 59 ps there
+  # (lane, first build with root gates), so ROOT_GATE_CLOCKS' gates get
+  # ROOT_GATE_CELL.
+  if {[info exists ::env(ROOT_GATE_CLOCKS)] && [lsearch -exact $::env(ROOT_GATE_CLOCKS) [$port getName]] >= 0} {
+    set strong [[ord::get_db] findMaster $::env(ROOT_GATE_CELL)]
+    foreach gate $gates {
+      $gate swapMaster $strong
+    }
+  }
+
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]

@@ -14,6 +14,36 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# port buffers at their pins
+# Timing-driven placement left some far from their pins (top-13: scan_out[6]
+# at 348.9 ps of slew over the wire from its buffer to the west edge), so
+# each moves to its pin and the legalization below finds it a site there.
+if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne $::env(PORT_BUFFER_CELL)} {
+        continue
+      }
+      set box [[lindex [$port getBPins] 0] getBBox]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set x [expr {min(max(([$box xMin] + [$box xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "port buffers: $moved moved to their pins"
+}
+
 # setup repair on the placed netlist, ahead of the clock tree
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp

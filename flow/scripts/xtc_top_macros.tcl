@@ -39,7 +39,9 @@ if { $channel < 0 } {
   utl::error FLW 910 "The lanes do not fit in the core width."
 }
 
-set y [microns [$core yMin]]
+# LANE_BASE_ROWS rows under the lanes hold the front-end port buffers, clear
+# of the rows that the macro halo removes
+set y [expr { [microns [$core yMin]] + $::env(LANE_BASE_ROWS) * 0.27 }]
 dict for {index lane} $lanes {
   set x [snap [expr { [microns [$core xMin]] + $end_gap + $index * ($lane_width + $channel) }] 0.432]
   $lane setOrient R0

@@ -1,5 +1,7 @@
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_gates_at_entry.tcl
+export ROOT_GATE_CLOCKS = core_clk
+export ROOT_GATE_CELL   = ICGx4_ASAP7_75t_L
 export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # after the tree: the capture register on its own tap of fwd_clk, and the

@@ -8,17 +8,18 @@ export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/xtc_top_pins.tcl
 
-# The front-end pins feed the lanes' capture inputs straight, and a port
-# buffer there would unbalance the data against fwd_clk; the lanes buffer
-# them. port_buffers.tcl buffers every other switching port at its pin and
-# keeps the port nets out of the timing-driven placement's remove_buffers.
-# With the register file at the west end, global routing takes them without
-# overflow; with it in a column beside the first SRAM, M6 over that SRAM
-# overflowed (79 in top-12, 7,668 with the flow's buffers on every port).
+# port_buffers.tcl buffers every switching port and keeps the port nets out
+# of the timing-driven placement's remove_buffers; after legalization each
+# buffer moves to its pin (PORT_BUFFERS_AT_PINS), the front end's into the
+# rows under the lanes. With the register file at the west end, global
+# routing takes them without overflow; with it in a column beside the first
+# SRAM, M6 over that SRAM overflowed (79 in top-12, 7,668 with the flow's
+# buffers on every port).
 export DONT_BUFFER_PORTS    = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
-export PORT_BUFFER_EXCLUDE  = fe_* fwd_clk* core_clk pclk
+export PORT_BUFFER_EXCLUDE  = fwd_clk* core_clk pclk
 export PORT_BUFFER_CELL     = BUFx4_ASAP7_75t_R
+export PORT_BUFFERS_AT_PINS = 1
 
 # the top's core_clk flops extend the lanes' core_clk chains, the fwd_clk
 # chains are the lanes' own, and chain 7 holds the APB side

@@ -15,9 +15,6 @@ export ECO_ROUNDS      = 6
 export ECO_HOLD_MARGIN = 3
 export ECO_SETUP_MARGIN = 0
 
-# then logic with at least ECO_LEAKAGE_SLACK ps of setup slack goes a flavour
-# slower for leakage, as in the lane
-export ECO_LEAKAGE_SLACK = 25
 
 # then a repair on the routed database against the extracted parasitics:
 # the bus drivers' slew reads up to 500 ps routed where placement estimated
@@ -25,10 +22,11 @@ export ECO_LEAKAGE_SLACK = 25
 # (at 10% the rerouted nets still left 21 pins up to 335 ps)
 export ECO_REPAIR_TCL       = $(FLOW_SCRIPTS)/eco_repair.tcl
 export ECO_SLEW_MARGIN      = 30
-# hold is repaired to 10 ps, since rerouting the repaired nets moved hold by
-# up to 25 ps (top-11: -22.0 ps at FF on a path the repair read as met); a
-# last round of swaps on the rerouted database follows
-export ECO_REPAIR_HOLD_MARGIN = 10
+# hold is repaired to 20 ps, since rerouting the repaired nets moved hold by
+# up to 25 ps (top-11: -22.0 ps at FF on a path the repair read as met, and
+# top-13: -7.8 ps at an SRAM address pin repaired to 10); a last round of
+# swaps on the rerouted database follows
+export ECO_REPAIR_HOLD_MARGIN = 20
 export ECO_CAP_MARGIN       = 10
 export ECO_ROUTE_ITERATIONS = 64
 
