@@ -278,8 +278,39 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - not run
      - 38 input and 78 output buffers
 
+   * - top-13
+     - top-11's netlist on lane-13's views; register file in a region at the west end through legalization; port buffers kept through placement (all but the front end's)
+     - xtc_top
+     - sign-off, full
+     - +12.5 (flow, SS)
+     -
+     - -7.8 (FF, 1 endpoint, an SRAM address pin)
+     - 0 (6.4% of routing used)
+     - 0
+     - 120 front-end ports unbuffered, scan_out[6] slew 348.9 ps
+   * - lane-14
+     - gated RTL (root clock gates, ICGx4), lane SDC loads of the top's nets, leakage swaps, hold kept at 9 ps
+     - xtc_lane
+     - sign-off, full
+     - -37.5 (SS, 47 port paths)
+     - -156.5
+     - -3.1 (SS, 49 endpoints)
+     - 0
+     - 0
+     - die 6,366 um2, leakage 0.42 mW
+   * - top-14
+     - gated RTL on lane-14's views; lanes 12 rows up with the front-end buffers under them; every port buffer at its pin; repair hold margin 20 ps
+     - xtc_top
+     - sign-off, full
+     - +36.1 (SS)
+     -
+     - -2.0 (FF, 1 endpoint, an SRAM address pin)
+     - 0
+     - 0
+     - die 54,646 um2; equiv, rtl and clocks fail (SRAM clocks on gated leaves)
+
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8) and ``closure-pass.rst`` (lane-11 on). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) and ``closure-idle.rst`` (top-13 on). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

@@ -13,109 +13,98 @@ decoder.
 
 <img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-The design is **not signed off**. xtc_lane is: its full `signoff` run in
-func and shift ends in SIGNOFF PASS (lane-13). xtc_top's last full run
-(top-11, on lane-13's views and GDS) leaves three items open: hold on one
-register-file scan path (-22.0 ps at FF), one pin over the slew limit and
-the port buffers. Every miss is listed in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Its RTL now gates each lane's branches and
+the top's registers while the lanes are idle (commit f0d0de4), which brings
+idle power to 14.54% of full load against 15%, and the rebuilt levels on
+that RTL do not pass sign-off yet: lane-14 misses setup (-37.5 ps), hold,
+slew and supply drop; top-14, on lane-14's views, misses hold by 2.0 ps and
+the SRAMs' clocks are hung on gated leaves, which the equivalence checks
+catch. The last signed-off lane is lane-13 (commit c2912d6, before the
+gating). Every miss is listed in `signoff/pending` with its figure and cause.
+
+<img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst`. lane-13 is the lane at commit
-c2912d6 (the routed database of lane-10, commit 34a2f59, with the ECO of
-that commit); top-11 the top at this commit, on lane-13's views. The
-project's own checks ran on the sign-off outputs of lane-13 and top-11.
-Figures marked as estimates rest on placed netlists or on the SRAM's
-typical-only view.
+Figures name their run in `runs/runs.rst` and `runs/closure-idle.rst`.
+lane-14 and top-14 are both levels built from synthesis at commit f0d0de4,
+the top on lane-14's views and GDS; the project's own checks ran on their
+sign-off outputs. lane-13 (commit c2912d6) and top-13 (commit 6cea7ec,
+lane-13's views) are the last runs before the gating. Figures marked as
+estimates rest on placed netlists or on the SRAM's typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| cells, lane | about 24,000 | 24,880 synthesized, 28,643 routed | lane-13 | as planned (`runs/taps-choice.rst`) |
-| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 26 checks | lane-13 sign-off | met |
-| lane setup, hold | slack at least 0 | +5.6 ps (SS), +0.8 ps (FF) | lane-13 sign-off | met |
-| lane routing, DRC, LVS | no violation | 0 router markers, 0 judged DRC markers, LVS pass | lane-13 sign-off | met |
-| lane static IR drop | 0.5% | 0.35% VDD, 0.37% VSS | lane-13 sign-off | met |
-| lane power, workload at SS | | 9.79 mW (0.56 mW leakage) | lane-13 sign-off | |
-| fwd_clk port registers (capture) against fwd_clk's mean | sign-off 47 ps | 40.9 ps (capture 130.0, mean 170.9 ps) | lane-13 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | 27 checks pass; slack, electrical fail | top-11 sign-off | open, pending |
-| top setup, SS, TT, FF | slack at least 0 | +60.7 ps (SS) | top-11 sign-off | met |
-| top hold, SS, TT, FF | slack at least 0 | -22.0 ps at FF, -6.9 ps at SS on 1 of 2,985 endpoints | top-11 sign-off | open, pending |
-| top slew, port buffers | 320 ps; a buffer at each switching port | 1 pin at 342.8 ps (scan_out[6]); 139 ports unbuffered | top-11 sign-off | open, pending |
-| top routing, DRC, LVS, levels | no violation | 0 router markers, 0 judged DRC markers, LVS and levels pass | top-11 sign-off | met |
-| top core_clk port registers | sign-off 47 ps | within the limit at every corner | top-11 sign-off | met |
-| top static IR drop, bump feed points by the specification | 2.5% | 1.49% VDD, 1.30% VSS at an SRAM | top-9 sign-off; top-11 passes | met |
-| block power, workload at SS | | 90.9 mW, four lanes at their own run's 9.79 mW and the SRAMs at 6 mW each (estimate: the SRAM's typical-only view) | top-11 sign-off | |
-| flat timing, both levels, both modes | slack at least 0 | func setup +15.9 ps, shift +232.7 ps (SS); hold -22.0 ps (FF, the register-file path above) | own checks, lane-13 with top-11 | open (hold) |
-| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 486.9 ps, 103.0 ps over 9,444 registers | own checks, lane-13 with top-11 | open (skew) |
-| lane core_clk pins | within 30 ps | 30.0 ps (182.9 to 212.9); the check fails at the limit | own checks, lane-13 with top-11 | open |
-| port registers against their level's mean | 30 ps | 26.6 ps (core_clk); fwd_clk capture 40.9 ps at sign-off (limit 47) | own checks, lane-13 with top-11 | met |
-| capture insertion, spread, data against clock | 150, 25, 40 ps | 147.0, 5.5, -45.5 ps | own checks, lane-13 with top-11 | open (data against clock) |
-| SLVT share | at most 35% of cells | lane 19.1%, top 14.0%, block 18.7% | own checks, lane-13 with top-11 | met |
-| lane utilization | 58% | 57.7% at the floorplan, 65.2% with tree and repair cells | lane-13 | met |
-| top utilization, aspect, channels | 52%, 3:1, at most 12 um | 52.0%, 3.0, 7.6 to 8.0 um | top floorplan | met |
-| idle standard-cell power | at most 15% of full load | 24.60%, lanes 22.6% to 22.8%, top own 45.5% | `scripts/idle_power.sh`, lane-13 with top-11 | open, pending |
-| scan shift through every chain | every chain passes | lane 4 of 4 chains (723, 723, 724, 1,001 flops); top 8 of 8 (3,146, 3,146, 3,150, 4 x 1,001, 49) | `make scan-shift`, lane-13 with top-11 | met |
-| four-state reset | no unknown control output | pass, 2,546 core_clk cycles | `make reset-four-state` | met |
-| bench | every run passes | 12 of 12 | `make bench` | met |
-| coverage | 90% of lines and branches | lane 100% and 100%; top at least 90% | sign-off coverage, CI | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20, top 30 and 18 | sign-off mutants | met |
+| lane sign-off, func and shift | SIGNOFF PASS | FAIL: slack, electrical, ir (lane-14); SIGNOFF PASS for lane-13 | lane-14, lane-13 sign-off | open, pending |
+| lane setup, hold | slack at least 0 | -37.5 ps (SS, 47 port paths), -3.1 ps (SS, 49 port paths) | lane-14 sign-off | open, pending |
+| lane slew | 320 ps | 29 pins, worst 357.9 ps (group buffer data pins) | lane-14 sign-off | open, pending |
+| lane routing, DRC, LVS | no violation | pass | lane-14 sign-off | met |
+| lane static IR drop | 0.5% | 0.65% VDD, 0.72% VSS at full load (13.28 mW) | lane-14 sign-off | open, pending |
+| lane power, traffic window at SS | | 13.28 mW (0.42 mW leakage; lane-13 13.33 mW, 0.55 mW) | lane-14 sign-off | |
+| lane die area | at most 6,500 um2 | 6,366 um2 | lane-14 sign-off | met |
+| top sign-off, func and shift | SIGNOFF PASS | FAIL: equiv, rtl, clocks, electrical, levels, slack | top-14 sign-off | open, pending |
+| top setup, hold | slack at least 0 | +36.1 ps (SS); -2.0 ps at FF on 1 of 3,059 endpoints (an SRAM address pin) | top-14 sign-off | open (hold), pending |
+| top slew, clock slew | 320 ps; 60 ps on clock pins | 1 pin at 323.3 ps; 26 clock pins over 60 ps at TT (fec output registers) | top-14 sign-off | open, pending |
+| top port buffers | a buffer at each switching port | every port buffered, at its pin | top-14 sign-off | met |
+| top routing, DRC, LVS | no violation | pass | top-14 sign-off | met |
+| top global route | no overflow | 0 (6.4% of routing used in top-13, was 8.5% and 79 of overflow in top-12) | top-13, top-14 | met |
+| top static IR drop | 2.5% | 1.45% | top-14 sign-off | met |
+| top die area | at most 55,700 um2 | 54,646 um2 | top-14 sign-off | met |
+| block power, traffic window at SS | | 103.7 mW, the SRAMs at 6 mW each (estimate: the SRAM's typical-only view) | top-14 sign-off | |
+| idle standard-cell power | at most 15% of full load | 14.54%, lanes 14.30% to 14.42%, top own 17.01% (was 24.60%) | `scripts/idle_power.sh`, lane-14 with top-14 | met |
+| flat timing, both levels, both modes | slack at least 0 | func setup +16.3 ps, hold -3.3 ps; shift setup +178.1 ps, hold +10.1 ps | own checks, lane-14 with top-14 | open (func hold) |
+| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 470.1 ps, 51.2 ps over 9,525 registers (was 486.9, 103.0) | own checks, lane-14 with top-14 | met |
+| lane core_clk pins | within 30 ps | 3.8 ps (was 30.0) | own checks, lane-14 with top-14 | met |
+| port registers against their level's mean | 30 ps | 28.1 ps | own checks, lane-14 with top-14 | met |
+| capture insertion, spread, data against clock | 150, 25, 40 ps | 142.0, 1.9, +55.1 ps (both data edges now; fe_data0[11] falling) | own checks, lane-14 with top-14 | open (data against clock) |
+| lane output loads against the lane's SDC | every net within | 240 of 516 over (live_out up to 63.5 fF against 44) | own checks, lane-14 with top-14 | open |
+| SLVT share | at most 35% of cells | lane 9.8%, top 7.5%, block 9.7% | own checks, lane-14 with top-14 | met |
+| utilization | 58% lane, 52% top | 58.1%, 52.0% at the floorplan | own checks, lane-14 with top-14 | met |
+| scan shift, four-state reset | every chain passes; no unknown control output | not run on lane-14 and top-14; passed on lane-13 with top-11 | `make scan-shift`, `make reset-four-state` | not run |
+| bench | every run passes | 12 of 12, with the idle-gap, APB protocol and clock-gate checks | `make bench` | met |
+| coverage | 90% of lines and branches | lane 100% and 98.99%; top 99.6% and 99.5% | sign-off coverage | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 30 and 18 | sign-off mutants | met |
 
 ## Status
 
 Closed:
 
 - the specification, interface, design review, reference model and cases;
-- the full-size RTL, the self-checking bench (12 runs), coverage and mutants
-  at both levels; RTL freeze is declared below;
+- the full-size RTL with idle gating, the self-checking bench (12 runs,
+  idle gaps at the old and a new group phase, APB3 protocol monitor and
+  register model, clock-gate checks), coverage and mutants at both levels;
 - constraints for both levels in func and shift, the flow from synthesis to
-  GDS at both levels, the lane's views per corner, the timing ECO stage and
-  the top's repair ECO on the routed database;
-- xtc_lane signed off (lane-13);
-- the top's supply drop at the SRAMs (6.49% in top-8, 1.49% in top-9), its slew
-  and hold misses, and the lane's fwd_clk port skew and setup misses of the
-  first pass; `runs/closure-pass.rst` has each cause and fix;
-- the project's own checks: floorplan targets, scan shift through every chain,
-  four-state reset, flat timing, clocks through the hierarchy, capture skew,
-  cell share and utilization, idle power.
+  GDS at both levels, the lane's views per corner, the ECO stages on the
+  routed database (timing and leakage swaps, the top's repair and a last
+  swap round), layout pictures with legends and the top's congestion map;
+- idle power (14.54%), the top's port buffers, its register file at the west
+  end, core_clk skew and insertion through the hierarchy and the lane clock
+  pins (records in `runs/closure-idle.rst`);
+- one full-load figure: sign-off's power and the idle report both use the
+  workload's traffic window (13.33 mW against 13.24 mW for lane-13).
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
-- the top (top-11): hold -22.0 ps at FF on one scan path in the register
-  file, whose capture leaf buffer stands behind 36 fF of wire and which the
-  repair ECO's second routing moved after its timing (a hold margin in that
-  repair is the next step); scan_out[6] at 342.8 ps of slew; 139 ports
-  without a buffer. Global routing over the first SRAM stands at M6's
-  capacity, M6 being the only east-west layer over the macro, with the
-  register file's cells in a column at its west side: buffers on every port
-  overflowed it by 7,668 (top-9's first try), the project's port buffers by
-  79 (top-12), and a build of top-11's netlist without the port-buffer hook
-  by 53. top-11's own placement routed clean; a rebuild at another thread
-  count may not. Placing the register file at the west end, as planned, is
-  the fix;
-- through the hierarchy: core_clk skew 103.0 ps against 100 and the lane
-  clock pins at 30.0 ps against 30 (the top's tree after the repair ECO's
-  routing), flat hold -22.0 ps (the path above);
-- idle power 24.60% of full load against 15% (lane-13 with top-11): with
-  every lane invalid, the decoder's pointer and counters and the FIFO's read
-  side keep running, a lane's clock tree still takes about 930 uW and its
-  leakage 820 uW at 100 C; the top's register file and clock trunk are
-  ungated (its own idle power is 45.5% of its full load). Closing it needs
-  RTL changes (gating the counters and the read side in idle), which the
-  freeze admits with this report as their reason, and a leakage-minded VT
-  mix;
-- capture data against clock: in each lane 12 of the 30 capture flops see
-  their rising data 40.3 to 45.5 ps ahead of the clock, from the top's pins,
-  against 40 (falling data is about 10 ps later). The tap's data buffers
-  were matched at the tree stage on placement estimates and the later edge,
-  and the lane ECO's own measure, which also takes the later edge, read
-  24.2 ps and changed nothing; a delay buffer more on those flops, a
-  placement ECO in the lane, is the fix;
-- surviving mutants top 105 and 109 (group-buffer clock-gate enables) change
-  no output that the bench observes; the bench leaves both resets together
-  in each cycle of a crossing, and rst_n in each cycle of the front-end
-  crossing, untested;
+- lane-14's port paths: the root gates deepen the tree (271 to 296 ps mean
+  insertion) and the input budget of 100 ps, which assumes 15 ps of clock
+  variation, loses about 30 there, so 47 port paths miss setup by up to
+  37.5 ps and 49 miss hold by up to 3.1 ps; slew on the group buffer's data
+  fan-out; the lane's supply drop at full load (0.65% and 0.72% against 0.5%,
+  the grid having been sized at the whole-run figure);
+- top-14: the SRAMs' clock pins hang on gated delay-line leaves (the clock
+  script takes the nearest register leaf), 17 register-file registers that
+  the RTL check cannot match, hold -2.0 ps at an SRAM address pin, one slew
+  pin and 26 clock pins over 60 ps at TT;
+- flat hold -3.3 ps in func; capture data against clock at +55.1 ps (the new
+  front-end port buffers and the lane's data delay buffers, matched on the
+  earlier edge, now overshoot); 240 lane output nets over the lane's new
+  SDC loads, since the register file moved west;
+- scan shift and four-state reset were not run on lane-14 and top-14;
+- surviving mutants: top 105 and 109 are caught only by the bench's inside
+  checks, which sign-off's bench does not run; lane 9 and 104 keep a gate
+  open (power only); top 91, 94 and 106 as reported by sign-off's run;
 - a lane whose start reaches its pins 11 or more cycles after the first
   lane's never joins; the allowed lane skew is 4 cycles;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
@@ -126,7 +115,10 @@ Open (each with its row in `signoff/pending` where the command judges it):
 The RTL is frozen at commit 9152cd5. The last change before it held the
 core side's err for 32 cycles after rst_n, because a new bench case found a
 write that was performed after rst_n and still answered with apb_slverr. Later
-RTL changes need a reason from a report, a review or a failing test.
+RTL changes need a reason from a report, a review or a failing test. The
+idle gating of the lane and the top (merged at commit 24017f2) is such a
+change, with the idle-power report of lane-13 with top-11 (24.60%) as its
+reason.
 
 ## Tools
 
@@ -139,9 +131,9 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` on a clean clone of commit b2d07c9 with an
-empty HOME: 8 passed, 0 failed in 15 minutes; the later commit changes the
-top's placement hooks and the records only, which CI does not run.
+`N passed, M failed`. `.ci/run` on a clean clone of commit f0d0de4 with an
+empty HOME: 8 passed, 0 failed. The later commits change the records, the
+pending list, the README and the generated bump list only.
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
 for a second build of a level beside the first.
