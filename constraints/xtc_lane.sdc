@@ -51,13 +51,17 @@ if {![info exists ::env(TIMING_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 # Each output carries the load of its net at the top, from the top's
-# extracted nets (top-11, largest of the four lanes, rounded up): the
-# lane-to-lane and status nets run along the band over the lanes, the delay
-# line's write data only to the SRAM above the lane.
+# extracted nets (top-14, largest of the four lanes, about 10% over): the
+# lane-to-lane and status nets run along the band over the lanes to the
+# register file at the west end, the delay line's write data only to the
+# SRAM above the lane.
 set_load 4 [all_outputs]
-set_load 44 [get_ports {live_out* scan_out*}]
-set_load 30 [get_ports {align_* tap_rdata*}]
-set_load 22 [get_ports {stat_* out_data* out_valid dl_wen}]
+set_load 10 [get_ports {dl_wdata*}]
+set_load 70 [get_ports {live_out*}]
+set_load 44 [get_ports {scan_out*}]
+set_load 34 [get_ports {align_* tap_rdata* dl_wen}]
+set_load 41 [get_ports {stat_*}]
+set_load 22 [get_ports {out_data* out_valid}]
 
 # front-end capture
 # the word is valid 300 ps either side of each fwd_clk rise, counted at the pin
@@ -67,10 +71,14 @@ set_input_delay -clock fwd_clk -min 300 $front_inputs
 
 # core_clk inputs
 # Every one has a register at the pin and 100 ps of the cycle. The timer adds
-# the setup uncertainty and the lane's own clock OCV (15 ps) on top, so those
-# come out of the external delay too. The inputs hold 30 ps past the mean
-# arrival: 10 ps from the driving lane's outputs and 20 ps of top wiring.
-set input_budget [expr {100 + 28 + 15}]
+# the setup uncertainty and the clock OCV on top, so those come out of the
+# external delay too. The OCV is charged on both sides here, the reference
+# register's late arrival and the port register's early one, which is the
+# specification's 30 ps for the clock OCV inside the two lanes (lane-14 read
+# 40 to 50 ps from early to late at the port registers against 15 counted).
+# The inputs hold 30 ps past the mean arrival: 10 ps from the driving lane's
+# outputs and 20 ps of top wiring.
+set input_budget [expr {100 + 28 + 30}]
 set core_inputs [get_ports {
   lane_rst_n
   agg_live* agg_delayed* dl_rdata*

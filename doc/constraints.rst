@@ -56,7 +56,12 @@ Common settings
    * - port driver
      - BUFx4_ASAP7_75t_R on every input, clocks included
    * - port load
-     - 2 fF, and 5 fF on fec_data, fec_valid and the APB outputs
+     - top: 2 fF, and 5 fF on fec_data, fec_valid and the APB outputs; lane:
+       each output the load of its net at the top (top-14's extracted nets,
+       the largest of the four lanes, about 10% over): live_out 70 fF,
+       scan_out 44, stat_* 41, align_*, tap_rdata and dl_wen 34, out_data
+       and out_valid 22, dl_wdata 10, the rest 4; scripts/lane_loads.tcl
+       compares them with the top's nets
 
 Port budgets
 ============
@@ -67,8 +72,12 @@ the fwd_clk pin. T is the clock period of the mode. Every minimum delay not
 named below is 0.
 
 A lane input's 100 ps from pin to register do not include the 28 ps of setup
-uncertainty and the 15 ps of the lane's own clock OCV, which the timer adds,
-so the external delay is T - 143. A lane output holds 10 ps past the mean
+uncertainty and the 30 ps of clock OCV that the timing budgets in the
+specification give the two lanes, which the timer adds, so the external delay
+is T - 158. The timer charges both sides of that OCV in the lane's own check:
+the reference register's late arrival stands in for the driving lane's
+launch and the port register's early arrival is the capture (lane-14 read 40
+to 50 ps between them, against the 15 ps counted until then). A lane output holds 10 ps past the mean
 arrival and an input 30 ps, the other 20 ps coming from the top's wiring.
 
 .. list-table::
@@ -86,7 +95,7 @@ arrival and an input 30 ps, the other 20 ps coming from the top's wiring.
      - lane_rst_n, agg_live, agg_delayed, dl_rdata, cfg_*, tap_write,
        tap_index, tap_wdata, align_go
      - core_clk
-     - input, min 30, max T - 143 (798 in func)
+     - input, min 30, max T - 158 (783 in func)
    * - xtc_lane
      - live_out, dl_wdata, dl_wen, out_data, out_valid, tap_rdata, stat_*,
        align_holding, align_running
@@ -119,7 +128,7 @@ Lane ports chain from lane to lane through the top, so in the flow the scan
 ports of a lane take the budgets of its other ports. In shift the chains
 shift at the 10 ns shift clock, and the wire between one lane's scan_out and
 the next lane's scan_in takes half a period on each side, as the top gives
-its tester ports: the functional 143 ps against a 10 ns clock left one scan
+its tester ports: the functional input budget (then 143 ps) against a 10 ns clock left one scan
 path of the lane 11 ps short in shift while the top's flat shift timing read
 +232 ps on those paths. In func, scan_in is held at 0 by
 case analysis and scan_out is cut for setup at both levels, since scan_en is 0

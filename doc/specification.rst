@@ -579,8 +579,10 @@ core_clk insertion is at most 595 ps and skew at most 100 ps over every
 core_clk register of the block. The first split is 300 ps inside a lane and
 250 ps in the top, with the four lane clock pins balanced within 30 ps.
 
-Ports of both levels are driven by BUFx4_ASAP7_75t_R and loaded with 2 fF,
-except the top's fec outputs and APB outputs, which are loaded with 5 fF.
+Ports of both levels are driven by BUFx4_ASAP7_75t_R. The top's outputs are
+loaded with 2 fF, except the fec outputs and APB outputs, which are loaded
+with 5 fF. Each lane output is loaded with its net at the top, from the top's
+extracted nets with about 10% of margin (up to 70 fF on live_out).
 
 Floorplan
 =========

@@ -23,8 +23,9 @@ sdc = ["constraints/xtc_lane.sdc", "constraints/xtc_lane.scan.sdc"]
 vars = { SDC_MODE = "shift" }
 
 # port budgets of the lane, from the bus budget in the specification; an
-# input's 100 ps exclude the setup uncertainty and the lane's clock OCV, and
-# an input holds 30 ps: 10 ps from the driving lane and 20 ps of top wiring
+# input's 100 ps exclude the setup uncertainty (28 ps) and the clock OCV of
+# the two lanes (30 ps), and an input holds 30 ps: 10 ps from the driving
+# lane and 20 ps of top wiring
 [[timing.port]]
 name = "fe_*"
 modes = ["func"]
@@ -40,7 +41,7 @@ against = "pin"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.030, 0.798]
+input_ns = [0.030, 0.783]
 output_ns = [0.0, 0.781]
 
 # in shift the chains run from lane to lane at the 10 ns shift clock, and
@@ -55,7 +56,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.030, 9.857]
+input_ns = [0.030, 9.842]
 output_ns = [0.0, 9.840]
 
 [[timing.port]]
@@ -65,8 +66,12 @@ load_ff = 4
 
 # outputs carry their nets' load at the top (constraints/xtc_lane.sdc)
 [[timing.port]]
+name = "dl_wdata*"
+load_ff = 10
+
+[[timing.port]]
 name = "live_out*"
-load_ff = 44
+load_ff = 70
 
 [[timing.port]]
 name = "scan_out*"
@@ -74,22 +79,22 @@ load_ff = 44
 
 [[timing.port]]
 name = "align_*"
-load_ff = 30
+load_ff = 34
 
 [[timing.port]]
 name = "tap_rdata*"
-load_ff = 30
-
-[[timing.port]]
-name = "stat_*"
-load_ff = 22
-
-[[timing.port]]
-name = "out_*"
-load_ff = 22
+load_ff = 34
 
 [[timing.port]]
 name = "dl_wen"
+load_ff = 34
+
+[[timing.port]]
+name = "stat_*"
+load_ff = 41
+
+[[timing.port]]
+name = "out_*"
 load_ff = 22
 
 # crossings

@@ -126,18 +126,20 @@ while {$mean < $::env(CAPTURE_INSERTION) && $delays < 20} {
 puts [format "capture tap: insertion %.1f to %.1f ps with %d delay cells" $before $mean $delays]
 
 # data matched to the clock
-# Each data path from its pin to its capture flop gets delay buffers until it
-# is less than one buffer's delay below the clock's insertion at that flop.
-# The data's earlier edge counts, as in the project's capture check.
+# Each data path from its pin to its capture flop gets delay buffers until the
+# middle of its rising and falling delays lies within half a buffer's delay of
+# the clock's insertion at that flop less CAPTURE_DATA_OFFSET: the top's
+# front-end port buffer and wires add that to the data and nothing to fwd_clk,
+# and the project's capture check counts both edges from the top's pins.
 set added 0
 foreach flop $capture pin $clock_pins {
   set data_pin [get_pins [$flop getName]/D]
   set clock_arrival [get_property $pin arrival_max_rise]
   set path [lindex [find_timing_paths -to $data_pin -path_delay max] 0]
   set start [get_property $path startpoint]
-  set data_delay [expr {min([get_property $data_pin arrival_max_rise], [get_property $data_pin arrival_max_fall])
-                        - max([get_property $start arrival_max_rise], [get_property $start arrival_max_fall])}]
-  set count [expr {int(floor(($clock_arrival - $data_delay) / $::env(CAPTURE_DATA_STEP)))}]
+  set data_delay [expr {([get_property $data_pin arrival_max_rise] + [get_property $data_pin arrival_max_fall]) / 2.0
+                        - ([get_property $start arrival_max_rise] + [get_property $start arrival_max_fall]) / 2.0}]
+  set count [expr {int(round(($clock_arrival - $::env(CAPTURE_DATA_OFFSET) - $data_delay) / $::env(CAPTURE_DATA_STEP)))}]
   for {set step 0} {$step < $count} {incr step} {
     insert_buffer -buffer_cell $::env(CAPTURE_DATA_CELL) -net [get_nets -of_objects $data_pin] \
       -load_pins $data_pin -buffer_name capture_data_delay_$added -net_name capture_data_delay_$added

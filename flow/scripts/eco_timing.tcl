@@ -60,6 +60,24 @@ proc swap_flavour {inst step} {
   return [$master getName]
 }
 
+# A slower cell drives its net with a slower edge: lane-14's pass took a
+# BUFx10 on the group buffer's data fan-out from LVT to RVT and left 29 pins
+# at up to 357.9 ps against 320. A swap stays only while every pin of the
+# nets that the cell drives keeps its slew within ECO_MAX_SLEW ps; the
+# same holds for the hold pass's slower cells.
+proc cell_slew_ok {cell} {
+  set limit [expr {[env_var_exists_and_non_empty ECO_MAX_SLEW] ? $::env(ECO_MAX_SLEW) : 300.0}]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {![string is double -strict $slew] || $slew > $limit} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # cells of a path's data part, from the launch register on; the launch
 # register (for hold) and the capture register (for setup) come with them
 proc path_cells {path} {
@@ -120,7 +138,8 @@ proc try_swap {inst step endpoint side} {
   }
   lassign [side_figures $other] new_worst new_tns
   set after [endpoint_slack $endpoint $side]
-  if {$after > $before + 0.1 && $new_worst >= min($worst, $floor) && $new_tns >= $tns - 0.01} {
+  set slew_ok [expr {$step < 0 || [cell_slew_ok [sta::find_instance [$inst getName]]]}]
+  if {$slew_ok && $after > $before + 0.1 && $new_worst >= min($worst, $floor) && $new_tns >= $tns - 0.01} {
     return 1
   }
   $inst swapMaster [[ord::get_db] findMaster $old]
@@ -269,10 +288,19 @@ if {[env_var_exists_and_non_empty ECO_CAPTURE_CELLS]} {
     puts [format "eco: %s to %s, capture %.1f ps, mean %.1f ps" $name [[$inst getMaster] getName] $capture $mean]
   }
 
-  # last, each capture flop's data: its pin-to-D delay, on the data's earlier
-  # edge, may lie at most ECO_CAPTURE_MATCH ps below the flop's clock
-  # insertion, so the data path's cells are swapped slower while setup keeps
-  # its worst slack and its total negative slack
+  # last, each capture flop's data: the middle of its rising and falling
+  # pin-to-D delays may lie at most ECO_CAPTURE_MATCH ps below the flop's
+  # clock insertion less CAPTURE_DATA_OFFSET, the delay that the top adds to
+  # the data and not to fwd_clk, so the data path's cells are swapped slower
+  # while setup keeps its worst slack and its total negative slack
+  proc data_delay {data_pin start} {
+    return [expr {([get_property $data_pin arrival_max_rise] + [get_property $data_pin arrival_max_fall]) / 2.0
+                  - ([get_property $start arrival_max_rise] + [get_property $start arrival_max_fall]) / 2.0}]
+  }
+  proc data_gap {clock_pin data_pin start} {
+    return [expr {[get_property $clock_pin arrival_max_rise] - $::env(CAPTURE_DATA_OFFSET)
+                  - [data_delay $data_pin $start]}]
+  }
   set slowed 0
   foreach clock_pin $capture_pins {
     set flop [get_property $clock_pin full_name]
@@ -280,12 +308,8 @@ if {[env_var_exists_and_non_empty ECO_CAPTURE_CELLS]} {
     set data_pin [get_pins $flop/D]
     set path [lindex [find_timing_paths -to $data_pin -path_delay max] 0]
     set start [get_property $path startpoint]
-    proc data_delay {data_pin start} {
-      return [expr {min([get_property $data_pin arrival_max_rise], [get_property $data_pin arrival_max_fall])
-                    - max([get_property $start arrival_max_rise], [get_property $start arrival_max_fall])}]
-    }
     foreach inst [path_cells $path] {
-      set gap [expr {[get_property $clock_pin arrival_max_rise] - [data_delay $data_pin $start]}]
+      set gap [data_gap $clock_pin $data_pin $start]
       if {$gap <= $::env(ECO_CAPTURE_MATCH)} {
         break
       }
@@ -295,7 +319,7 @@ if {[env_var_exists_and_non_empty ECO_CAPTURE_CELLS]} {
         continue
       }
       lassign [side_figures max] new_setup new_setup_tns
-      set new_gap [expr {[get_property $clock_pin arrival_max_rise] - [data_delay $data_pin $start]}]
+      set new_gap [data_gap $clock_pin $data_pin $start]
       if {$new_gap < $gap && $new_setup >= min($worst_setup, 0.0) && $new_setup_tns >= $setup_tns - 0.01} {
         incr swaps
         incr slowed
@@ -305,16 +329,19 @@ if {[env_var_exists_and_non_empty ECO_CAPTURE_CELLS]} {
       }
     }
   }
-  set worst_gap -1e9
+  set low 1e9
+  set high -1e9
   foreach clock_pin $capture_pins {
     set flop [get_property $clock_pin full_name]
     set flop [string range $flop 0 [expr {[string last / $flop] - 1}]]
     set data_pin [get_pins $flop/D]
     set path [lindex [find_timing_paths -to $data_pin -path_delay max] 0]
-    set gap [expr {[get_property $clock_pin arrival_max_rise] - [data_delay $data_pin [get_property $path startpoint]]}]
-    set worst_gap [expr {max($worst_gap, $gap)}]
+    set gap [data_gap $clock_pin $data_pin [get_property $path startpoint]]
+    set low [expr {min($low, $gap)}]
+    set high [expr {max($high, $gap)}]
   }
-  puts [format "eco: %d capture data cells slower; data at most %.1f ps below the clock" $slowed $worst_gap]
+  puts [format "eco: %d capture data cells slower; data middle %.1f to %.1f ps below the clock less %s ps" \
+    $slowed $low $high $::env(CAPTURE_DATA_OFFSET)]
 }
 
 # leakage: logic off the critical paths a flavour slower
@@ -356,7 +383,7 @@ if {[env_var_exists_and_non_empty ECO_LEAKAGE_SLACK]} {
       }
       set old [$master getName]
       swap_flavour $inst 1
-      if {[cell_setup_slack $cell] >= $::env(ECO_LEAKAGE_SLACK)} {
+      if {[cell_setup_slack $cell] >= $::env(ECO_LEAKAGE_SLACK) && [cell_slew_ok $cell]} {
         incr recovered
       } else {
         $inst swapMaster [[ord::get_db] findMaster $old]

@@ -27,9 +27,14 @@ if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)} {
     if {$net eq "NULL" || [$port getSigType] ne "SIGNAL"} {
       continue
     }
-    foreach iterm [$net getITerms] {
+    # a port buffer is the one buffer on its port's net
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    foreach iterm $iterms {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] ne $::env(PORT_BUFFER_CELL)} {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
       set box [[lindex [$port getBPins] 0] getBBox]

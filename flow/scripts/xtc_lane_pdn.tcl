@@ -5,11 +5,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6; the M6 straps are the block's
-# supply pins, which the top meets with its M7 straps
+# supply pins, which the top meets with its M7 straps. The M5 straps stand
+# 2.7 um apart: at 5.4 um, lane-14 dropped 4.1 mV (0.65%) at full load in the
+# top rows, where the live_out drivers sit, and up to 2.4 mV in the others,
+# most of it in the rail and via stacks between straps (M5 carried 6% of the
+# lane's signal routing).
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

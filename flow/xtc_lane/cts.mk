@@ -23,7 +23,9 @@ export PROJECT_SDC            = $(WORK_HOME)/flow.sdc
 export PORT_HOLD_CELL    = BUFx2_ASAP7_75t_R
 export PORT_HOLD_EXCLUDE = fe_*
 export PORT_HOLD_STEP    = 28
-export PORT_HOLD_MARGIN  = 0
+# lane-14 missed hold by up to 3.1 ps on 49 port paths after routing, which
+# read them met at global route
+export PORT_HOLD_MARGIN  = 5
 export HOLD_BUFFER_PERCENT = 20
 
 # capture register insertion, and its data matched to the clock
@@ -31,3 +33,7 @@ export CAPTURE_INSERTION  = 134
 export CAPTURE_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CAPTURE_DATA_CELL  = BUFx2_ASAP7_75t_R
 export CAPTURE_DATA_STEP  = 28
+# the top's front-end port buffer and its wires: from the top's pins the data
+# read 43 ps (rising) and 50 ps (falling) later against fwd_clk than from the
+# lane's (top-14 on lane-14, SS), so the lane matches its data that much early
+export CAPTURE_DATA_OFFSET = 46

@@ -3,6 +3,10 @@ export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/xtc_lane_pins.tcl
 
+# each port buffer moves to its pin after legalization: in lane-14 the
+# align_go buffer sat by its register, and the port net took 58.6 ps at SS
+export PORT_BUFFERS_AT_PINS = 1
+
 # chain i runs from scan_in[i] to scan_out[i]
 export SCAN_CHAINS = core_clk core_clk core_clk fwd_clk
 

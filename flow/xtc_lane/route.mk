@@ -35,8 +35,9 @@ export ECO_CAPTURE_CLOCK = fwd_clk
 export ECO_CAPTURE_SKEW  = 48
 export ECO_CAPTURE_MAX   = 136
 
-# then each capture flop's data pin-to-D delay within ECO_CAPTURE_MATCH ps
-# below its clock's insertion, by slower data cells: the project's check
-# read the data up to 45.3 ps ahead from the top's pins (lane-10 with top-8),
-# against the specification's 40
-export ECO_CAPTURE_MATCH = 30
+# then the middle of each capture flop's rising and falling data delays
+# within ECO_CAPTURE_MATCH ps below its clock's insertion less
+# CAPTURE_DATA_OFFSET, by slower data cells: the project's check reads both
+# edges from the top's pins, where lane-14 read the falling data up to
+# 55.1 ps late against the specification's 40
+export ECO_CAPTURE_MATCH = 10
