@@ -102,9 +102,35 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 trunk_node lane_trunk $lane_pins 0 $port_net $port_x [$port_box yMin]
 
 # SRAM clock pins on a leaf of their own
-# Each SRAM gets a copy of the leaf buffer that drives the register nearest
-# to its clock pins, fed from the same net and placed at the SRAM, so that
-# the SRAM is clocked with its neighbours and the leaf keeps its slew.
+# Each SRAM gets a copy of the leaf buffer that drives the nearest register
+# whose clock no gate stops, fed from the same net and placed at the SRAM, so
+# that the SRAM is clocked with its neighbours and the leaf keeps its slew.
+# The RTL clocks the SRAMs from core_clk itself: on a copy of a gated
+# delay-line leaf (top-14) the SRAMs' clock pins differed from the RTL's.
+proc clock_gated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL" || [$net getName] eq $::env(TRUNK_CLOCK)} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input ""
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+        set input [$other getNet]
+      }
+    }
+    set net $input
+  }
+  return 1
+}
 set sram_pins [dict create]
 foreach {inst_name pin_name} $::detached_clock_pins {
   set inst [$block findInst $inst_name]
@@ -119,7 +145,7 @@ dict for {inst_name pin_names} $sram_pins {
   set best_distance 0
   foreach other [$block getInsts] {
     set master [$other getMaster]
-    if {![$master isSequential] || [$master isBlock]} {
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
       continue
     }
     set clock_pin [$other findITerm CLK]
@@ -128,7 +154,7 @@ dict for {inst_name pin_names} $sram_pins {
     }
     lassign [pin_xy $clock_pin] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {($best eq "" || $distance < $best_distance) && ![clock_gated $clock_pin]} {
       set best $clock_pin
       set best_distance $distance
     }

@@ -1,6 +1,10 @@
 # clock tree of the top's registers
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/xtc_top_clock_detach.tcl
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+# Leaf clusters of at most 16 sinks within 40 um: clustered by the buffers'
+# load alone, the output registers along the north edge hung four to a leaf
+# net 100 um long, and 26 of their clock pins read up to 96.7 ps of slew at
+# TT against 60 (top-14)
+export CTS_ARGS    = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # after the tree: a trunk to the lanes' core_clk pins, the SRAMs on the
 # register leaves, and the register tree delayed to the lanes' registers
