@@ -101,6 +101,102 @@ proc trunk_node {name pins depth parent_net parent_x parent_y} {
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 trunk_node lane_trunk $lane_pins 0 $port_net $port_x [$port_box yMin]
 
+# wide leaves split
+# The tree builder hung the 44 ungated output registers along the north edge
+# on four leaf nets up to 100 um long (top-14 and the first trial of top-15,
+# whatever the clustering settings), and 26 of their clock pins read up to
+# 96.7 ps of slew at TT against 60. Each leaf net whose register sinks spread
+# over more than LEAF_SPAN um from west to east keeps the group of sinks
+# nearest its driver; every other group gets a copy of the driver at its
+# middle, fed from the same net, so that the tree keeps its depth.
+proc split_wide_leaf {net span} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return 0
+    }
+    lappend sinks [concat [list $iterm] [pin_xy $iterm]]
+  }
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  if {[lindex $sinks end 1] - [lindex $sinks 0 1] <= $span} {
+    return 0
+  }
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] > 0 && [lindex $sink 1] - [lindex $group 0 1] > $span} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  lassign [pin_xy [$leaf findITerm Y]] leaf_x leaf_y
+  set keep 0
+  set best -1
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    foreach sink [lindex $groups $index] {
+      set distance [expr {abs([lindex $sink 1] - $leaf_x) + abs([lindex $sink 2] - $leaf_y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set keep $index
+      }
+    }
+  }
+  set input [[$leaf findITerm A] getNet]
+  set copies 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $keep} {
+      continue
+    }
+    set group [lindex $groups $index]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set copy [new_buffer [$leaf getName]_split_$index [$leaf getMaster] \
+      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    [$copy findITerm A] connect $input
+    set out [[$copy findITerm Y] getNet]
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    incr copies
+  }
+  return $copies
+}
+set split_nets 0
+set split_copies 0
+foreach net [$block getNets] {
+  set copies [split_wide_leaf $net [expr {$::env(LEAF_SPAN) * 1000}]]
+  if {$copies > 0} {
+    incr split_nets
+    incr split_copies $copies
+    puts "leaf [$net getName] split: $copies copies of its driver"
+  }
+}
+puts "wide leaves: $split_nets nets split with $split_copies driver copies"
+
 # SRAM clock pins on a leaf of their own
 # Each SRAM gets a copy of the leaf buffer that drives the nearest register
 # whose clock no gate stops, fed from the same net and placed at the SRAM, so

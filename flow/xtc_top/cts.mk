@@ -1,10 +1,6 @@
 # clock tree of the top's registers
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/xtc_top_clock_detach.tcl
-# Leaf clusters of at most 16 sinks within 40 um: clustered by the buffers'
-# load alone, the output registers along the north edge hung four to a leaf
-# net 100 um long, and 26 of their clock pins read up to 96.7 ps of slew at
-# TT against 60 (top-14)
-export CTS_ARGS    = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # after the tree: a trunk to the lanes' core_clk pins, the SRAMs on the
 # register leaves, and the register tree delayed to the lanes' registers
@@ -15,6 +11,8 @@ export TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
 export TRUNK_SEGMENT    = 60
 export TRUNK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TRUNK_TOLERANCE  = 8
+# a leaf net spread wider than this (um) is split by xtc_top_clock_trunk.tcl
+export LEAF_SPAN        = 40
 export LANE_CLOCK_MEAN  = $(shell cat $(LANE_VIEWS)/xtc_lane_clock_mean.txt 2>/dev/null)
 
 # timing repair against budgets that follow the tree
