@@ -59,7 +59,10 @@ set_load 4 [all_outputs]
 set_load 10 [get_ports {dl_wdata*}]
 set_load 70 [get_ports {live_out*}]
 set_load 44 [get_ports {scan_out*}]
-set_load 34 [get_ports {align_* tap_rdata* dl_wen}]
+# (align_holding and align_running by name: align_go is an input, and a load
+# on it stood on its port net, 31.8 fF and 58.6 ps of the worst setup path
+# in lane-14)
+set_load 34 [get_ports {align_holding align_running tap_rdata* dl_wen}]
 set_load 41 [get_ports {stat_*}]
 set_load 22 [get_ports {out_data* out_valid}]
 

@@ -78,7 +78,11 @@ name = "scan_out*"
 load_ff = 44
 
 [[timing.port]]
-name = "align_*"
+name = "align_holding"
+load_ff = 34
+
+[[timing.port]]
+name = "align_running"
 load_ff = 34
 
 [[timing.port]]

@@ -3,8 +3,8 @@ export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/xtc_lane_pins.tcl
 
-# each port buffer moves to its pin after legalization: in lane-14 the
-# align_go buffer sat by its register, and the port net took 58.6 ps at SS
+# each port buffer moves to its pin after legalization, so that the lane's
+# input pins present a buffer's input to the top's nets
 export PORT_BUFFERS_AT_PINS = 1
 
 # chain i runs from scan_in[i] to scan_out[i]
