@@ -124,8 +124,11 @@ proc split_wide_leaf {net span} {
     if {![$iterm isInputSignal]} {
       continue
     }
+    # register clock pins, and the tree builder's dummy loads
     set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] || [$master isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      # a dummy load goes with the sinks around it
+    } elseif {![$master isSequential] || [$master isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
       return 0
     }
     lappend sinks [concat [list $iterm] [pin_xy $iterm]]
