@@ -528,6 +528,18 @@ def main():
         sources.append(str(target))
     if arguments.top:
         sources.append(str(SRAM_MODEL))
+    # Flops and latches get 10 ps from clock to output. With none, a flop on a
+    # deeper branch of the clock tree (top-14: behind the register file's and
+    # delay line's clock gates) took its neighbour's new value in the same
+    # time step, and two chains of the top shifted short.
+    simulated_models = []
+    for model in models:
+        if "_SEQ_" in model.name:
+            delayed = work / model.name
+            delayed.write_text(re.sub(r"\bbuf \((QN?), ", r"buf #0.01 (\1, ", model.read_text()))
+            simulated_models.append(delayed)
+        else:
+            simulated_models.append(model)
     clocks = sorted(set(CHAIN_CLOCKS[top.module.name]))
     phases = {clock: 1 + round(index * 1.3, 1) for index, clock in enumerate(clocks)}
     bench = work / "scan_shift_tb.v"
@@ -535,7 +547,7 @@ def main():
     simulation = work / "scan_shift.vvp"
     compile_start = time.time()
     compiled = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(simulation), str(bench)]
-                              + sources + [str(model) for model in models], capture_output=True, text=True)
+                              + sources + [str(model) for model in simulated_models], capture_output=True, text=True)
     (work / "compile.log").write_text(compiled.stdout + compiled.stderr)
     if compiled.returncode != 0:
         print(compiled.stderr[-3000:])
