@@ -56,8 +56,9 @@ flat-checks:
 idle-power:
 	bash scripts/idle_power.sh --out build/checks/idle_power
 
-# hand-off views of both levels, from the sign-off outputs
-handoff: lane-views top-final
+# hand-off of both levels from the routed databases, the sign-off outputs and
+# the capture-skew and idle-power reports; it rebuilds none of them
+handoff:
 	bash scripts/handoff.sh
 
 # every level from this checkout to GDS, the sign-off command on each, and the

@@ -1,27 +1,138 @@
 #!/usr/bin/env bash
-# Collects the hand-off views of both levels into build/handoff.
-set -eu
+# Collects the hand-off of both levels into build/handoff from the flow's routed
+# databases and the sign-off outputs, and writes the top's own views.
+# usage: scripts/handoff.sh, with SIGNOFF_DIR, FLOW_DIR, CHECKS_DIR and HANDOFF_DIR as needed
+set -euo pipefail
 cd "$(dirname "$0")/.."
+start=$SECONDS
 
-out=build/handoff
-lane=build/flow/xtc_lane/results/asap7/xtc_lane/base
-views=build/flow/xtc_lane/views
-top=build/flow/xtc_top/results/asap7/xtc_top/base
-mkdir -p "$out/xtc_lane" "$out/xtc_top" "$out/reports"
+signoff=${SIGNOFF_DIR:-build/signoff}
+flow=${FLOW_DIR:-build/flow}
+checks=${CHECKS_DIR:-build/checks}
+out=${HANDOFF_DIR:-build/handoff}
+work=$out.work
+threads=3
 
-cp "$lane/6_final.gds" "$lane/6_final.v" "$lane/6_final.spef" "$out/xtc_lane/"
-cp "$views/xtc_lane.lef" "$views"/xtc_lane_*.lib "$out/xtc_lane/"
-cp constraints/xtc_lane.sdc constraints/xtc_lane.scan.sdc "$out/xtc_lane/"
-cp "$top/6_final.gds" "$top/6_final.v" "$top/6_final.spef" "$out/xtc_top/"
-cp constraints/xtc_top.sdc constraints/xtc_top.scan.sdc "$out/xtc_top/"
+fail() {
+  echo "HANDOFF FAIL: $*" >&2
+  exit 1
+}
 
-# per-lane reports, when the checks have run
-for report in build/checks/capture_skew.rpt build/checks/idle_power/idle_power.rpt; do
-  if [ -f "$report" ]; then
-    cp "$report" "$out/reports/"
-  else
-    echo "missing $report: run make flat-checks and make idle-power" >&2
-    exit 1
+need() {
+  for path in "$@"; do
+    [ -s "$path" ] || fail "missing $path"
+  done
+}
+
+results() {
+  echo "$flow/$1/results/asap7/$1/base"
+}
+
+# inputs
+lane_views=$flow/xtc_lane/views
+for level in xtc_lane xtc_top; do
+  need "$(results $level)/6_final.gds" "$(results $level)/6_final.odb" "$signoff/$level/layout/final.v"
+  for corner in SS TT FF; do
+    need "$signoff/$level/parasitics/$corner.spef"
+  done
+  need constraints/$level.sdc constraints/$level.scan.sdc
+done
+need "$lane_views/xtc_lane.lef" "$lane_views"/xtc_lane_{slow,typical,fast}.lib
+need "$checks/capture_skew.rpt" "$checks/idle_power/idle_power.rpt"
+
+# libraries as the flow reads them
+variables=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/xtc_top/config.mk" \
+  WORK_HOME="$PWD/$flow/xtc_top" print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
+  print-PLATFORM_DIR)
+variable() {
+  sed -n "s/^$1: //p" <<<"$variables"
+}
+sram_lib=$(variable PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+need "$sram_lib"
+declare -A cells=([slow]="$(variable WC_NLDM_LIB_FILES)" [typical]="$(variable TC_NLDM_LIB_FILES)" \
+  [fast]="$(variable BC_NLDM_LIB_FILES)")
+declare -A spef_corner=([slow]=SS [typical]=TT [fast]=FF)
+for corner in slow typical fast; do
+  [ -n "${cells[$corner]}" ] || fail "the flow names no $corner libraries"
+done
+
+rm -rf "$out" "$work"
+mkdir -p "$out/xtc_lane" "$out/xtc_top" "$out/reports" "$work"
+
+# sessions, at most three at a time
+jobs_started=()
+session() {
+  local name=$1
+  shift
+  while [ "$(jobs -rp | wc -l)" -ge $threads ]; do
+    wait -n || true
+  done
+  ( "$@" >"$work/$name.log" 2>&1; echo $? >"$work/$name.status" ) &
+  jobs_started+=("$name")
+}
+
+# the top's views, one corner a session, the lanes by their own view of that corner
+for corner in slow typical fast; do
+  session "views_$corner" env VIEW_LEVEL=xtc_top VIEW_CORNER=$corner TIMING_VIEWS=1 \
+    VIEW_ODB="$(results xtc_top)/6_final.odb" VIEW_SPEF="$signoff/xtc_top/parasitics/${spef_corner[$corner]}.spef" \
+    VIEW_LIBS="${cells[$corner]} $lane_views/xtc_lane_$corner.lib $sram_lib" \
+    VIEW_SDC="constraints/xtc_top.sdc constraints/xtc_top.scan.sdc" VIEW_DIR="$out/xtc_top" \
+    openroad -exit -no_init -no_splash -threads 1 scripts/handoff_views.tcl
+done
+
+# constraints of both modes, resolved at the slow corner
+for level in xtc_lane xtc_top; do
+  libs=${cells[slow]}
+  [ $level = xtc_top ] && libs="$libs $lane_views/xtc_lane_slow.lib $sram_lib"
+  for mode in func shift; do
+    session "sdc_${level}_$mode" env -u TIMING_VIEWS SDC_MODE=$mode VIEW_LEVEL=$level \
+      VIEW_ODB="$(results $level)/6_final.odb" VIEW_SPEF="$signoff/$level/parasitics/SS.spef" VIEW_LIBS="$libs" \
+      VIEW_SDC="constraints/$level.sdc constraints/$level.scan.sdc" VIEW_DIR="$out/$level" \
+      openroad -exit -no_init -no_splash -threads 1 scripts/handoff_sdc.tcl
+  done
+done
+
+# scan chains from the final netlists
+session scan_chains python3 scripts/scan_chains.py "$signoff/xtc_lane/layout/final.v" \
+  "$signoff/xtc_top/layout/final.v" --out "$out"
+
+# layout, netlist and parasitics
+for level in xtc_lane xtc_top; do
+  cp "$(results $level)/6_final.gds" "$out/$level/$level.gds"
+  cp "$signoff/$level/layout/final.v" "$out/$level/$level.v"
+  for corner in SS TT FF; do
+    cp "$signoff/$level/parasitics/$corner.spef" "$out/$level/$level.$corner.spef"
+  done
+done
+cp "$lane_views/xtc_lane.lef" "$lane_views"/xtc_lane_{slow,typical,fast}.lib "$out/xtc_lane/"
+cp "$checks/capture_skew.rpt" "$checks/idle_power/idle_power.rpt" "$out/reports/"
+
+wait
+failed=0
+for name in "${jobs_started[@]}"; do
+  status=$(cat "$work/$name.status" 2>/dev/null || echo lost)
+  if [ "$status" != 0 ]; then
+    echo "HANDOFF: $name exited $status, log in $work/$name.log" >&2
+    failed=1
   fi
 done
-ls -R "$out"
+[ $failed = 0 ] || fail "a session failed"
+need "$out/xtc_top/xtc_top.lef" "$out/xtc_top"/xtc_top_{slow,typical,fast}.lib
+for level in xtc_lane xtc_top; do
+  need "$out/$level/$level.func.sdc" "$out/$level/$level.shift.sdc" "$out/$level/$level.scan_chains.txt"
+done
+cp "$work/scan_chains.log" "$out/reports/scan_chains.txt"
+
+# the top's views against flat timing at its ports
+VIEW_DIR="$out/xtc_top" REPORT_DIR="$work" sta -no_init -no_splash -exit -threads 1 scripts/handoff_compare.tcl \
+  >"$work/compare.log" 2>&1 && compared=0 || compared=$?
+grep -v '^\[WARNING\|^Warning' "$work/compare.log" | tail -40
+need "$work/handoff_compare.rpt"
+cp "$work/handoff_compare.rpt" "$out/reports/"
+
+( cd "$out" && find . -type f ! -name checksums.txt -printf '%P\n' | sort | xargs sha256sum ) >"$out/checksums.txt"
+echo "hand-off in $out: $(find "$out" -type f | wc -l) files, $(du -sh "$out" | cut -f1), $((SECONDS - start)) s"
+if [ "$compared" != 0 ]; then
+  fail "the top's views differ from flat timing (table in $out/reports/handoff_compare.rpt)"
+fi
+echo "HANDOFF PASS"
