@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Collects the hand-off of both levels into build/handoff from the flow's routed
 # databases and the sign-off outputs, and writes the top's own views.
-# usage: scripts/handoff.sh, with SIGNOFF_DIR, FLOW_DIR, CHECKS_DIR and HANDOFF_DIR as needed
+# usage: scripts/handoff.sh, with SIGNOFF_DIR, FLOW_DIR, CHECKS_DIR and HANDOFF_DIR as needed;
+#   VIEWS_DIR also receives the abstracts, Liberty and SDC of both levels
 set -euo pipefail
 cd "$(dirname "$0")/.."
 start=$SECONDS
@@ -122,6 +123,15 @@ for level in xtc_lane xtc_top; do
   need "$out/$level/$level.func.sdc" "$out/$level/$level.shift.sdc" "$out/$level/$level.scan_chains.txt"
 done
 cp "$work/scan_chains.log" "$out/reports/scan_chains.txt"
+
+# the small views for a committed folder
+if [ -n "${VIEWS_DIR:-}" ]; then
+  mkdir -p "$VIEWS_DIR"
+  for level in xtc_lane xtc_top; do
+    cp "$out/$level/$level.lef" "$out/$level/${level}"_{slow,typical,fast}.lib \
+      "$out/$level/$level.func.sdc" "$out/$level/$level.shift.sdc" "$VIEWS_DIR/"
+  done
+fi
 
 # the top's views against flat timing at its ports
 VIEW_DIR="$out/xtc_top" REPORT_DIR="$work" sta -no_init -no_splash -exit -threads 1 scripts/handoff_compare.tcl \
