@@ -127,7 +127,8 @@ if {[env_var_exists_and_non_empty ECO_REPAIR_DRY]} {
 }
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin 0
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_REPAIR_SETUP_MARGIN] ? $::env(ECO_REPAIR_SETUP_MARGIN) / 1000.0 : 0}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin [expr {$::env(ECO_REPAIR_HOLD_MARGIN) / 1000.0}] -setup_margin 0
 
 # only new and resized cells move in legalization
