@@ -54,3 +54,7 @@ export ECO_REPAIR_HOLD_MARGIN   = 9
 export ECO_SLEW_MARGIN          = 20
 export ECO_CAP_MARGIN           = 10
 export ECO_ROUTE_ITERATIONS     = 64
+# the live_out drivers' supply current set the lane's worst drop (0.50%
+# VDD, 0.52% VSS at full load in lane-15, in the top rows): BUFx24 goes to
+# BUFx16f
+export ECO_DOWNSIZE             = BUFx24 BUFx16f
