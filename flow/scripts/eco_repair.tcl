@@ -126,28 +126,8 @@ if {[env_var_exists_and_non_empty ECO_REPAIR_DRY]} {
   exit
 }
 
-# drivers one size down, which the repair may not take back
-# ECO_DOWNSIZE pairs a cell with a smaller one of the same flavour. The lane's
-# live_out drivers, BUFx24 in a cluster under the north edge, drew the
-# current that set the lane's worst supply drop (0.50% and 0.52% in lane-15).
-if {[env_var_exists_and_non_empty ECO_DOWNSIZE]} {
-  foreach {large small} $::env(ECO_DOWNSIZE) {
-    set resized 0
-    foreach inst [$block getInsts] {
-      set name [[$inst getMaster] getName]
-      if {[regexp "^${large}(_ASAP7_75t_.*)\$" $name -> flavour]} {
-        $inst swapMaster [[ord::get_db] findMaster $small$flavour]
-        incr resized
-      }
-    }
-    set_dont_use [get_lib_cells ${large}_*]
-    puts "eco repair: $resized $large to $small"
-  }
-}
-
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-set setup_margin [expr {[env_var_exists_and_non_empty ECO_REPAIR_SETUP_MARGIN] ? $::env(ECO_REPAIR_SETUP_MARGIN) / 1000.0 : 0}]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin [expr {$::env(ECO_REPAIR_HOLD_MARGIN) / 1000.0}] -setup_margin 0
 
 # only new and resized cells move in legalization

@@ -41,20 +41,3 @@ export ECO_CAPTURE_MAX   = 136
 # edges from the top's pins, where lane-14 read the falling data up to
 # 55.1 ps late against the specification's 40
 export ECO_CAPTURE_MATCH = 10
-
-# then the resizer's repair on the routed database, with the changed nets
-# routed again and a last round of swaps: after the swaps lane-15 still
-# missed setup by up to 16.5 ps on 40 port paths into the FIR and LMS, each
-# with a port hold buffer (29 ps at SS) that the fast corner no longer needs
-# (27.7 ps of hold left at FF); the repair may remove or resize them while
-# hold keeps its margin
-export ECO_REPAIR_TCL           = $(FLOW_SCRIPTS)/eco_repair.tcl
-export ECO_REPAIR_SETUP_MARGIN  = 10
-export ECO_REPAIR_HOLD_MARGIN   = 9
-export ECO_SLEW_MARGIN          = 20
-export ECO_CAP_MARGIN           = 10
-export ECO_ROUTE_ITERATIONS     = 64
-# the live_out drivers' supply current set the lane's worst drop (0.50%
-# VDD, 0.52% VSS at full load in lane-15, in the top rows): BUFx24 goes to
-# BUFx16f
-export ECO_DOWNSIZE             = BUFx24 BUFx16f
