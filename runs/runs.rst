@@ -308,9 +308,29 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 0
      - die 54,646 um2; equiv, rtl and clocks fail (SRAM clocks on gated leaves)
+   * - lane-15
+     - inputs count 30 ps of clock OCV (T - 158); the align_* load off align_go; port buffers at their pins; port hold margin 5 ps; M5 straps at 2.7 um; slew-held leakage swaps; capture data matched on both edges less the top's 46 ps; output loads of top-14's nets
+     - xtc_lane
+     - sign-off, full
+     - -5.3 (SS, 2 port paths); output -7.5 (4)
+     - -7.9
+     - -0.5 (SS, 4 endpoints)
+     - 0
+     - 0
+     - die 6,366 um2, leakage 0.43 mW; drop 0.501% and 0.521%
+   * - top-15
+     - lane-15's views; the SRAMs' clocks on the nearest ungated leaf; no FSM recoding; wide leaves split into copies of their driver
+     - xtc_top
+     - sign-off, full
+     - +32.3 (SS)
+     -
+     - +1.7 (FF)
+     - 0
+     - 0
+     - die 54,646 um2; every top check passes, levels fails with the lane
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) and ``closure-idle.rst`` (top-13 on). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) and ``closure-ports.rst`` (lane-15, top-15). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

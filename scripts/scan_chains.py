@@ -29,31 +29,12 @@ class Segment:
         return {element[2] for element in self.elements}
 
 
-def scan_sinks(netlist, net, inverted, blocks):
-    found = []
-    for instance, pin in netlist.loads.get(net, []):
-        if shift.SCAN_FLOP.match(instance.cell) and pin == "SI":
-            found.append(("flop", instance, pin, inverted))
-        elif LATCH.match(instance.cell) and pin == "D":
-            found.append(("lockup", instance, pin, inverted))
-        elif shift.BUFFER.match(instance.cell) and pin == "A":
-            output = instance.pin_nets.get("Y")
-            if output is not None:
-                found += scan_sinks(netlist, output, inverted ^ bool(shift.INVERTER.match(instance.cell)), blocks)
-        elif instance.cell in blocks and pin.startswith("scan_in["):
-            found.append(("block", instance, pin, inverted))
-    for bit, direction in netlist.ports.get(net, []):
-        if direction == "output" and bit.startswith("scan_out["):
-            found.append(("port", None, bit, inverted))
-    return found
-
-
 def trace(netlist, segment, blocks, visited):
     net = netlist.find(f"scan_in[{segment.index}]")
     inverted = False
     last = f"scan_in[{segment.index}]"
     while True:
-        sinks = scan_sinks(netlist, net, inverted, blocks)
+        sinks = shift.scan_sinks(netlist, net, inverted, blocks, LATCH)
         if len(sinks) != 1:
             segment.errors.append(f"{len(sinks)} scan inputs after {last}")
             return

@@ -300,15 +300,17 @@ class Chain:
         self.end = None
 
 
-def scan_sinks(netlist, net, inverted, blocks):
+def scan_sinks(netlist, net, inverted, blocks, lockup=None):
     found = []
     for instance, pin in netlist.loads.get(net, []):
         if SCAN_FLOP.match(instance.cell) and pin == "SI":
             found.append(("flop", instance, pin, inverted))
+        elif lockup is not None and lockup.match(instance.cell) and pin == "D":
+            found.append(("lockup", instance, pin, inverted))
         elif BUFFER.match(instance.cell) and pin == "A":
             output = instance.pin_nets.get("Y")
             if output is not None:
-                found += scan_sinks(netlist, output, inverted ^ bool(INVERTER.match(instance.cell)), blocks)
+                found += scan_sinks(netlist, output, inverted ^ bool(INVERTER.match(instance.cell)), blocks, lockup)
         elif instance.cell in blocks and pin.startswith("scan_in["):
             found.append(("block", instance, pin, inverted))
     for bit, direction in netlist.ports.get(net, []):

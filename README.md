@@ -13,59 +13,60 @@ decoder.
 
 <img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-The design is **not signed off**. Its RTL now gates each lane's branches and
-the top's registers while the lanes are idle (commit f0d0de4), which brings
-idle power to 14.54% of full load against 15%, and the rebuilt levels on
-that RTL do not pass sign-off yet: lane-14 misses setup (-37.5 ps), hold,
-slew and supply drop; top-14, on lane-14's views, misses hold by 2.0 ps and
-the SRAMs' clocks are hung on gated leaves, which the equivalence checks
-catch. The last signed-off lane is lane-13 (commit c2912d6, before the
+The design is **not signed off**. On the gated RTL (commit f0d0de4 on),
+lane-15 misses sign-off by a few ps and a few hundredths of a percent: setup
+-5.3 ps on 2 port paths and -7.5 ps on 4 outputs, hold -0.5 ps on 4 port
+paths, slew at TT and FF on 13 pins, and a supply drop of 0.501% and 0.521%
+against 0.5%. top-15, built on lane-15's views, passes every check of its
+own and fails only through the lane (levels). Both runs use the flow and
+constraints of this commit (lane files as at dc6e58f, top files as at
+f471e5a). The last signed-off lane is lane-13 (commit c2912d6, before the
 gating). Every miss is listed in `signoff/pending` with its figure and cause.
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst` and `runs/closure-idle.rst`.
-lane-14 and top-14 are both levels built from synthesis at commit f0d0de4,
-the top on lane-14's views and GDS; the project's own checks ran on their
-sign-off outputs. lane-13 (commit c2912d6) and top-13 (commit 6cea7ec,
-lane-13's views) are the last runs before the gating. Figures marked as
+Figures name their run in `runs/runs.rst` and the records it lists
+(`runs/closure-ports.rst` for lane-15 and top-15). lane-15 and top-15 are
+both levels built from synthesis, the top on lane-15's views and GDS; the
+project's own checks ran on their sign-off outputs. Figures marked as
 estimates rest on placed netlists or on the SRAM's typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| lane sign-off, func and shift | SIGNOFF PASS | FAIL: slack, electrical, ir (lane-14); SIGNOFF PASS for lane-13 | lane-14, lane-13 sign-off | open, pending |
-| lane setup, hold | slack at least 0 | -37.5 ps (SS, 47 port paths), -3.1 ps (SS, 49 port paths) | lane-14 sign-off | open, pending |
-| lane slew | 320 ps | 29 pins, worst 357.9 ps (group buffer data pins) | lane-14 sign-off | open, pending |
-| lane routing, DRC, LVS | no violation | pass | lane-14 sign-off | met |
-| lane static IR drop | 0.5% | 0.65% VDD, 0.72% VSS at full load (13.28 mW) | lane-14 sign-off | open, pending |
-| lane power, traffic window at SS | | 13.28 mW (0.42 mW leakage; lane-13 13.33 mW, 0.55 mW) | lane-14 sign-off | |
-| lane die area | at most 6,500 um2 | 6,366 um2 | lane-14 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | FAIL: equiv, rtl, clocks, electrical, levels, slack | top-14 sign-off | open, pending |
-| top setup, hold | slack at least 0 | +36.1 ps (SS); -2.0 ps at FF on 1 of 3,059 endpoints (an SRAM address pin) | top-14 sign-off | open (hold), pending |
-| top slew, clock slew | 320 ps; 60 ps on clock pins | 1 pin at 323.3 ps; 26 clock pins over 60 ps at TT (fec output registers) | top-14 sign-off | open, pending |
-| top port buffers | a buffer at each switching port | every port buffered, at its pin | top-14 sign-off | met |
-| top routing, DRC, LVS | no violation | pass | top-14 sign-off | met |
-| top global route | no overflow | 0 (6.4% of routing used in top-13, was 8.5% and 79 of overflow in top-12) | top-13, top-14 | met |
-| top static IR drop | 2.5% | 1.45% | top-14 sign-off | met |
-| top die area | at most 55,700 um2 | 54,646 um2 | top-14 sign-off | met |
-| block power, traffic window at SS | | 103.7 mW, the SRAMs at 6 mW each (estimate: the SRAM's typical-only view) | top-14 sign-off | |
-| idle standard-cell power | at most 15% of full load | 14.54%, lanes 14.30% to 14.42%, top own 17.01% (was 24.60%) | `scripts/idle_power.sh`, lane-14 with top-14 | met |
-| flat timing, both levels, both modes | slack at least 0 | func setup +16.3 ps, hold -3.3 ps; shift setup +178.1 ps, hold +10.1 ps | own checks, lane-14 with top-14 | open (func hold) |
-| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 470.1 ps, 51.2 ps over 9,525 registers (was 486.9, 103.0) | own checks, lane-14 with top-14 | met |
-| lane core_clk pins | within 30 ps | 3.8 ps (was 30.0) | own checks, lane-14 with top-14 | met |
-| port registers against their level's mean | 30 ps | 28.1 ps | own checks, lane-14 with top-14 | met |
-| capture insertion, spread, data against clock | 150, 25, 40 ps | 142.0, 1.9, +55.1 ps (both data edges now; fe_data0[11] falling) | own checks, lane-14 with top-14 | open (data against clock) |
-| lane output loads against the lane's SDC | every net within | 240 of 516 over (live_out up to 63.5 fF against 44) | own checks, lane-14 with top-14 | open |
-| SLVT share | at most 35% of cells | lane 9.8%, top 7.5%, block 9.7% | own checks, lane-14 with top-14 | met |
-| utilization | 58% lane, 52% top | 58.1%, 52.0% at the floorplan | own checks, lane-14 with top-14 | met |
-| scan shift, four-state reset | every chain passes; no unknown control output | not run on lane-14 and top-14; passed on lane-13 with top-11 | `make scan-shift`, `make reset-four-state` | not run |
-| bench | every run passes | 12 of 12, with the idle-gap, APB protocol and clock-gate checks | `make bench` | met |
-| coverage | 90% of lines and branches | lane 100% and 98.99%; top 99.6% and 99.5% | sign-off coverage | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 30 and 18 | sign-off mutants | met |
+| lane sign-off, func and shift | SIGNOFF PASS | FAIL: slack, electrical, ir (lane-15); SIGNOFF PASS for lane-13 | lane-15, lane-13 sign-off | open, pending |
+| lane setup, hold | slack at least 0 | -5.3 ps (SS, 2 port paths), outputs -7.5 ps (SS, 4, dl_wdata), hold -0.5 ps (SS, 4 port paths); TT and FF met | lane-15 sign-off | open, pending |
+| lane slew | 320 ps | SS met; 3 pins at TT, 13 at FF, worst 338.5 ps | lane-15 sign-off | open, pending |
+| lane routing, DRC, LVS | no violation | pass | lane-15 sign-off | met |
+| lane static IR drop | 0.5% | 0.501% VDD, 0.521% VSS at full load (13.30 mW), was 0.65% and 0.72% | lane-15 sign-off | open, pending |
+| lane power, traffic window at SS | | 13.30 mW (0.43 mW leakage) | lane-15 sign-off | |
+| lane die area | at most 6,500 um2 | 6,366 um2 | lane-15 sign-off | met |
+| top sign-off, func and shift | SIGNOFF PASS | every check of the top passes; levels fails with the lane | top-15 sign-off | open, pending |
+| top setup, hold | slack at least 0 | +32.3 ps (SS), +1.7 ps (FF) | top-15 sign-off | met |
+| top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass | top-15 sign-off | met |
+| top equivalence and RTL comparison | every register and macro pin | pass (SRAM clocks on an ungated leaf, no FSM recoding) | top-15 sign-off | met |
+| top routing, DRC, LVS | no violation | pass | top-15 sign-off | met |
+| top global route | no overflow | 0 (6.8% of routing used) | top-15 | met |
+| top static IR drop | 2.5% | 1.48% | top-15 sign-off | met |
+| top die area | at most 55,700 um2 | 54,646 um2 | top-15 sign-off | met |
+| block power, traffic window at SS | | 104.7 mW, 100.7 mW of it in the SRAMs (estimate: the SRAM's typical-only view) | top-15 sign-off | |
+| idle standard-cell power | at most 15% of full load | 14.45%, lanes 14.06% to 14.20%, top own 18.96% (24.60% before the gating) | `scripts/idle_power.sh`, lane-15 with top-15 | met |
+| flat timing, both levels, both modes | slack at least 0 | func setup +14.9 ps, hold -1.3 ps (FF, register file tap_write[0] into lane 0's pin register); shift setup +209.7 ps, hold +11.6 ps | own checks, lane-15 with top-15 | open (func hold) |
+| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 479.3 ps, 56.9 ps over 9,524 registers | own checks, lane-15 with top-15 | met |
+| lane core_clk pins | within 30 ps | 1.6 ps | own checks, lane-15 with top-15 | met |
+| port registers against their level's mean | 30 ps | 41.6 ps (the top's core reset synchronizer, on the ungated leaves) | own checks, lane-15 with top-15 | open |
+| capture insertion, spread, data against clock | 150, 25, 40 ps | 148.4, 3.4, -29.4 ps (both data edges) | own checks, lane-15 with top-15 | met |
+| lane output loads against the lane's SDC | every net within | 0 of 516 over | own checks, lane-15 with top-15 | met |
+| SLVT share | at most 35% of cells | lane 11.0%, top 12.8%, block 11.1% | own checks, lane-15 with top-15 | met |
+| utilization | 58% lane, 52% top | 58.1%, 51.9% at the floorplan | own checks, lane-15 with top-15 | met |
+| scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` on lane-15 and top-15 | met |
+| four-state reset | no unknown control output | pass (RTL of this commit) | `make reset-four-state` | met |
+| bench | every run passes | 12 of 12, with the idle-gap, APB protocol and clock-gate checks | `make bench`, sign-off bench | met |
+| coverage | 90% of lines and branches | pass at both levels | sign-off coverage, lane-15 and top-15 | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 30 and 17 | sign-off mutants, lane-15 and top-15 | met |
 
 ## Status
 
@@ -77,38 +78,44 @@ Closed:
   register model, clock-gate checks), coverage and mutants at both levels;
 - constraints for both levels in func and shift, the flow from synthesis to
   GDS at both levels, the lane's views per corner, the ECO stages on the
-  routed database (timing and leakage swaps, the top's repair and a last
-  swap round), layout pictures with legends and the top's congestion map;
-- idle power (14.54%), the top's port buffers, its register file at the west
-  end, core_clk skew and insertion through the hierarchy and the lane clock
-  pins (records in `runs/closure-idle.rst`);
-- one full-load figure: sign-off's power and the idle report both use the
-  workload's traffic window (13.33 mW against 13.24 mW for lane-13).
+  routed database (timing and slew-held leakage swaps, the top's repair and
+  a last swap round), layout pictures with legends and the top's congestion
+  map;
+- idle power, the top's port buffers, its register file at the west end,
+  core_clk skew and insertion through the hierarchy and the lane clock pins
+  (`runs/closure-idle.rst`);
+- the top's SRAM clocks, its RTL comparison, hold, slew and clock slew
+  (top-15), the capture data match and the lane output loads, scan shift
+  through every chain and the four-state reset (`runs/closure-ports.rst`);
+- hand-off scripts: `make handoff` with the top's own views per corner, a
+  chain listing, integration notes (`doc/integration.rst`, figures of
+  lane-14 and top-14) and a closure summary (`doc/closure.rst`).
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
-- lane-14's port paths: the root gates deepen the tree (271 to 296 ps mean
-  insertion) and the input budget of 100 ps, which assumes 15 ps of clock
-  variation, loses about 30 there, so 47 port paths miss setup by up to
-  37.5 ps and 49 miss hold by up to 3.1 ps; slew on the group buffer's data
-  fan-out; the lane's supply drop at full load (0.65% and 0.72% against 0.5%,
-  the grid having been sized at the whole-run figure);
-- top-14: the SRAMs' clock pins hang on gated delay-line leaves (the clock
-  script takes the nearest register leaf), 17 register-file registers that
-  the RTL check cannot match, hold -2.0 ps at an SRAM address pin, one slew
-  pin and 26 clock pins over 60 ps at TT;
-- flat hold -3.3 ps in func; capture data against clock at +55.1 ps (the new
-  front-end port buffers and the lane's data delay buffers, matched on the
-  earlier edge, now overshoot); 240 lane output nets over the lane's new
-  SDC loads, since the register file moved west;
-- scan shift and four-state reset were not run on lane-14 and top-14;
+- lane-15's last misses: setup -5.3 ps on 2 agg_live port paths behind a
+  port hold buffer that the fast corner no longer needs, -7.5 ps on 4
+  dl_wdata outputs (load raised to 10 fF), hold -0.5 ps on 4 agg_delayed
+  port paths, 13 slew pins at FF (3 at TT), and the drop at 0.501% and
+  0.521% at the live_out drivers. A repair on the routed lane read -2.2 ps by
+  the flow, but its reroute ran the router over the whole lane and the run
+  was stopped; the flow keeps the swaps-only ECO that built lane-15;
+- the top passes all of its own checks but not levels, and is recorded
+  against the lane's report;
+- flat func hold -1.3 ps at FF (register file into lane 0's tap_write pin
+  register); the top's core reset synchronizer sits 41.6 ps from the top's
+  mean arrival (30 allowed);
+- the top's Liberty views against flat timing: input constraints up to
+  22 ps and output early arrivals up to 32 ps optimistic, since
+  write_timing_model leaves the derates out (top-14, `make handoff`);
 - surviving mutants: top 105 and 109 are caught only by the bench's inside
   checks, which sign-off's bench does not run; lane 9 and 104 keep a gate
-  open (power only); top 91, 94 and 106 as reported by sign-off's run;
+  open (power only); top 90, 101 and 108 survive sign-off's run on top-15 (a count bit, an SRAM zero flag, a decoder entry reset);
 - a lane whose start reaches its pins 11 or more cycles after the first
   lane's never joins; the allowed lane skew is 4 cycles;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
-  makes steps below 6 unstable, and the reset step is 7.
+  makes steps below 6 unstable, and the reset step is 7;
+- release 1.0 is not made.
 
 ## RTL freeze
 
@@ -131,9 +138,7 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` on a clean clone of commit f0d0de4 with an
-empty HOME: 8 passed, 0 failed. The later commits change the records, the
-pending list, the README and the generated bump list only.
+`N passed, M failed`. CI_LINE
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
 for a second build of a level beside the first.
@@ -148,7 +153,7 @@ for a second build of a level beside the first.
 | `make scan-shift`, `make reset-four-state` | shift through every chain of the final netlists; no unknown control output after reset |
 | `make flat-checks` | flat timing, core_clk through the hierarchy, capture skew, SLVT share, utilization |
 | `make idle-power` | per-lane idle power against full load |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the per-lane reports in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner for both levels, netlists, SPEF per corner, SDC, checksums, the views against flat timing and the chain listing in `build/handoff` |
 | `make signoff` | every level from this checkout to GDS, `signoff run` on each and all the checks above |
 | `make ci` | everything that CI runs |
 
