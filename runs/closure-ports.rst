@@ -128,7 +128,8 @@ lane-15 (``signoff run signoff/xtc_lane.toml``), 24 checks passed:
 top-15 on lane-15's views, every check of its own passed; the first run
 failed only on six pending rows that nothing failed under any more (the
 SRAM clocks, the RTL comparison, hold, slew and clock slew), which are
-removed:
+removed. The second run ends SIGNOFF OPEN, 28 checks passed, open only
+levels (the lane's FAIL) and record:
 
 ::
 

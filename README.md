@@ -18,7 +18,8 @@ lane-15 misses sign-off by a few ps and a few hundredths of a percent: setup
 -5.3 ps on 2 port paths and -7.5 ps on 4 outputs, hold -0.5 ps on 4 port
 paths, slew at TT and FF on 13 pins, and a supply drop of 0.501% and 0.521%
 against 0.5%. top-15, built on lane-15's views, passes every check of its
-own and fails only through the lane (levels). Both runs use the flow and
+own: its sign-off ends SIGNOFF OPEN, with only the lane's verdict (levels)
+and the record comparison open. Both runs use the flow and
 constraints of this commit (lane files as at dc6e58f, top files as at
 f471e5a). The last signed-off lane is lane-13 (commit c2912d6, before the
 gating). Every miss is listed in `signoff/pending` with its figure and cause.
@@ -44,7 +45,7 @@ estimates rest on placed netlists or on the SRAM's typical-only view.
 | lane static IR drop | 0.5% | 0.501% VDD, 0.521% VSS at full load (13.30 mW), was 0.65% and 0.72% | lane-15 sign-off | open, pending |
 | lane power, traffic window at SS | | 13.30 mW (0.43 mW leakage) | lane-15 sign-off | |
 | lane die area | at most 6,500 um2 | 6,366 um2 | lane-15 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | every check of the top passes; levels fails with the lane | top-15 sign-off | open, pending |
+| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only levels (the lane) and record | top-15 sign-off | open, pending |
 | top setup, hold | slack at least 0 | +32.3 ps (SS), +1.7 ps (FF) | top-15 sign-off | met |
 | top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass | top-15 sign-off | met |
 | top equivalence and RTL comparison | every register and macro pin | pass (SRAM clocks on an ungated leaf, no FSM recoding) | top-15 sign-off | met |
@@ -138,7 +139,9 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. CI_LINE
+`N passed, M failed`. `.ci/run` on a clean clone of commit 9cecbac with an
+empty HOME: 8 passed, 0 failed (about 21 minutes). The later commit changes
+the README and a run record only.
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
 for a second build of a level beside the first.
