@@ -113,7 +113,10 @@ pass, and a chain cut in the lane's netlist still fails.
 Sign-off
 ========
 
-lane-15 (``signoff run signoff/xtc_lane.toml``), 24 checks passed:
+lane-15 (``signoff run signoff/xtc_lane.toml``), 24 checks passed. The
+first run failed slack, since the output setup miss had no pending row;
+with the row added the second run ends SIGNOFF OPEN (open slack,
+electrical, ir and record):
 
 ::
 

@@ -38,7 +38,7 @@ estimates rest on placed netlists or on the SRAM's typical-only view.
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| lane sign-off, func and shift | SIGNOFF PASS | FAIL: slack, electrical, ir (lane-15); SIGNOFF PASS for lane-13 | lane-15, lane-13 sign-off | open, pending |
+| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed, open slack, electrical, ir and record (lane-15); SIGNOFF PASS for lane-13 | lane-15, lane-13 sign-off | open, pending |
 | lane setup, hold | slack at least 0 | -5.3 ps (SS, 2 port paths), outputs -7.5 ps (SS, 4, dl_wdata), hold -0.5 ps (SS, 4 port paths); TT and FF met | lane-15 sign-off | open, pending |
 | lane slew | 320 ps | SS met; 3 pins at TT, 13 at FF, worst 338.5 ps | lane-15 sign-off | open, pending |
 | lane routing, DRC, LVS | no violation | pass | lane-15 sign-off | met |
