@@ -140,7 +140,7 @@ lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
 `N passed, M failed`. `.ci/run` on a clean clone of commit 9cecbac with an
-empty HOME: 8 passed, 0 failed (about 21 minutes). The later commit changes
+empty HOME: 8 passed, 0 failed (about 21 minutes). The later commits change
 the README and a run record only.
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
