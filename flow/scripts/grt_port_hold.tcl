@@ -7,6 +7,9 @@ detailed_placement
 global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
+set ::port_hold_tune_only 1
+source $::env(FLOW_SCRIPTS)/port_hold.tcl
+set ::port_hold_tune_only 0
 write_guides $::env(RESULTS_DIR)/route.guide
 report_worst_slack -max
 report_worst_slack -min

@@ -14,7 +14,11 @@ export BALANCED_CLOCKS   = core_clk
 export BRANCH_TOLERANCE  = 6
 export BRANCH_DELAY_CELL = BUFx2_ASAP7_75t_L
 
-# timing repair against budgets that follow the tree
+# timing repair against budgets that follow the tree, with 10 ps of setup
+# margin: lane-15 met setup at global route and missed by 5.3 ps on 2 port
+# paths and 7.5 ps on 4 outputs after routing, where the swaps-only ECO
+# could not mend them
+export SETUP_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export PROJECT_SDC            = $(WORK_HOME)/flow.sdc
@@ -26,6 +30,9 @@ export PORT_HOLD_STEP    = 28
 # lane-14 missed hold by up to 3.1 ps on 49 port paths after routing, which
 # read them met at global route
 export PORT_HOLD_MARGIN  = 5
+# the last hold buffer of each port path takes the flavour that puts it in
+# the middle of the path's window at SS, or goes (port_hold.tcl)
+export PORT_HOLD_CANDIDATES = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 export HOLD_BUFFER_PERCENT = 20
 
 # capture register insertion, and its data matched to the clock
