@@ -105,6 +105,33 @@ proc path_register {path end} {
   return [expr {[[$inst getMaster] isSequential] ? $inst : ""}]
 }
 
+# An output port's register may take its clock earlier: its clock buffers,
+# from the leaf up to the first clock gate, go a flavour faster under the
+# same guards (the other registers on those buffers capture earlier, so
+# setup's total and hold's worst slack decide).
+proc launch_clock_cells {register} {
+  set cells {}
+  set iterm [$register findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set iterm NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set iterm $input
+      }
+    }
+  }
+  return $cells
+}
+
 proc endpoint_slack {endpoint side} {
   set path [lindex [find_timing_paths -to $endpoint -path_delay $side] 0]
   return [get_property $path slack]
@@ -150,6 +177,33 @@ proc try_swap {inst step endpoint side} {
 set ::eco_swaps {}
 set swaps 0
 set margin $::env(ECO_HOLD_MARGIN)
+
+# port hold buffers first: each last buffer before a port register takes the
+# flavour that leaves the larger of its setup and its hold above the port
+# hold margin, now on extracted wires (port_hold.tcl)
+if {[env_var_exists_and_non_empty PORT_HOLD_CANDIDATES]} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[string match port_hold_* [$inst getName]]} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set ::port_hold_tune_only 1
+  set ::env(PORT_HOLD_PARASITICS) ""
+  source $::env(FLOW_SCRIPTS)/port_hold.tcl
+  set ::port_hold_tune_only 0
+  dict for {name master} $masters {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne $master} {
+      lappend ::eco_swaps [list $name $now]
+      incr swaps
+    }
+  }
+  puts "eco: port hold buffers"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   set changed 0
 
@@ -172,7 +226,9 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   foreach endpoint [failing_endpoints max $::env(ECO_SETUP_MARGIN)] {
     set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
     set capture [path_register $path endpoint]
-    foreach inst [concat [path_cells $path] [expr {$capture eq "" ? {} : [list $capture]}]] {
+    set launch [path_register $path startpoint]
+    set clock_cells [expr {$capture eq "" && $launch ne "" ? [launch_clock_cells $launch] : {}}]
+    foreach inst [concat [path_cells $path] [expr {$capture eq "" ? {} : [list $capture]}] $clock_cells] {
       if {[try_swap $inst -1 $endpoint max]} {
         incr swaps
         incr changed
@@ -186,6 +242,63 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     break
   }
 }
+
+# slew: a pin over ECO_MAX_SLEW ps at either corner gets its driver one
+# flavour faster (a sharper edge from the same footprint), while hold keeps
+# its worst slack (or the margin) and setup its worst slack and total. lane-15
+# left 13 pins at FF and 3 at TT over sign-off's 320 ps after the flow.
+proc slew_limit {} {
+  return [expr {[env_var_exists_and_non_empty ECO_MAX_SLEW] ? $::env(ECO_MAX_SLEW) : 300.0}]
+}
+proc slow_pins {} {
+  set pins {}
+  foreach net [get_nets -hierarchical *] {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > [slew_limit]} {
+        lappend pins $load
+      }
+    }
+  }
+  return $pins
+}
+set slew_swaps 0
+set slew_pins [slow_pins]
+puts "eco: [llength $slew_pins] pins over [slew_limit] ps of slew"
+foreach load $slew_pins {
+  if {[get_property $load slew_max] <= [slew_limit]} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {[[$inst getMaster] isSequential]} {
+    continue
+  }
+  while {[get_property $load slew_max] > [slew_limit]} {
+    lassign [side_figures min] worst_hold hold_tns
+    lassign [side_figures max] worst_setup setup_tns
+    set before [get_property $load slew_max]
+    set old [[$inst getMaster] getName]
+    if {[swap_flavour $inst -1] eq ""} {
+      break
+    }
+    lassign [side_figures min] new_hold new_hold_tns
+    lassign [side_figures max] new_setup new_setup_tns
+    if {[get_property $load slew_max] < $before && $new_hold >= min($worst_hold, $margin)
+        && $new_setup >= min($worst_setup, 0.0) && $new_setup_tns >= $setup_tns - 0.01} {
+      incr swaps
+      incr slew_swaps
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      set ::eco_swaps [lrange $::eco_swaps 0 end-1]
+      break
+    }
+  }
+}
+puts "eco: $slew_swaps swaps for slew, [llength [slow_pins]] pins left over [slew_limit] ps"
 
 # capture register against its clock's mean arrival
 # The capture flops hang on a tap of their own (capture_tap.tcl), held under

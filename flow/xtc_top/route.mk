@@ -12,7 +12,10 @@ export BUMP_SOURCES_FILE = $(REPO_DIR)/signoff/xtc_top.power.toml
 # timing ECO on the routed database, by threshold-voltage swaps only
 export ECO_TCL         = $(FLOW_SCRIPTS)/eco_timing.tcl
 export ECO_ROUNDS      = 6
-export ECO_HOLD_MARGIN = 3
+# 8 ps of hold: flat timing read the register file's tap_write into lane 0's
+# pin register 1.3 ps short at FF where top-15 alone read it met, since the
+# lane's views carry no derates
+export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 0
 
 
@@ -34,7 +37,10 @@ export ECO_ROUTE_ITERATIONS = 64
 # to the clock net of the nearest flip-flop near it, within
 # ECO_PORT_DISTANCE um. The flow's figures (late, derated) read the mean at
 # 424.5 ps where sign-off read 396.8 (top-9), so 46 here is about 43 there,
-# against sign-off's 47.
+# against sign-off's 47. The specification keeps port registers within 30 ps
+# of their level's mean, which the project's clock report missed at the core
+# reset synchronizer (41.6 ps in top-15), so the flow moves registers from
+# 32 ps, about 30 there.
 export ECO_PORT_CLOCKS   = core_clk
-export ECO_PORT_SKEW     = 46
+export ECO_PORT_SKEW     = 32
 export ECO_PORT_DISTANCE = 30
