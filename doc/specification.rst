@@ -794,8 +794,8 @@ twelve runs below, four at a time.
      - lane skew at the common start, lanes joining running groups, restarts
        off the grid
    * - lane1_idle
-     - lane 1 invalid for 1,550 slots while the others run, no coupling, and
-       the idle gaps of every lane
+     - lane 1 invalid for 1,550 slots while the others run, no coupling, the
+       idle gaps of every lane, and lone valid words inside idle gaps
    * - apb
      - register map, accesses that meet, and the APB3 protocol runs
    * - reset_core, reset_apb, reset_both
@@ -818,6 +818,15 @@ counts one misalignment, and the lanes align again on the new grid. The model
 starts gap_regroup from the taps that gap_phase leaves, so the taps are not
 written between the two cases. Both cases are compared bit for bit like every
 other case.
+
+In case lone_words lanes 0 and 2, and later lanes 1 and 3, are invalid for 400
+slots while the other pair runs. Each lane sends two lone valid words inside
+its gap, about 170 and 330 slots after it begins. The first comes after the lane's
+SRAM has been zeroed and is followed by more than D invalid words, so it is
+the only nonzero word that the lane writes in that time. Its delayed samples
+reach the gradients of the running lanes, so the final taps differ from the
+model's if the delay line does not return the word. The case runs at step 5,
+at which the gradient of one word moves the taps.
 
 APB3 protocol
 -------------

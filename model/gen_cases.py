@@ -282,8 +282,30 @@ def gap_regroup():
     return Case("gap_regroup", words, [FIRST_START] * LANES, [None] * LANES, initial_taps=taps)
 
 
+# lanes 0 and 2, then lanes 1 and 3, invalid for LONE_GAP slots while the other pair runs, each with two lone
+# valid words inside. The first comes after the lane's SRAM has been zeroed and is followed by more than D
+# invalid words, so its delayed samples reach the other lanes' gradients only if it is read back like any
+# other word. A step of 5 lets one word's gradient move the taps.
+LONE_GAP = 400
+LONE_WORDS = (170, 330)
+
+
+def lone_words():
+    slots = 1500
+    traffic = Traffic(slots, seed=23)
+    for lane in range(LANES):
+        traffic.send_groups(lane, FIRST_START, groups_until(slots))
+        first = 320 + 480 * (lane % 2)
+        traffic.drop(lane, first, first + LONE_GAP)
+        for offset in LONE_WORDS:
+            traffic.valid[first + offset + 10 * (lane // 2), lane] = True
+    words = traffic.render(coupling_matrix(0.125, second=0.06, far=0.03), noise=3.0)
+    control = Control(0xF, True, 5).register
+    return Case("lone_words", words, [FIRST_START] * LANES, [None] * LANES, control=control)
+
+
 BUILDERS = (workload, nocoupling, errors, lane1_idle, idle, join, late, disabled, saturate, preset, gap_phase,
-            gap_regroup)
+            gap_regroup, lone_words)
 
 
 def hex_lines(values, digits):

@@ -1234,6 +1234,13 @@ module xtc_tb;
     expect_counters(8, '{1, 1, 1, 1}, "misalign after a gap and a new grid");
     expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a gap and a new grid");
     expect_register(STATUS_ADDRESS, 32'hF, "status after a gap and a new grid");
+
+    // lone valid words in a gap, each pair of lanes in turn; the first of each lane reaches the delay line
+    // after its SRAM is zeroed, and the final taps show whether its delayed samples came back
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = $urandom_range(4, 0);
+    end
+    play_case("lone_words");
   endtask
 
   // taps for lane 1 hold still while it is invalid, and stay near zero with no coupling
