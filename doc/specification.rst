@@ -792,7 +792,8 @@ twelve runs below, four at a time.
        stray start, a forwarded clock that stops
    * - align, join, realign
      - lane skew at the common start, lanes joining running groups, restarts
-       off the grid
+       off the grid, and a stray start at each group cycle from 1 to 24 right
+       after a whole group, with ALIGN_MISS read after each
    * - lane1_idle
      - lane 1 invalid for 1,550 slots while the others run, no coupling, the
        idle gaps of every lane, and lone valid words inside idle gaps

@@ -28,7 +28,7 @@ module xtc_tb;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
   localparam logic [11:0] CLEAR_ADDRESS = 12'h00C;
 
-  typedef enum int {DRIVE_IDLE, DRIVE_CASE, DRIVE_RANDOM, DRIVE_RESTART} drive_t;
+  typedef enum int {DRIVE_IDLE, DRIVE_CASE, DRIVE_RANDOM, DRIVE_RESTART, DRIVE_PATTERN} drive_t;
   typedef enum int {CHECK_OFF, CHECK_ZERO, CHECK_CASE, CHECK_VALID, CHECK_ANY} check_t;
 
   // ports
@@ -115,6 +115,11 @@ module xtc_tb;
   longint stim_start = 0;
   int     restart_period = 0;
   int     restart_groups = 0;
+
+  // slots of valid words and of starts for DRIVE_PATTERN, with random samples
+  bit     pattern_valid [MAX_SLOTS];
+  bit     pattern_start [MAX_SLOTS];
+  int     pattern_slots = 0;
 
   // case data
   string       case_folder = "tests/cases";
@@ -303,6 +308,13 @@ module xtc_tb;
           word[27:0] = 28'($urandom);
           word[28] = 1'b1;
           word[29] = (slot % restart_period == 0);
+        end
+      end
+      DRIVE_PATTERN: begin
+        if (slot >= 0 && slot < pattern_slots && pattern_valid[slot]) begin
+          word[27:0] = 28'($urandom);
+          word[28] = 1'b1;
+          word[29] = pattern_start[slot];
         end
       end
       default: begin
@@ -1202,6 +1214,71 @@ module xtc_tb;
     end
     expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a restart in every group");
     expect_register(STATUS_ADDRESS, 32'hF, "status after a restart in every group");
+    stray_starts();
+  endtask
+
+  // a whole group, then invalid words and a stray start at each group cycle from 1 to 24. The lanes leave RUN
+  // together at each stray start and align again on it, so ALIGN_MISS counts none; it is read after each one,
+  // while the decode of the group before may still be counting. The group that the stray start begins is
+  // followed by a valid word without a start, which puts the lanes out of step again, so MISALIGN counts two
+  // a round. That also empties the FIFOs before the next common start: the fill that a hold adds stays while
+  // the lane runs, and a second stray start on top of it could reach the abandon fill of 28.
+  task automatic stray_starts();
+    int cycles [$];
+    int misaligned [LANES];
+    longint origin;
+    longint stray [$];
+    for (int cycle = 1; cycle <= 24; cycle++) begin
+      cycles.push_back(cycle);
+    end
+    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+      pattern_valid[slot] = 1'b0;
+      pattern_start[slot] = 1'b0;
+    end
+    origin = 0;
+    foreach (cycles[i]) begin
+      stray.push_back(origin + GROUP + cycles[i]);
+      for (int word = 0; word < GROUP; word++) begin
+        pattern_valid[origin + word] = 1'b1;
+        pattern_valid[stray[i] + word] = 1'b1;
+      end
+      pattern_valid[stray[i] + GROUP] = 1'b1;
+      pattern_start[origin] = 1'b1;
+      pattern_start[stray[i]] = 1'b1;
+      origin = stray[i] + 5 * GROUP;
+    end
+    for (int word = 0; word < GROUP; word++) begin
+      pattern_valid[origin + word] = 1'b1;
+    end
+    pattern_start[origin] = 1'b1;
+    pattern_slots = int'(origin) + GROUP;
+
+    quiesce();
+    apb_write_register(CLEAR_ADDRESS, 32'hF);
+    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
+    wait_core(40);
+    clear_bursts();
+    burst_check = 1'b1;
+    check_idle(CHECK_ANY);
+    stim_start = core_cycle + 8;
+    all_lanes(DRIVE_PATTERN);
+    foreach (stray[i]) begin
+      wait_slot(stray[i] + longest_skew() + 20);
+      expect_counters(12, '{0, 0, 0, 0}, $sformatf("alignment misses after a stray start at group cycle %0d",
+                                                   cycles[i]));
+    end
+    wait_slot(pattern_slots + longest_skew() + DRAIN_CYCLES);
+    burst_check = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_count[lane] != 2 * cycles.size() + 1) begin
+        fail($sformatf("lane %0d gave %0d bursts of valid outputs for %0d groups around stray starts", lane,
+                       burst_count[lane], 2 * cycles.size() + 1));
+      end
+      misaligned[lane] = 2 * cycles.size();
+    end
+    expect_counters(8, misaligned, "misalign after a stray start at each group cycle");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a stray start at each group cycle");
+    expect_register(STATUS_ADDRESS, 32'hF, "status after a stray start at each group cycle");
   endtask
 
   // every lane invalid for over 300 cycles, then back on the old grid in the middle of a group, and after
