@@ -111,7 +111,13 @@ Open (each with its row in `signoff/pending` where the command judges it):
   write_timing_model leaves the derates out (top-14, `make handoff`);
 - surviving mutants: top 105 and 109 are caught only by the bench's inside
   checks, which sign-off's bench does not run; lane 9 and 104 keep a gate
-  open (power only); top 90, 101 and 108 survive sign-off's run on top-15 (a count bit, an SRAM zero flag, a decoder entry reset);
+  open (power only); top 90 and 101 (a count bit, an SRAM zero flag),
+  survivors of sign-off's run on top-15, are caught by the realign run's
+  stray starts and by case lone_words (30 of 30 and 19 of 20 in a mutants
+  run on this bench); top 108 (a group-buffer entry's reset) changes nothing
+  at the ports, because any rst_n pulse holds the lanes in reset for at least
+  two core_clk cycles, and the first clears the c6 valid that the entry loads
+  in the second;
 - a lane whose start reaches its pins 11 or more cycles after the first
   lane's never joins; the allowed lane skew is 4 cycles;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
