@@ -67,6 +67,13 @@ proc swap_flavour {inst step} {
 # same holds for the hold pass's slower cells.
 proc cell_slew_ok {cell} {
   set limit [expr {[env_var_exists_and_non_empty ECO_MAX_SLEW] ? $::env(ECO_MAX_SLEW) : 300.0}]
+  # clock buffers keep sign-off's sharp clock edges
+  set db_inst [sta::sta_to_db_inst $cell]
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_MAX_SLEW] ? $::env(ECO_CLOCK_MAX_SLEW) : 50.0}]
+    }
+  }
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
       set slew [get_property $load slew_max]
@@ -105,9 +112,9 @@ proc path_register {path end} {
   return [expr {[[$inst getMaster] isSequential] ? $inst : ""}]
 }
 
-# An output port's register may take its clock earlier: its clock buffers,
-# from the leaf up to the first clock gate, go a flavour faster under the
-# same guards (the other registers on those buffers capture earlier, so
+# Where ECO_CLOCK_SWAPS is set, an output port's register may take its
+# clock earlier: its leaf clock buffer and the one above go a flavour faster
+# under the same guards (the other registers on those buffers capture earlier, so
 # setup's total and hold's worst slack decide).
 proc launch_clock_cells {register} {
   set cells {}
@@ -122,6 +129,9 @@ proc launch_clock_cells {register} {
       break
     }
     lappend cells $inst
+    if {[llength $cells] == 2} {
+      break
+    }
     set iterm NULL
     foreach input [$inst getITerms] {
       if {[$input isInputSignal]} {
@@ -190,9 +200,11 @@ if {[env_var_exists_and_non_empty PORT_HOLD_CANDIDATES]} {
     }
   }
   set ::port_hold_tune_only 1
+  set ::port_hold_flavours_only 1
   set ::env(PORT_HOLD_PARASITICS) ""
   source $::env(FLOW_SCRIPTS)/port_hold.tcl
   set ::port_hold_tune_only 0
+  set ::port_hold_flavours_only 0
   dict for {name master} $masters {
     set now [[[$block findInst $name] getMaster] getName]
     if {$now ne $master} {
@@ -227,12 +239,28 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
     set capture [path_register $path endpoint]
     set launch [path_register $path startpoint]
-    set clock_cells [expr {$capture eq "" && $launch ne "" ? [launch_clock_cells $launch] : {}}]
+    set clock_cells [expr {$capture eq "" && $launch ne "" && [get_property $path slack] < 0
+                           && [env_var_exists_and_non_empty ECO_CLOCK_SWAPS] ? [launch_clock_cells $launch] : {}}]
+    set mended 0
     foreach inst [concat [path_cells $path] [expr {$capture eq "" ? {} : [list $capture]}] $clock_cells] {
       if {[try_swap $inst -1 $endpoint max]} {
         incr swaps
         incr changed
+        set mended 1
         break
+      }
+    }
+    # then a failing port register's clock buffers a flavour slower, from
+    # its leaf up, where ECO_CLOCK_SWAPS is set: a port register
+    # whose clock comes early has no data cell left to swap
+    if {!$mended && $capture ne "" && [env_var_exists_and_non_empty ECO_CLOCK_SWAPS]
+        && [get_property [get_property $path startpoint] is_port] && [get_property $path slack] < 0} {
+      foreach inst [launch_clock_cells $capture] {
+        if {[try_swap $inst 1 $endpoint max]} {
+          incr swaps
+          incr changed
+          break
+        }
       }
     }
   }

@@ -79,7 +79,13 @@ if {[info exists ::env(PORT_HOLD_CANDIDATES)] && $::env(PORT_HOLD_CANDIDATES) ne
     set pin $loads
     set best [[$inst getMaster] getName]
     set best_score [port_hold_score $pin $margin]
-    foreach candidate $::env(PORT_HOLD_CANDIDATES) {
+    # on a routed database only the cell's own flavours, which share its layout
+    set candidates $::env(PORT_HOLD_CANDIDATES)
+    if {[info exists ::port_hold_flavours_only] && $::port_hold_flavours_only} {
+      regsub {_(R|L|SL)$} $best {} base
+      set candidates [list ${base}_R ${base}_L ${base}_SL]
+    }
+    foreach candidate $candidates {
       set master [[ord::get_db] findMaster $candidate]
       if {$master eq "NULL" || $candidate eq $best} {
         continue

@@ -14,6 +14,9 @@ export ECO_HOLD_MARGIN = 9
 # setup is mended to ECO_SETUP_MARGIN ps, since the flow read the lane's
 # port paths up to 11 ps better than sign-off did (lane-11)
 export ECO_SETUP_MARGIN = 15
+# ECO_CLOCK_SWAPS (a failing port register's leaf clock buffers swapped) is
+# left unset: on lane-16 its first round ran past 12 minutes against 3
+# without it, each try retiming the registers behind the buffer
 
 # then logic with at least ECO_LEAKAGE_SLACK ps of setup slack goes a flavour
 # slower for leakage (on lane-13's database, 5,308 cells and 528 to 381 uW
