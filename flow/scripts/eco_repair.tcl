@@ -52,6 +52,46 @@ proc register_of {pin} {
   return [expr {[[$inst getMaster] isSequential] ? $inst : ""}]
 }
 set ::eco_nets {}
+
+# the clock gate (or clock port) above a clock net, through buffers, with
+# the count of inverters on the way: a register may only move to a net
+# under the same gate, or it would load when another enable says
+proc clock_source_of {net} {
+  if {[info exists ::clock_source($net)]} {
+    return $::clock_source($net)
+  }
+  set start $net
+  set inversions 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set source "port [$net getName] $inversions"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      set source "[$inst getName] $inversions"
+      break
+    }
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      set source "[$inst getName] $inversions"
+      break
+    }
+    set net $input
+  }
+  set ::clock_source($start) $source
+  return $source
+}
 if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
   foreach clock_name $::env(ECO_PORT_CLOCKS) {
     set clock_pins [all_registers -clock $clock_name -clock_pins -edge_triggered]
@@ -97,6 +137,9 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
           continue
         }
         set other_inst [$block findInst $other]
+        if {[clock_source_of [[$other_inst findITerm CLK] getNet]] ne [clock_source_of [[$register findITerm CLK] getNet]]} {
+          continue
+        }
         lassign [$other_inst getLocation] ox oy
         set distance [expr {hypot($ox - $x, $oy - $y)}]
         if {$distance < $best_distance} {
