@@ -2,9 +2,9 @@
 Microburst-XTC closure
 =======================
 
-Timing of Microburst-XTC was closed over fourteen lane runs and fourteen top
-runs, from the first placement at three taps per aggressor to the gated
-lane-14 and top-14. Setup is judged at SS with 5% OCV and 28 ps of
+Timing closure of Microburst-XTC has taken sixteen lane runs and sixteen top
+runs so far, from the first placement at three taps per aggressor to the gated
+lane-16 and top-16. Setup is judged at SS with 5% OCV and 28 ps of
 uncertainty and hold at FF and SS with 8 ps. Placed figures are the flow's,
 with ideal clocks and placement parasitics, and routed figures are the
 sign-off command's on the extracted layout. The run table and the records of
@@ -151,11 +151,25 @@ takes about 30 ps of the 100 ps input budget, so lane-14 misses setup by
 pin, and its SRAM clocks hang on gated leaves, which the equivalence checks
 catch.
 
+Port windows and the supply grid
+================================
+
+lane-15 took the clock OCV of both lanes out of the input budget (T - 158),
+kept the align_* load off the align_go input and moved every port buffer to
+its pin, which left setup short by 5.3 ps on 2 port paths. Its drop (0.52%)
+sat in the top row, 3.4 um above the last M6 pair. top-15 hung the SRAM
+clocks on ungated leaves, synthesized without FSM recoding and split wide
+leaf nets, and passed every check of its own.
+
+lane-16 spreads the M6 pairs over the whole core height, which took the drop
+to 0.29%, and sizes each port hold buffer by flavour into the middle of its
+path's window. Slew, hold and the drop now pass. Setup at SS still misses by
+16.6 ps on 14 LMS port registers, whose clock branch reaches them about
+30 ps ahead of the reference register, so the window between setup and hold
+is shut for them. TOP16_CLOSURE
+
 Open
 ====
 
-The lane's port budgets at the deeper tree, the top's SRAM clock leaves,
-flat hold (-3.3 ps in func), capture data against clock (+55.1 ps against
-40 ps) and the lane output loads (240 of 516 nets over) are open on lane-14
-and top-14. The lane constraints and the top's clock script have changed
-since that pair, for lane-15 and top-15, which have no record yet.
+The LMS port registers' early clock branch (lane-16), two status outputs
+2.5 ps short, and the open items that the README lists.

@@ -328,9 +328,29 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 0
      - die 54,646 um2; every top check passes, levels fails with the lane
+   * - lane-16
+     - M6 pairs at 5.188 um reaching both core edges; port hold buffers by flavour between setup and hold; setup repair margin 10 ps; ECO slew pass
+     - xtc_lane
+     - sign-off, full
+     - -16.6 (SS, 14 port paths); output -2.5 (2)
+     - -112.4
+     - +1.4 (SS)
+     - 0
+     - 0
+     - die 6,366 um2, leakage 0.45 mW; drop 0.29%; slew passes
+   * - top-16
+     - lane-16's views; ECO hold margin 8 ps; port registers moved from 32 ps off the mean
+     - xtc_top
+     - sign-off, full
+     - +54.2 (SS)
+     -
+     - +7.9 (FF)
+     - 0 (6.8% of routing used)
+     - 0
+     - die 54,646 um2; every top check passes, levels open with the lane; a first build moved 9 output registers to gated leaves and failed equiv and rtl
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) and ``closure-ports.rst`` (lane-15, top-15). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) and ``closure-lane16.rst`` (lane-16, top-16). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

@@ -13,61 +13,61 @@ decoder.
 
 <img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-The design is **not signed off**. On the gated RTL (commit f0d0de4 on),
-lane-15 misses sign-off by a few ps and a few hundredths of a percent: setup
--5.3 ps on 2 port paths and -7.5 ps on 4 outputs, hold -0.5 ps on 4 port
-paths, slew at TT and FF on 13 pins, and a supply drop of 0.501% and 0.521%
-against 0.5%. top-15, built on lane-15's views, passes every check of its
-own: its sign-off ends SIGNOFF OPEN, with only the lane's verdict (levels)
-and the record comparison open. Both runs use the flow and
-constraints of this commit (lane files as at dc6e58f, top files as at
-f471e5a). The last signed-off lane is lane-13 (commit c2912d6, before the
-gating). Every miss is listed in `signoff/pending` with its figure and cause.
+The design is **not signed off**. lane-16, rebuilt from synthesis on the
+flow of commit 9a6ae07, passes every sign-off check but setup at SS: 14 of
+its 6,509 endpoints, all LMS port registers on a clock branch that reaches
+them about 30 ps early, miss by up to 16.6 ps, and two status outputs by
+2.5 ps. Its supply drop (0.29%), slew, hold, routing and LVS now pass.
+top-16 is built on lane-16's views and passes every check of its own: its
+sign-off ends SIGNOFF OPEN, with only the lane's verdict (levels) and the
+record comparison open. The last signed-off
+lane is lane-13 (commit c2912d6, before the gating). Every miss is listed
+in `signoff/pending` with its figure and cause.
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
 
 ## Targets and results
 
 Figures name their run in `runs/runs.rst` and the records it lists
-(`runs/closure-ports.rst` for lane-15 and top-15). lane-15 and top-15 are
-both levels built from synthesis, the top on lane-15's views and GDS; the
-project's own checks ran on their sign-off outputs. Figures marked as
+(`runs/closure-lane16.rst` for lane-16 and top-16). lane-16 and top-16 are
+both levels built from synthesis on this machine, the top on lane-16's views
+and GDS; the project's own checks ran on their sign-off outputs. Figures marked as
 estimates rest on placed netlists or on the SRAM's typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed, open slack, electrical, ir and record (lane-15); SIGNOFF PASS for lane-13 | lane-15, lane-13 sign-off | open, pending |
-| lane setup, hold | slack at least 0 | -5.3 ps (SS, 2 port paths), outputs -7.5 ps (SS, 4, dl_wdata), hold -0.5 ps (SS, 4 port paths); TT and FF met | lane-15 sign-off | open, pending |
-| lane slew | 320 ps | SS met; 3 pins at TT, 13 at FF, worst 338.5 ps | lane-15 sign-off | open, pending |
-| lane routing, DRC, LVS | no violation | pass | lane-15 sign-off | met |
-| lane static IR drop | 0.5% | 0.501% VDD, 0.521% VSS at full load (13.30 mW), was 0.65% and 0.72% | lane-15 sign-off | open, pending |
-| lane power, traffic window at SS | | 13.30 mW (0.43 mW leakage) | lane-15 sign-off | |
-| lane die area | at most 6,500 um2 | 6,366 um2 | lane-15 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only levels (the lane) and record | top-15 sign-off | open, pending |
-| top setup, hold | slack at least 0 | +32.3 ps (SS), +1.7 ps (FF) | top-15 sign-off | met |
-| top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass | top-15 sign-off | met |
-| top equivalence and RTL comparison | every register and macro pin | pass (SRAM clocks on an ungated leaf, no FSM recoding) | top-15 sign-off | met |
-| top routing, DRC, LVS | no violation | pass | top-15 sign-off | met |
-| top global route | no overflow | 0 (6.8% of routing used) | top-15 | met |
-| top static IR drop | 2.5% | 1.48% | top-15 sign-off | met |
-| top die area | at most 55,700 um2 | 54,646 um2 | top-15 sign-off | met |
-| block power, traffic window at SS | | 104.7 mW, 100.7 mW of it in the SRAMs (estimate: the SRAM's typical-only view) | top-15 sign-off | |
-| idle standard-cell power | at most 15% of full load | 14.45%, lanes 14.06% to 14.20%, top own 18.96% (24.60% before the gating) | `scripts/idle_power.sh`, lane-15 with top-15 | met |
-| flat timing, both levels, both modes | slack at least 0 | func setup +14.9 ps, hold -1.3 ps (FF, register file tap_write[0] into lane 0's pin register); shift setup +209.7 ps, hold +11.6 ps | own checks, lane-15 with top-15 | open (func hold) |
-| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 479.3 ps, 56.9 ps over 9,524 registers | own checks, lane-15 with top-15 | met |
-| lane core_clk pins | within 30 ps | 1.6 ps | own checks, lane-15 with top-15 | met |
-| port registers against their level's mean | 30 ps | 41.6 ps (the top's core reset synchronizer, on the ungated leaves) | own checks, lane-15 with top-15 | open |
-| capture insertion, spread, data against clock | 150, 25, 40 ps | 148.4, 3.4, -29.4 ps (both data edges) | own checks, lane-15 with top-15 | met |
-| lane output loads against the lane's SDC | every net within | 0 of 516 over | own checks, lane-15 with top-15 | met |
-| SLVT share | at most 35% of cells | lane 11.0%, top 12.8%, block 11.1% | own checks, lane-15 with top-15 | met |
-| utilization | 58% lane, 52% top | 58.1%, 51.9% at the floorplan | own checks, lane-15 with top-15 | met |
-| scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` on lane-15 and top-15 | met |
+| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, open slack and record (lane-16); SIGNOFF PASS for lane-13 | lane-16, lane-13 sign-off | open, pending |
+| lane setup, hold | slack at least 0 | setup -16.6 ps (SS, 14 LMS port paths), outputs -2.5 ps (SS, 2, stat_corrected); hold +1.4 ps (SS), +5.6 ps (FF); TT and FF setup met | lane-16 sign-off | open, pending |
+| lane slew | 320 ps | pass at every corner (lane-15: 13 pins at FF, 3 at TT) | lane-16 sign-off | met |
+| lane routing, DRC, LVS | no violation | pass | lane-16 sign-off | met |
+| lane static IR drop | 0.5% | 0.29% (1.82 mV) at full load (13.60 mW), lane-15 0.521% | lane-16 sign-off | met |
+| lane power, traffic window at SS | | 13.60 mW (0.45 mW leakage) | lane-16 sign-off | |
+| lane die area | at most 6,500 um2 | 6,366 um2 | lane-16 sign-off | met |
+| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only levels (the lane) and record | top-16 sign-off | open, pending |
+| top setup, hold | slack at least 0 | +54.2 ps (SS), +7.9 ps (FF) | top-16 sign-off | met |
+| top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass (clock slew 35.7 ps) | top-16 sign-off | met |
+| top equivalence and RTL comparison | every register and macro pin | pass | top-16 sign-off | met |
+| top routing, DRC, LVS | no violation | pass | top-16 sign-off | met |
+| top global route | no overflow | 0 (6.8% of routing used) | top-16 | met |
+| top static IR drop | 2.5% | 1.48% | top-16 sign-off | met |
+| top die area | at most 55,700 um2 | 54,646 um2 | top-16 sign-off | met |
+| block power, traffic window at SS | | 106.0 mW, 101.9 mW of it in the SRAMs (estimate: the SRAM's typical-only view) | top-16 sign-off | |
+| idle standard-cell power | at most 15% of full load | 14.27%, lanes 13.89% to 14.01%, top own 18.87% (24.60% before the gating) | `scripts/idle_power.sh`, lane-16 with top-16's first build | met |
+| flat timing, both levels, both modes | slack at least 0 | func setup +15.2 ps, hold +2.6 ps; shift setup +206.9 ps, hold +9.9 ps | own checks, lane-16 with top-16 | met |
+| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 480.0 ps, 65.9 ps over 9,524 registers | own checks, lane-16 with top-16 | met |
+| lane core_clk pins | within 30 ps | 2.8 ps | own checks, lane-16 with top-16 | met |
+| port registers against their level's mean | 30 ps | 39.6 ps (the top's u_output.fec_data[25]); no register had a neighbour under the same clock gate to move to | own checks, lane-16 with top-16 | open |
+| capture insertion, spread, data against clock | 150, 25, 40 ps | 140.5, 2.4, +27.1 ps (both data edges) | own checks, lane-16 with top-16 | met |
+| lane output loads against the lane's SDC | every net within | 3 of 516 over: lane 3's stat_corrected (43.5 fF) and stat_uncorrectable (41.3 fF) against 41 | own checks, lane-16 with top-16 | open |
+| SLVT share | at most 35% of cells | lane 9.9%, top 12.8%, block 10.0% | own checks, lane-16 with top-16 | met |
+| utilization | 58% lane, 52% top | 58.1%, 51.9% at the floorplan | own checks, lane-16 with top-16 | met |
+| scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` on lane-16 and top-16 | met |
 | four-state reset | no unknown control output | pass (RTL of this commit) | `make reset-four-state` | met |
 | bench | every run passes | 12 of 12, with the idle-gap, APB protocol and clock-gate checks | `make bench`, sign-off bench | met |
-| coverage | 90% of lines and branches | pass at both levels | sign-off coverage, lane-15 and top-15 | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 30 and 17 | sign-off mutants, lane-15 and top-15 | met |
+| coverage | 90% of lines and branches | pass at both levels | sign-off coverage, lane-16 and top-16 | met |
+| mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 30 and 19 (survivor 108, equivalent at the ports) | sign-off mutants, lane-16 and top-16 | met |
 
 ## Status
 
@@ -88,24 +88,35 @@ Closed:
 - the top's SRAM clocks, its RTL comparison, hold, slew and clock slew
   (top-15), the capture data match and the lane output loads, scan shift
   through every chain and the four-state reset (`runs/closure-ports.rst`);
+- the lane's supply drop (0.29%), slew at every corner, hold and output
+  setup of lane-15's misses but two status outputs, flat hold through the
+  hierarchy, and the top's repair ECO kept to clock nets under the same gate
+  (`runs/closure-lane16.rst`);
 - hand-off scripts: `make handoff` with the top's own views per corner, a
   chain listing, integration notes (`doc/integration.rst`, figures of
   lane-14 and top-14) and a closure summary (`doc/closure.rst`).
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
-- lane-15's last misses: setup -5.3 ps on 2 agg_live port paths behind a
-  port hold buffer that the fast corner no longer needs, -7.5 ps on 4
-  dl_wdata outputs (load raised to 10 fF), hold -0.5 ps on 4 agg_delayed
-  port paths, 13 slew pins at FF (3 at TT), and the drop at 0.501% and
-  0.521% at the live_out drivers. A repair on the routed lane read -2.2 ps by
-  the flow, but its reroute ran the router over the whole lane and the run
-  was stopped; the flow keeps the swaps-only ECO that built lane-15;
-- the top passes all of its own checks but not levels, and is recorded
-  against the lane's report;
-- flat func hold -1.3 ps at FF (register file into lane 0's tap_write pin
-  register); the top's core reset synchronizer sits 41.6 ps from the top's
-  mean arrival (30 allowed);
+- lane-16's setup at SS: -16.6 ps on 14 LMS port registers (agg_delayed
+  and dl_rdata into the c73 branch, whose clocks come about 30 ps early, so
+  the port window between setup and hold is shut) and -2.5 ps on 2 status
+  outputs. The port hold buffers are now sized by flavour within each path's
+  window and the drop, slew and hold misses of lane-15 are closed; a pass
+  that slows such a register's leaf clock buffers ran too long to finish and
+  is kept off (`runs/closure-lane16.rst`);
+- a second stray start without a SEEK between reaches the FIFO's abandon
+  fill, since a hold keeps its extra fill while the lane runs; the bench
+  empties the FIFOs between its rounds, and the specification's FIFO depth
+  table covers only an alignment from an empty FIFO;
+- the top passes all of its own checks but not levels, since the lane is
+  not signed off;
+- port registers: the top's u_output.fec_data[25] sits 39.6 ps from the
+  top's mean arrival (30 allowed); the repair ECO now moves a register only
+  to a clock net under the same gate, after a first top-16 build moved 9
+  output registers under another gate and failed equivalence;
+- lane output loads: lane 3's stat_corrected and stat_uncorrectable nets at
+  the top read 43.5 and 41.3 fF against the lane's 41 fF;
 - the top's Liberty views against flat timing: input constraints up to
   22 ps and output early arrivals up to 32 ps optimistic, since
   write_timing_model leaves the derates out (top-14, `make handoff`);
@@ -123,6 +134,8 @@ Open (each with its row in `signoff/pending` where the command judges it):
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
   makes steps below 6 unstable, and the reset step is 7;
 - release 1.0 is not made.
+
+CI (`.ci/run` on a clean clone of commit 9a6ae07 with an empty HOME) passed 8 of 8; the later commits change the top's repair ECO, which CI does not run, and records and notes.
 
 ## RTL freeze
 
