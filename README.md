@@ -18,7 +18,8 @@ flow of commit 9a6ae07, passes every sign-off check but setup at SS: 14 of
 its 6,509 endpoints, all LMS port registers on a clock branch that reaches
 them about 30 ps early, miss by up to 16.6 ps, and two status outputs by
 2.5 ps. Its supply drop (0.29%), slew, hold, routing and LVS now pass.
-top-16 is built on lane-16's views and passes every check of its own: its
+top-16 is built on lane-16's views with the flow of commit 723d7c1 and
+passes every check of its own: its
 sign-off ends SIGNOFF OPEN, with only the lane's verdict (levels) and the
 record comparison open. The last signed-off
 lane is lane-13 (commit c2912d6, before the gating). Every miss is listed
