@@ -164,14 +164,31 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
   }
 }
 
+# port windows: hold buffers and port buffers centred between setup and
+# hold, where ECO_WINDOW_RANGE is set (eco_port_window.tcl)
+if {[env_var_exists_and_non_empty ECO_WINDOW_RANGE]} {
+  source $::env(FLOW_SCRIPTS)/eco_port_window.tcl
+}
+
 # ECO_REPAIR_DRY stops here, after the port-register moves are reported
 if {[env_var_exists_and_non_empty ECO_REPAIR_DRY]} {
   exit
 }
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin [expr {$::env(ECO_REPAIR_HOLD_MARGIN) / 1000.0}] -setup_margin 0
+# Margins are in the libraries' unit, ps. Builds up to top-16 passed the hold
+# margin as ECO_REPAIR_HOLD_MARGIN / 1000, so that their hold repair ran at
+# 0.02 ps where 20 was meant.
+# ECO_REPAIR_STEPS names the resizer's steps (default: design setup hold).
+set steps [expr {[env_var_exists_and_non_empty ECO_REPAIR_STEPS] ? $::env(ECO_REPAIR_STEPS) : "design setup hold"}]
+if {"design" in $steps} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+if {"setup" in $steps} {
+  repair_timing -setup -setup_margin 0
+}
+if {"hold" in $steps} {
+  repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -setup_margin 0
+}
 
 # only new and resized cells move in legalization
 set locked {}
@@ -221,8 +238,54 @@ foreach name [array names was] {
 puts "eco repair: $changed new, resized or moved cells, $removed removed, [llength $nets] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch (lane-17: a decoder flop's SI pin, with and
+# without resized cells nearby). That net loses its wires too, gets a guide
+# and the route runs again, at most ECO_ROUTE_RETRIES times.
+proc eco_pin_net {name} {
+  set block [ord::get_db_block]
+  set cut [string last / $name]
+  set inst_name [string range $name 0 [expr {$cut - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco repair: no instance $inst_name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco repair: no net on $name"
+  }
+  return [$iterm getNet]
+}
+set retries [expr {[env_var_exists_and_non_empty ECO_ROUTE_RETRIES] ? $::env(ECO_ROUTE_RETRIES) : 3}]
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt -verbose 1 \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt >= $retries || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+    error $message
+  }
+  global_route -start_incremental
+  foreach {line name} $pins {
+    set net [eco_pin_net $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco repair: $name has no access point, net [$net getName] routed again"
+  }
+  global_route -end_incremental
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -239,7 +239,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
     set capture [path_register $path endpoint]
     set launch [path_register $path startpoint]
-    set clock_cells [expr {$capture eq "" && $launch ne "" && [get_property $path slack] < 0
+    set clock_cells [expr {$capture eq "" && $launch ne "" && [get_property $path slack] < $::env(ECO_SETUP_MARGIN)
                            && [env_var_exists_and_non_empty ECO_CLOCK_SWAPS] ? [launch_clock_cells $launch] : {}}]
     set mended 0
     foreach inst [concat [path_cells $path] [expr {$capture eq "" ? {} : [list $capture]}] $clock_cells] {
@@ -251,9 +251,9 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
       }
     }
     # then a failing port register's clock buffers a flavour slower, from
-    # its leaf up, where ECO_CLOCK_SWAPS is set: a port register
+    # its leaf up, where ECO_CLOCK_SWAPS is set and not 'launch': a port register
     # whose clock comes early has no data cell left to swap
-    if {!$mended && $capture ne "" && [env_var_exists_and_non_empty ECO_CLOCK_SWAPS]
+    if {!$mended && $capture ne "" && [env_var_exists_and_non_empty ECO_CLOCK_SWAPS] && $::env(ECO_CLOCK_SWAPS) ne "launch"
         && [get_property [get_property $path startpoint] is_port] && [get_property $path slack] < 0} {
       foreach inst [launch_clock_cells $capture] {
         if {[try_swap $inst 1 $endpoint max]} {

@@ -69,7 +69,8 @@ case $stage in
     ;;
   eco)
     previous=route
-    inputs="$flow/$level/route.mk $(variable ECO_TCL) $flow/scripts/eco_apply.tcl $(variable ECO_REPAIR_TCL)"
+    inputs="$flow/$level/route.mk $(variable ECO_TCL) $flow/scripts/eco_apply.tcl $(variable ECO_REPAIR_TCL)
+            $flow/scripts/eco_port_window.tcl"
     ;;
   final)
     previous=eco

@@ -28,8 +28,45 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set views $::env(VIEW_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-  $views/$::env(DESIGN_NAME)_$corner.lib
+set lib_file $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $lib_file
+
+# Each output pin's max_capacitance is the load that the block's SDC gives
+# it, so that the parent's repair and its sign-off hold the net at the top
+# to the figure the block was closed with (top-16 left lane 3's
+# stat_corrected net at 43.5 fF against the lane's 41).
+set limits {}
+foreach port [all_outputs] {
+  set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+  if {$load > 0} {
+    dict set limits [get_name $port] $load
+  }
+}
+set file [open $lib_file]
+set lines [split [read $file] \n]
+close $file
+set out {}
+set pin ""
+set added 0
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+    set pin $name
+  } elseif {$pin ne "" && [regexp {^(\s*)direction\s*:\s*output\s*;} $line -> indent]} {
+    if {[dict exists $limits $pin]} {
+      lappend out [format "%smax_capacitance : %.4f;" $indent [dict get $limits $pin]]
+      incr added
+    }
+    set pin ""
+  }
+}
+if {$added != [dict size $limits]} {
+  error "views: max_capacitance on $added output pins of [dict size $limits] with a load"
+}
+set file [open $lib_file w]
+puts -nonewline $file [join $out \n]
+close $file
+puts "views: max_capacitance on $added output pins"
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

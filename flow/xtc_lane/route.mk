@@ -14,9 +14,10 @@ export ECO_HOLD_MARGIN = 9
 # setup is mended to ECO_SETUP_MARGIN ps, since the flow read the lane's
 # port paths up to 11 ps better than sign-off did (lane-11)
 export ECO_SETUP_MARGIN = 15
-# ECO_CLOCK_SWAPS (a failing port register's leaf clock buffers swapped) is
-# left unset: on lane-16 its first round ran past 12 minutes against 3
-# without it, each try retiming the registers behind the buffer
+# ECO_CLOCK_SWAPS = all would also swap a failing port register's leaf
+# clock buffers: on lane-16 its first round ran past 12 minutes against 3
+# without it, each try retiming the registers behind the buffer, and it is
+# not used (below: launch only)
 
 # then logic with at least ECO_LEAKAGE_SLACK ps of setup slack goes a flavour
 # slower for leakage (on lane-13's database, 5,308 cells and 528 to 381 uW
@@ -44,3 +45,29 @@ export ECO_CAPTURE_MAX   = 136
 # edges from the top's pins, where lane-14 read the falling data up to
 # 55.1 ps late against the specification's 40
 export ECO_CAPTURE_MATCH = 10
+
+# then the port windows on extracted wires (eco_port_window.tcl, through
+# eco_repair.tcl): each port register whose setup slack lies under
+# ECO_WINDOW_RANGE ps takes the best of its hold buffer's and port buffer's
+# flavours, or loses the hold buffer, by port_hold.tcl's score. lane-16
+# missed setup by up to 16.6 ps on 14 LMS port registers whose hold buffers
+# left 24 to 31 ps of hold; on its routed database this pass took 22 hold
+# buffers out and read the worst score at +0.8 ps. The resizer then repairs
+# only hold misses: its setup repair resized 6 cells by the stat_corrected
+# outputs without mending them, and the detailed route after it stopped on a
+# decoder flop's pin without access (DRT-1231). Only the changed nets are
+# routed again, and a last round of swaps follows.
+export ECO_REPAIR_TCL          = $(FLOW_SCRIPTS)/eco_repair.tcl
+export ECO_REPAIR_STEPS        = hold
+export ECO_WINDOW_RANGE        = 10
+export ECO_WINDOW_WIRE         = 1
+export ECO_WINDOW_GAIN         = 2
+export ECO_REPAIR_HOLD_MARGIN  = 0
+export ECO_ROUTE_ITERATIONS    = 64
+
+# In those rounds of swaps, an output whose register launches late may take
+# that register's leaf clock buffer and the one above a flavour faster
+# (ECO_CLOCK_SWAPS = launch): stat_corrected[0] missed by 2.5 ps in lane-16
+# with every data cell SLVT, launched from a decoder leaf at 298.8 ps
+# against the reference register's 299.9 ps late.
+export ECO_CLOCK_SWAPS = launch

@@ -25,11 +25,11 @@ export ECO_SETUP_MARGIN = 0
 # (at 10% the rerouted nets still left 21 pins up to 335 ps)
 export ECO_REPAIR_TCL       = $(FLOW_SCRIPTS)/eco_repair.tcl
 export ECO_SLEW_MARGIN      = 30
-# hold is repaired to 20 ps, since rerouting the repaired nets moved hold by
-# up to 25 ps (top-11: -22.0 ps at FF on a path the repair read as met, and
-# top-13: -7.8 ps at an SRAM address pin repaired to 10); a last round of
-# swaps on the rerouted database follows
-export ECO_REPAIR_HOLD_MARGIN = 20
+# hold is repaired to 5 ps; a last round of swaps on the rerouted database
+# follows. Up to top-16 the repair passed this margin divided by 1000 (0.02
+# ps where 20 was meant), so that it mended only misses; top-16 then met hold
+# at sign-off by 7.9 ps after the swaps' 8 ps margin
+export ECO_REPAIR_HOLD_MARGIN = 5
 export ECO_CAP_MARGIN       = 10
 export ECO_ROUTE_ITERATIONS = 64
 
