@@ -108,7 +108,12 @@ trunk_node lane_trunk $lane_pins 0 $port_net $port_x [$port_box yMin]
 # 96.7 ps of slew at TT against 60. Each leaf net whose register sinks spread
 # over more than LEAF_SPAN um from west to east keeps the group of sinks
 # nearest its driver; every other group gets a copy of the driver at its
-# middle, fed from the same net, so that the tree keeps its depth.
+# middle, so that the tree keeps its depth.
+# Each copy is fed by a twin of the leaf's own driver, placed beside that
+# driver and fed from its input. Fed from the leaf's input net, the copies'
+# 60 to 90 um of wire hung on that net put their registers 25 ps behind the
+# parent leaf at global route, and the output registers there 39.6 ps off the
+# top's mean at sign-off (top-16).
 proc split_wide_leaf {net span} {
   set block [ord::get_db_block]
   set driver [$net getFirstOutput]
@@ -177,7 +182,16 @@ proc split_wide_leaf {net span} {
     }
     set copy [new_buffer [$leaf getName]_split_$index [$leaf getMaster] \
       [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    [$copy findITerm A] connect $input
+    set parent [[$input getFirstOutput] getInst]
+    if {[string match BUF* [[$parent getMaster] getName]]} {
+      lassign [pin_xy [$parent findITerm Y]] parent_x parent_y
+      set feeder [new_buffer [$copy getName]_feed [$parent getMaster] $parent_x $parent_y]
+      [$feeder findITerm A] connect [[$parent findITerm A] getNet]
+      [$copy findITerm A] connect [[$feeder findITerm Y] getNet]
+    } else {
+      [$copy findITerm A] connect $input
+    }
+    dict set ::split_input [$copy getName] $input
     set out [[$copy findITerm Y] getNet]
     foreach sink $group {
       set iterm [lindex $sink 0]
@@ -188,6 +202,7 @@ proc split_wide_leaf {net span} {
   }
   return $copies
 }
+set ::split_input [dict create]
 set split_nets 0
 set split_copies 0
 foreach net [$block getNets] {
@@ -204,6 +219,8 @@ puts "wide leaves: $split_nets nets split with $split_copies driver copies"
 # Each SRAM gets a copy of the leaf buffer that drives the nearest register
 # whose clock no gate stops, fed from the same net and placed at the SRAM, so
 # that the SRAM is clocked with its neighbours and the leaf keeps its slew.
+# Beside a split copy the SRAM copy takes the net that fed the split leaf, so
+# that the copy's twin driver carries no SRAM wire.
 # The RTL clocks the SRAMs from core_clk itself: on a copy of a gated
 # delay-line leaf (top-14) the SRAMs' clock pins differed from the RTL's.
 proc clock_gated {iterm} {
@@ -260,7 +277,11 @@ dict for {inst_name pin_names} $sram_pins {
   }
   set leaf [[[$best getNet] getFirstOutput] getInst]
   set copy [new_buffer ${inst_name}_clock [$leaf getMaster] $x $y]
-  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  set feed [[$leaf findITerm A] getNet]
+  if {[dict exists $::split_input [$leaf getName]]} {
+    set feed [dict get $::split_input [$leaf getName]]
+  }
+  [$copy findITerm A] connect $feed
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect [[$copy findITerm Y] getNet]
   }
