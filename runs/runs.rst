@@ -348,9 +348,19 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0 (6.8% of routing used)
      - 0
      - die 54,646 um2; every top check passes, levels open with the lane; a first build moved 9 output registers to gated leaves and failed equiv and rtl
+   * - lane-17
+     - lane-16's routed database; ECO: port windows (12 hold buffers out, 16 flavours), launch-side clock swaps for late outputs, reroute of the changed nets with a DRT-1231 retry
+     - xtc_lane
+     - sign-off, full
+     - +2.6 (SS)
+     - 0
+     - +3.8 (SS), +4.6 (FF)
+     - 0
+     - 0
+     - die 6,366 um2, leakage 0.45 mW; drop 0.29%; SIGNOFF PASS
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) and ``closure-lane16.rst`` (lane-16, top-16). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) and ``closure-lane17.rst`` (lane-17, top-17). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

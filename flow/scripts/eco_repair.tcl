@@ -9,8 +9,10 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
+# a second repair reads the parasitics of the last round of swaps
+set spef [expr {[env_var_exists_and_non_empty ECO_REPAIR_SPEF] ? $::env(ECO_REPAIR_SPEF) : "5_4_eco.spef"}]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$spef
 }
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)

@@ -168,6 +168,14 @@ case $stage in
         cp "$results/5_route.odb" "$results/5_6_eco_repaired.odb"
         ECO_SOURCE=5_6_eco_repaired ECO_STEM=5_7 orfs run RUN_SCRIPT="$(variable ECO_TCL)" RUN_LOG_NAME_STEM=5_7_eco
         ECO_SOURCE=5_6_eco_repaired ECO_STEM=5_7 orfs run RUN_SCRIPT="$flow/scripts/eco_apply.tcl" RUN_LOG_NAME_STEM=5_8_eco_apply
+        # a second repair on the parasitics of the rerouted database, for the
+        # nets that the first one made, which it could only estimate
+        if [ "$(variable ECO_REPAIR_ROUNDS)" = 2 ]; then
+          ECO_REPAIR_SPEF=5_7_eco.spef orfs run RUN_SCRIPT="$(variable ECO_REPAIR_TCL)" RUN_LOG_NAME_STEM=5_9_eco_repair
+          cp "$results/5_route.odb" "$results/5_9_eco_repaired.odb"
+          ECO_SOURCE=5_9_eco_repaired ECO_STEM=5_10 orfs run RUN_SCRIPT="$(variable ECO_TCL)" RUN_LOG_NAME_STEM=5_10_eco
+          ECO_SOURCE=5_9_eco_repaired ECO_STEM=5_10 orfs run RUN_SCRIPT="$flow/scripts/eco_apply.tcl" RUN_LOG_NAME_STEM=5_11_eco_apply
+        fi
       fi
     else
       cp "$results/5_route_unpatched.odb" "$results/5_route.odb"

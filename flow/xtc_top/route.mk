@@ -30,6 +30,12 @@ export ECO_SLEW_MARGIN      = 30
 # ps where 20 was meant), so that it mended only misses; top-16 then met hold
 # at sign-off by 7.9 ps after the swaps' 8 ps margin
 export ECO_REPAIR_HOLD_MARGIN = 5
+# The repair's new buffers drive nets that have no parasitics until they are
+# routed: in top-17, wire5401 (BUFx2, SLVT) drove place3082/A at 326.6 ps at
+# sign-off after the repair had read no miss, and the last swaps had no
+# faster flavour left. A second repair runs on the rerouted database's
+# extracted parasitics, then a last round of swaps.
+export ECO_REPAIR_ROUNDS = 2
 export ECO_CAP_MARGIN       = 10
 export ECO_ROUTE_ITERATIONS = 64
 
