@@ -164,12 +164,30 @@ leaf nets, and passed every check of its own.
 lane-16 spreads the M6 pairs over the whole core height, which took the drop
 to 0.29%, and sizes each port hold buffer by flavour into the middle of its
 path's window. Slew, hold and the drop now pass. Setup at SS still misses by
-16.6 ps on 14 LMS port registers, whose clock branch reaches them about
-30 ps ahead of the reference register, so the window between setup and hold
-is shut for them. TOP16_CLOSURE
+16.6 ps on 14 LMS port registers, whose hold buffers are wider than their
+windows, and by 2.5 ps on two status outputs. top-16 on lane-16's views
+passed every check of its own, with the port registers 39.6 ps from the
+top's mean and lane 3's status nets over the lane's output load.
+
+Routed port windows
+===================
+
+lane-17 keeps lane-16's routed database and gives its ECO a pass on the
+extracted wires that takes a hold buffer out, or changes its flavour or its
+port buffer's, where that centres the port path between setup and hold: 12
+buffers went, and with late-launching output registers' leaf clock buffers a
+flavour faster, setup at SS rose from -16.6 to +2.6 ps and the lane was
+signed off. Its views now give each output the SDC's load as
+max_capacitance, so that the top holds the lane's output nets to it. top-17
+feeds each split clock leaf from a twin of its parent driver, which brought
+the top's port registers from 39.6 to 32.1 ps off the mean, and its lane
+output nets all met the lanes' loads; one pin behind a buffer that the
+repair ECO had made read 326.6 ps of slew. top-18 runs a second repair on
+the rerouted database's extracted parasitics, which added 20 buffers; its
+sign-off passed every check but rebuilt (setup +17.9 ps, hold +7.6 ps).
 
 Open
 ====
 
-The LMS port registers' early clock branch (lane-16), two status outputs
-2.5 ps short, and the open items that the README lists.
+The top's port registers (32.1 ps against 30, top-17) and the open items
+that the README lists.

@@ -7,10 +7,12 @@ holds four placed copies of xtc_lane (89.316 x 71.28 um each) and four
 128x64 two-port SRAMs. The parent places it with its south edge toward the
 four front-end slices, drives core_clk from the module PLL at 1.0625 GHz and
 connects the outer RS(544,514) decoder on the north edge and the APB bus on
-the west edge. Figures below name the run they come from. lane-14 and top-14
-are the current pair, built from synthesis at one commit, the top on
-lane-14's views. Neither level is signed off, and the open items are listed
-at the end.
+the west edge. Figures below name the run they come from. lane-17 and
+top-17 are the current pair. lane-17 is lane-16's routed database with an
+ECO that centres the lane's port hold buffers in each port's window between
+setup and hold, and top-17 is built from synthesis on lane-17's views and
+GDS. lane-17 is signed off. top-17 is not, and the open items are listed at
+the end.
 
 Hand-off
 ========
@@ -18,8 +20,9 @@ Hand-off
 ``make handoff`` collects the files below into ``build/handoff`` from the
 routed databases and the sign-off outputs, and it writes the top's own views.
 It rebuilds no layout. ``build/handoff/checksums.txt`` holds the SHA-256 of
-every file. On lane-14 and top-14 it took 384 s with three sessions at a
-time.
+every file. On lane-17 with top-17 it took 474 s with three sessions at a
+time. It writes every file and then ends with HANDOFF FAIL as long as the
+top's views differ from flat timing (see Timing at the ports).
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +53,12 @@ that mean with ``-reference_pin``, so they need the delivered netlist. Each
 view is written in a session of its own corner, with the lanes timed by
 their view of that corner and the SRAM by its typical view, and with no
 driving cell on the ports.
+
+Each output pin of the lane's Liberty views carries a max_capacitance equal
+to the load that the lane's SDC gives that output (10 to 70 fF), so the
+parent's repair and sign-off hold every lane output net to the load the lane
+was closed with. In top-17 none of the 516 lane output nets is over it
+(lane-17 with top-17).
 
 Pins
 ====
@@ -92,8 +101,8 @@ for hold on every clock, with 5% OCV on cells and nets.
 
 The table gives the worst pin of each interface at the top's pins with an
 ideal clock edge at the clock pin, first from flat timing of the top with
-its four lanes and then from the top's views as a parent reads them (top-14
-on lane-14, func mode, clock source latency zero). An input's setup and hold
+its four lanes and then from the top's views as a parent reads them (top-17
+on lane-17, func mode, clock source latency zero). An input's setup and hold
 figures are the times before and after the clock edge at which the data
 must be stable, so that the parent adds only its uncertainty. An output's
 figure is the delay from the clock edge at its pin.
@@ -109,69 +118,70 @@ figure is the delay from the clock edge at its pin.
      - view FF
    * - front end, fe_* against fwd_clkN
      - setup
-     - 109.6 ps
-     - 90.4 ps
-     - 39.9 ps
-     - 30.8 ps
+     - 83.2 ps
+     - 65.8 ps
+     - 28.0 ps
+     - 20.0 ps
    * -
      - hold
-     - -33.7 ps
-     - -41.8 ps
-     - -3.0 ps
-     - -8.2 ps
+     - 0.8 ps
+     - -5.3 ps
+     - 15.7 ps
+     - 11.3 ps
    * - outer FEC, core_clk to fec_*
      - latest
-     - 679.5 ps
-     - 678.8 ps
-     - 390.5 ps
-     - 390.0 ps
+     - 669.6 ps
+     - 668.9 ps
+     - 382.5 ps
+     - 381.9 ps
    * -
      - earliest
-     - 515.0 ps
-     - 539.0 ps
-     - 292.2 ps
-     - 300.2 ps
+     - 528.2 ps
+     - 554.8 ps
+     - 302.1 ps
+     - 310.8 ps
    * - APB inputs against pclk
      - setup
-     - 299.7 ps
-     - 277.6 ps
-     - 144.8 ps
-     - 133.1 ps
+     - 302.5 ps
+     - 279.2 ps
+     - 151.9 ps
+     - 139.2 ps
    * -
      - hold
-     - 56.5 ps
-     - 47.4 ps
-     - 41.7 ps
-     - 36.9 ps
+     - 52.0 ps
+     - 42.8 ps
+     - 41.3 ps
+     - 35.9 ps
    * - APB outputs, pclk to apb_*
      - latest
      - 403.8 ps
-     - 403.0 ps
-     - 207.4 ps
-     - 206.8 ps
+     - 402.7 ps
+     - 205.6 ps
+     - 204.9 ps
    * -
      - earliest
-     - 230.3 ps
-     - 247.9 ps
-     - 125.2 ps
-     - 133.2 ps
+     - 268.8 ps
+     - 286.9 ps
+     - 143.6 ps
+     - 151.0 ps
 
-The front-end window therefore leaves about 190 ps of setup margin and more
-than 300 ps of hold margin at SS. The capture check (report
+The front-end window therefore leaves about 217 ps of setup margin and
+299 ps of hold margin at SS in flat timing. The capture check (report
 ``capture_skew.rpt``) reads the fwd_clk insertion to the capture flops at
-142.0 ps at most and their spread at 1.9 ps, while the data pin-to-flop
-delay lies up to 55.1 ps behind the clock's, against 40 ps (lane-14 with
-top-14).
+140.5 ps at most and their spread at 2.4 ps, and the data pin-to-flop delay
+lies at most 27.5 ps behind the clock's, against 40 ps (lane-17 with
+top-17).
 
 The views carry no OCV. A parent that times the top by its views must derate
 the xtc_top cell's arcs by 5% as it derates its own cells, and with that the
-output setup arcs lie within 1.3 ps of flat timing. The setup and hold
+output setup arcs lie within 2.2 ps of flat timing. The setup and hold
 constraints of the inputs leave out the OCV on the paths inside the top, so
-they are up to 22 ps short for setup and 12 ps for hold. An output keeps one
-arc, taken from its latest path, so its early arrival is up to 32 ps later
-than flat timing gives at SS and 11 ps at FF. Until this is closed, the
-parent should time the interfaces on the delivered netlist and SPEF, or keep
-those margins. ``reports/handoff_compare.rpt`` lists every pin.
+they are up to 23.3 ps short for setup and 16.3 ps for hold. An output keeps
+one arc, taken from its latest path, so its early arrival is up to 40.3 ps
+later than flat timing gives at SS and 12.5 ps at FF (top-17 on lane-17).
+Until this is closed, the parent should time the interfaces on the delivered
+netlist and SPEF, or keep those margins. ``reports/handoff_compare.rpt``
+lists every pin.
 
 Clocks and modes
 ================
@@ -198,8 +208,8 @@ Clocks and modes
 
 The fwd_clkN and pclk domains are asynchronous to core_clk. The parent must
 not relate them. core_clk reaches every register of the block with at most
-470.1 ps of insertion and 51.2 ps of skew at SS, measured through the
-hierarchy from the core_clk pin (lane-14 with top-14). The views count from
+469.3 ps of insertion and 52.2 ps of skew at SS, measured through the
+hierarchy from the core_clk pin (lane-17 with top-17). The views count from
 the pins with zero source latency.
 
 Reset and start-up
@@ -243,7 +253,9 @@ The block has full scan on SDFH flops, one chain per clock domain and no
 lockup elements. Every flop is on a chain except the twelve flops of the
 reset synchronizers. An SDFH flop has only an inverted output, so each chain
 inverts the shifted data at every flop, and scan_out gives the complement of
-scan_in for an odd length. The chain order is given in ``xtc_top.scan_chains.txt``.
+scan_in for an odd length. The chain order is given in
+``xtc_top.scan_chains.txt``, and the lengths below are those of top-17 on
+lane-17.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +267,9 @@ scan_in for an odd length. The chain order is given in ``xtc_top.scan_chains.txt
      - at scan_out
    * - 0
      - core_clk
-     - 3,173
+     - 3,172
      - scan_in[0], scan_out[0]
-     - inverted
+     - not inverted
    * - 1
      - core_clk
      - 3,173
@@ -280,8 +292,8 @@ scan_in for an odd length. The chain order is given in ``xtc_top.scan_chains.txt
      - inverted
 
 The core_clk chains run through lanes 0 to 3 in order and then through the
-top's own core_clk flops (727, 727 and 728 flops in each lane, top-14 on
-lane-14). The test protocol is:
+top's own core_clk flops (727, 727 and 728 flops in each lane, top-17 on
+lane-17). The test protocol is:
 
 .. list-table::
    :header-rows: 1
@@ -306,18 +318,18 @@ lane-14). The test protocol is:
      - driven and sampled within half a period of the chain's clock
 
 Every clock gate takes scan_en as its test enable (596 of 596 gates, lanes
-included), so each gated branch receives the clock while scan_en is high. No
-cell reads scan_mode in this revision, and it is kept at the pins and the
-lane boundary for a later test bypass. rst_n and presetn are held high
-through shift, so that the reset synchronizers, which are off the chains,
-keep the logic out of reset.
+included, top-17 on lane-17), so each gated branch receives the clock while
+scan_en is high. No cell reads scan_mode in this revision, and it is kept
+at the pins and the lane boundary for a later test bypass. rst_n and
+presetn are held high through shift, so that the reset synchronizers,
+which are off the chains, keep the logic out of reset.
 
 Power
 =====
 
 Power is measured at SS, 0.63 V, 100 C, over the workload's traffic window
 for full load and with every lane invalid and all clocks running for idle
-(``reports/idle_power.rpt``, lane-14 with top-14).
+(``reports/idle_power.rpt``, lane-17 with top-17).
 
 .. list-table::
    :header-rows: 1
@@ -327,19 +339,19 @@ for full load and with every lane invalid and all clocks running for idle
      - idle
      - idle share
    * - each lane, standard cells
-     - 13.32 to 13.44 mW
-     - 1.92 mW
-     - 14.30 to 14.42%
+     - 13.56 to 13.68 mW
+     - 1.91 mW
+     - 13.95 to 14.08%
    * - top's own standard cells
-     - 3.59 mW
-     - 0.61 mW
-     - 17.01%
+     - 3.87 mW
+     - 0.75 mW
+     - 19.32%
    * - block, standard cells
-     - 57.07 mW
-     - 8.30 mW
-     - 14.54%
-   * - block with SRAMs, sign-off (estimate)
-     - 103.69 mW
+     - 58.31 mW
+     - 8.38 mW
+     - 14.38%
+   * - block with SRAMs, sign-off of top-17 (estimate)
+     - 106.25 mW
      -
      -
 
@@ -359,12 +371,13 @@ What the parent provides
      - requirement
    * - supply
      - VDD and VSS bumps at 50 um pitch for each rail, 16 um pads, landing
-       on the block's M9 supply straps (1.6 um at 21.6 um pitch)
+       on the block's M9 supply straps (1.6 um at 5.4 um pitch for each
+       rail, top-17)
    * - supply drop
      - the block's 3% static drop per rail is used up inside it (0.5% in a
        lane, 2.5% in the top), so the bumps must deliver the supply without
-       further drop; top-14 reads 1.45% in the top at 6 mW per SRAM
-       (estimate)
+       further drop; lane-17 reads 0.29% in a lane and top-17 1.48% in the
+       top at 6 mW per SRAM (estimate)
    * - routing
      - none over the block: its abstract blocks M1 to M9
    * - placement
@@ -384,14 +397,24 @@ Open items
    :header-rows: 1
 
    * - item
-     - state (lane-14, top-14)
+     - state (lane-17, top-17)
    * - sign-off of both levels
-     - not signed off; the misses stand in the pending list
+     - lane-17 signs off (SIGNOFF PASS, 27 checks passed). top-17 passes
+       28 checks and fails electrical on one pin, place3082/A at 326.6 ps of
+       slew at SS against 320 ps in both modes. top-18, a rerun of the top's
+       ECO, is under way to mend it.
    * - the top's views against flat timing
-     - input constraints up to 22 ps and output early arrivals up to 32 ps
-       optimistic
-   * - capture data against clock
-     - +55.1 ps against 40 ps
-   * - lane SDC in the hand-off
-     - written from the current lane constraints, which changed the input
-       budget and the output loads after lane-14 was built
+     - input constraints up to 23.3 ps for setup and 16.3 ps for hold, and
+       output early arrivals up to 40.3 ps, optimistic
+   * - the top's port registers against the mean core_clk arrival
+     - u_output.fec_data[1] at 32.1 ps from the top's mean against 30 ps
+   * - LMS step
+     - the model test of DR6 at step 4 is a listed miss, in which the taps
+       swing by 404 LSB against 8 with no coupling. The 74-word loop delay
+       leaves steps 6 and 7 usable, and the reset step is 7.
+   * - late lane start
+     - a lane whose start reaches its pins 11 or more cycles after the
+       first lane's never joins (4 cycles are allowed)
+   * - repeated stray starts
+     - a second stray start without a SEEK between reaches the FIFO's
+       abandon fill, since a hold keeps its extra fill while the lane runs

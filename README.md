@@ -13,58 +13,58 @@ decoder.
 
 <img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-The design is **not signed off**. lane-16, rebuilt from synthesis on the
-flow of commit 9a6ae07, passes every sign-off check but setup at SS: 14 of
-its 6,509 endpoints, all LMS port registers on a clock branch that reaches
-them about 30 ps early, miss by up to 16.6 ps, and two status outputs by
-2.5 ps. Its supply drop (0.29%), slew, hold, routing and LVS now pass.
-top-16 is built on lane-16's views with the flow of commit 723d7c1 and
-passes every check of its own: its
-sign-off ends SIGNOFF OPEN, with only the lane's verdict (levels) and the
-record comparison open. The last signed-off
-lane is lane-13 (commit c2912d6, before the gating). Every miss is listed
-in `signoff/pending` with its figure and cause.
+The lane is **signed off**: lane-17 ends SIGNOFF PASS (27 checks, func and
+shift, figures recorded), with setup +2.6 ps and hold +3.8 ps at SS. The
+top is **not yet signed off by a clean run**: top-18's sign-off passed 29
+checks (setup +17.9 ps, hold +7.6 ps, slew, DRC, LVS, levels) and failed only
+`rebuilt`, whose entries named hand-off views that are not committed yet;
+those entries were taken out again, and the run has not been repeated. The
+lane's release run (`--release`) ended the same way. Every miss is listed in
+`signoff/pending` or under Open below.
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
 
 ## Targets and results
 
 Figures name their run in `runs/runs.rst` and the records it lists
-(`runs/closure-lane16.rst` for lane-16 and top-16). lane-16 and top-16 are
-both levels built from synthesis on this machine, the top on lane-16's views
-and GDS; the project's own checks ran on their sign-off outputs. Figures marked as
+(`runs/closure-lane17.rst` for lane-17, top-17 and top-18). lane-17 is
+lane-16's routed database (flow of commit 9a6ae07 up to routing) with the
+ECO of commit 5dd8122; top-17 is built from synthesis on lane-17's views and
+GDS with the flow of commit 0274f9a, and top-18 is top-17's routed database
+with the ECO of commit 116caac. The project's own checks ran on the sign-off
+outputs of the pair they name. Figures marked as
 estimates rest on placed netlists or on the SRAM's typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, open slack and record (lane-16); SIGNOFF PASS for lane-13 | lane-16, lane-13 sign-off | open, pending |
-| lane setup, hold | slack at least 0 | setup -16.6 ps (SS, 14 LMS port paths), outputs -2.5 ps (SS, 2, stat_corrected); hold +1.4 ps (SS), +5.6 ps (FF); TT and FF setup met | lane-16 sign-off | open, pending |
-| lane slew | 320 ps | pass at every corner (lane-15: 13 pins at FF, 3 at TT) | lane-16 sign-off | met |
-| lane routing, DRC, LVS | no violation | pass | lane-16 sign-off | met |
-| lane static IR drop | 0.5% | 0.29% (1.82 mV) at full load (13.60 mW), lane-15 0.521% | lane-16 sign-off | met |
-| lane power, traffic window at SS | | 13.60 mW (0.45 mW leakage) | lane-16 sign-off | |
-| lane die area | at most 6,500 um2 | 6,366 um2 | lane-16 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only levels (the lane) and record | top-16 sign-off | open, pending |
-| top setup, hold | slack at least 0 | +54.2 ps (SS), +7.9 ps (FF) | top-16 sign-off | met |
-| top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass (clock slew 35.7 ps) | top-16 sign-off | met |
-| top equivalence and RTL comparison | every register and macro pin | pass | top-16 sign-off | met |
-| top routing, DRC, LVS | no violation | pass | top-16 sign-off | met |
-| top global route | no overflow | 0 (6.8% of routing used) | top-16 | met |
-| top static IR drop | 2.5% | 1.48% | top-16 sign-off | met |
-| top die area | at most 55,700 um2 | 54,646 um2 | top-16 sign-off | met |
-| block power, traffic window at SS | | 106.0 mW, 101.9 mW of it in the SRAMs (estimate: the SRAM's typical-only view) | top-16 sign-off | |
-| idle standard-cell power | at most 15% of full load | 14.27%, lanes 13.89% to 14.01%, top own 18.87% (24.60% before the gating) | `scripts/idle_power.sh`, lane-16 with top-16's first build | met |
-| flat timing, both levels, both modes | slack at least 0 | func setup +15.2 ps, hold +2.6 ps; shift setup +206.9 ps, hold +9.9 ps | own checks, lane-16 with top-16 | met |
-| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 480.0 ps, 65.9 ps over 9,524 registers | own checks, lane-16 with top-16 | met |
-| lane core_clk pins | within 30 ps | 2.8 ps | own checks, lane-16 with top-16 | met |
-| port registers against their level's mean | 30 ps | 39.6 ps (the top's u_output.fec_data[25]); no register had a neighbour under the same clock gate to move to | own checks, lane-16 with top-16 | open |
-| capture insertion, spread, data against clock | 150, 25, 40 ps | 140.5, 2.4, +27.1 ps (both data edges) | own checks, lane-16 with top-16 | met |
-| lane output loads against the lane's SDC | every net within | 3 of 516 over: lane 3's stat_corrected (43.5 fF) and stat_uncorrectable (41.3 fF) against 41 | own checks, lane-16 with top-16 | open |
-| SLVT share | at most 35% of cells | lane 9.9%, top 12.8%, block 10.0% | own checks, lane-16 with top-16 | met |
-| utilization | 58% lane, 52% top | 58.1%, 51.9% at the floorplan | own checks, lane-16 with top-16 | met |
-| scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` on lane-16 and top-16 | met |
+| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | lane-17 sign-off | met |
+| lane setup, hold | slack at least 0 | setup +2.6 ps (SS; lane-16 -16.6 on 14 LMS port paths), outputs met; hold +3.8 ps (SS), +4.6 ps (FF) | lane-17 sign-off | met |
+| lane slew | 320 ps | pass at every corner | lane-17 sign-off | met |
+| lane routing, DRC, LVS | no violation | pass | lane-17 sign-off | met |
+| lane static IR drop | 0.5% | 0.29% at full load (13.62 mW) | lane-17 sign-off | met |
+| lane power, traffic window at SS | | 13.62 mW (0.45 mW leakage) | lane-17 sign-off | |
+| lane die area | at most 6,500 um2 | 6,366 um2 | lane-17 sign-off | met |
+| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL on `rebuilt` only (entries for uncommitted views, since removed); 29 checks passed, figures recorded | top-18 sign-off | open: rerun |
+| top setup, hold | slack at least 0 | +17.9 ps (SS), +7.6 ps | top-18 sign-off | met |
+| top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass (clock slew 45.7 ps); top-17 had one pin at 326.6 ps | top-18 sign-off | met |
+| top equivalence and RTL comparison | every register and macro pin | pass | top-18 sign-off | met |
+| top routing, DRC, LVS | no violation | pass | top-18 sign-off | met |
+| top global route | no overflow | 0 (6.7% of routing used) | top-17 | met |
+| top static IR drop | 2.5% | 1.48% | top-18 sign-off | met |
+| top die area | at most 55,700 um2 | 54,646 um2 | top-18 sign-off | met |
+| block power, traffic window at SS | | 106.2 mW (estimate: the SRAM's typical-only view) | top-18 sign-off | |
+| idle standard-cell power | at most 15% of full load | 14.38%, lanes 13.95% to 14.08%, top own 19.32% | `scripts/idle_power.sh`, lane-17 with top-17 | met |
+| flat timing, both levels, both modes | slack at least 0 | func setup +4.9 ps, hold +0.7 ps; shift setup +206.3 ps, hold +10.2 ps | own checks, lane-17 with top-17 (not rerun on top-18) | met |
+| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 469.3 ps, 52.2 ps over 9,524 registers | own checks, lane-17 with top-17 | met |
+| lane core_clk pins | within 30 ps | 2.5 ps | own checks, lane-17 with top-17 | met |
+| port registers against their level's mean | 30 ps | 32.1 ps (the top's u_output.fec_data[1]; 39.6 in top-16) | own checks, lane-17 with top-17 | open |
+| capture insertion, spread, data against clock | 150, 25, 40 ps | 140.5, 2.4, +27.5 ps (both data edges) | own checks, lane-17 with top-17 | met |
+| lane output loads against the lane's SDC | every net within | 0 of 516 over; the lane's views carry each load as max_capacitance | own checks, lane-17 with top-17 | met |
+| SLVT share | at most 35% of cells | lane 9.5%, top 12.5%, block 9.7% | own checks, lane-17 with top-17 | met |
+| utilization | 58% lane, 52% top | 58.1%, 51.9% at the floorplan | own checks, lane-17 with top-17 | met |
+| scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` on lane-17 and top-17 | met |
 | four-state reset | no unknown control output | pass (RTL of this commit) | `make reset-four-state` | met |
 | bench | every run passes | 12 of 12, with the idle-gap, APB protocol and clock-gate checks | `make bench`, sign-off bench | met |
 | coverage | 90% of lines and branches | pass at both levels | sign-off coverage, lane-16 and top-16 | met |
@@ -99,25 +99,20 @@ Closed:
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
-- lane-16's setup at SS: -16.6 ps on 14 LMS port registers (agg_delayed
-  and dl_rdata into the c73 branch, whose clocks come about 30 ps early, so
-  the port window between setup and hold is shut) and -2.5 ps on 2 status
-  outputs. The port hold buffers are now sized by flavour within each path's
-  window and the drop, slew and hold misses of lane-15 are closed; a pass
-  that slows such a register's leaf clock buffers ran too long to finish and
-  is kept off (`runs/closure-lane16.rst`);
+- the top's sign-off must be run again without `rebuilt` entries (or with
+  the hand-off views committed); top-18's run failed only that check;
+- flat timing, idle power and the clock report ran on lane-17 with top-17,
+  not on top-18 (top-18 adds 20 repair buffers and swaps); flat func hold
+  was +0.7 ps there;
 - a second stray start without a SEEK between reaches the FIFO's abandon
   fill, since a hold keeps its extra fill while the lane runs; the bench
   empties the FIFOs between its rounds, and the specification's FIFO depth
   table covers only an alignment from an empty FIFO;
 - the top passes all of its own checks but not levels, since the lane is
   not signed off;
-- port registers: the top's u_output.fec_data[25] sits 39.6 ps from the
-  top's mean arrival (30 allowed); the repair ECO now moves a register only
-  to a clock net under the same gate, after a first top-16 build moved 9
-  output registers under another gate and failed equivalence;
-- lane output loads: lane 3's stat_corrected and stat_uncorrectable nets at
-  the top read 43.5 and 41.3 fF against the lane's 41 fF;
+- port registers: the top's u_output.fec_data[1] sits 32.1 ps from the
+  top's mean arrival (30 allowed; 39.6 in top-16), after the split clock
+  leaves got their own feeders (top-17);
 - the top's Liberty views against flat timing: input constraints up to
   22 ps and output early arrivals up to 32 ps optimistic, since
   write_timing_model leaves the derates out (top-14, `make handoff`);
@@ -134,9 +129,10 @@ Open (each with its row in `signoff/pending` where the command judges it):
   lane's never joins; the allowed lane skew is 4 cycles;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
   makes steps below 6 unstable, and the reset step is 7;
-- release 1.0 is not made.
+- release 1.0 is not made: the hand-off views are not committed, and the
+  top's release run is not made.
 
-CI (`.ci/run` on a clean clone of commit 9a6ae07 with an empty HOME) passed 8 of 8; the later commits change the top's repair ECO, which CI does not run, and records and notes.
+CI (`.ci/run` on a clean clone of commit 9a6ae07 with an empty HOME) passed 8 of 8; the later commits change the ECO stages, the lane views, the top clock tree, records and notes, none of which CI runs, and add `scripts/release_checksums.py` (not run by CI). CI was not run on this commit before its stop.
 
 ## RTL freeze
 
