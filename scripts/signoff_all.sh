@@ -29,9 +29,10 @@ signoff_level() {
   tail -n 1 "$log_dir/$1.verdict" | grep -q "^SIGNOFF PASS"
 }
 
-# layouts, the lane first since the top is built on its views
-item layout_lane make lane-views NUM_CORES="$threads"
-item layout_top make top-final NUM_CORES="$threads"
+# layouts, the lane first since the top is built on its views, at the thread
+# counts that flow/scripts/stage.sh pins
+item layout_lane make lane-views
+item layout_top make top-final
 
 # the sign-off command
 item signoff_xtc_lane signoff_level xtc_lane

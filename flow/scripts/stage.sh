@@ -10,7 +10,16 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 flow=$repo/flow
 work=${XTC_FLOW_DIR:-$repo/build/flow}/$level
 config=$flow/$level/config.mk
-num_cores=${NUM_CORES:-8}
+# Thread counts are pinned per level and stage, since a run repeats exactly
+# only at the same count: these are the counts of the recorded runs (lane-17:
+# routing at 11, the rest at 8; top-18: 10). XTC_THREADS overrides them for
+# probes, whose results then need not repeat a recorded run.
+case $level:$stage in
+  xtc_lane:route) num_cores=11 ;;
+  xtc_lane:*) num_cores=8 ;;
+  *) num_cores=10 ;;
+esac
+num_cores=${XTC_THREADS:-$num_cores}
 
 orfs() {
   make --no-print-directory -f "$FLOW_HOME/Makefile" \
