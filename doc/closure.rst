@@ -183,11 +183,13 @@ feeds each split clock leaf from a twin of its parent driver, which brought
 the top's port registers from 39.6 to 32.1 ps off the mean, and its lane
 output nets all met the lanes' loads; one pin behind a buffer that the
 repair ECO had made read 326.6 ps of slew. top-18 runs a second repair on
-the rerouted database's extracted parasitics, which added 20 buffers; its
-sign-off passed every check but rebuilt (setup +17.9 ps, hold +7.6 ps).
+the rerouted database's extracted parasitics, which added 20 buffers, and
+ended SIGNOFF PASS (setup +17.9 ps at SS, hold +7.6 ps at FF). Flat timing
+of lane-17 with top-18 passes both modes, with 0.3 ps of hold left on a
+lane's write data into an SRAM.
 
 Open
 ====
 
-The top's port registers (32.1 ps against 30, top-17) and the open items
-that the README lists.
+The top's port registers (32.2 ps against 30, top-18) after three attempts,
+and the open items that the README lists.

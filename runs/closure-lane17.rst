@@ -86,3 +86,67 @@ Hold at SS fell from +30.7 to about +5 ps on the paths whose buffers went;
 the lane keeps 3.8 ps at SS, within the 4 to 6 ps by which flat timing has
 read hold inside a lane worse than the lane alone, so flat timing is the
 check that decides it.
+
+The top on lane-17
+==================
+
+top-17 is built from synthesis on lane-17's views and GDS with the flow of
+commit 0274f9a on 10 threads: each split clock leaf copy is fed by a twin
+of its parent driver placed beside it, and an SRAM clock copy beside a split
+copy takes the split leaf's input net. Its sign-off
+(``signoff run signoff/xtc_top.toml``) passed 28 checks and failed
+electrical on one pin:
+
+::
+
+   electrical   place3082/A  slew 326.6 ps against 320 (SS), driver wire5401
+   setup_slack_ns +0.0048 (SS), hold_slack_ns +0.0083 (FF)
+
+wire5401 is a buffer that the repair ECO inserted on the routed database
+from the estimate of the changed nets, before those nets were routed again;
+the reroute made the wire longer than the repair had seen. top-18 is
+top-17's routed database with the ECO of commit 116caac: a second repair
+round (5_9) reads the parasitics extracted from the first round's detailed
+route (5_7) and mends what that route left, and the swap round and its
+application follow it again.
+
+::
+
+   second repair, flow's figures   14 slew violations, 20 buffers in 17 nets, 35 nets routed again
+                                   worst setup -35.0 ps before, +4.8 ps after (the flow's SS view)
+
+top-18's sign-off on commit edcc7d4 passed 29 checks and failed only
+``rebuilt``, whose entries then named hand-off views that were not
+committed. With those entries taken out, a run on commit 9f99fc7 failed
+only ``levels``, which read the lane's last report, a ``--release`` run
+that had failed on the same entries. With that stale report moved out of
+the build folder, the lane's last report is lane-17's full run, and the
+next top run on commit 9f99fc7 ended SIGNOFF PASS (30 checks). The figures
+of the three runs are equal:
+
+::
+
+   setup_slack_ns +0.0179 (SS; TT +0.2440, FF +0.2565), shift +0.2149
+   hold_slack_ns  +0.0076 (FF; SS +0.0322, TT +0.0171)
+   clock_slew_ps 45.7, clock_skew_ns 0.052, power_mw 106.25 (estimate: the SRAM's typical-only view)
+   ir_drop_pct 1.48, die_area_um2 54,646, placed cells 7,258 (7,238 in top-17)
+   electrical, routing, drc, lvs, equiv, rtl, gatesim: pass
+
+The project's own checks on lane-17 with top-18 (``build/checks18``):
+
+::
+
+   flat timing func    setup +16.6 ps (slow)   hold +0.3 ps (fast)
+   flat timing shift   setup +206.3 ps (slow)  hold +10.2 ps (fast)
+   core_clk            insertion 469.2 ps, skew 52.7 ps, lane pins within 2.1 ps
+   port registers      32.2 ps from the top's mean (u_output.fec_data[1]), limit 30: missed
+   capture             insertion 140.5 ps, spread 2.4 ps, data against clock +27.5 ps
+   lane loads          0 of 516 over
+   SLVT share          lane 9.5%, top 12.5%, block 9.7%
+   idle power          14.38% of full load (lanes 13.95 to 14.08%, top own 19.31%)
+   scan shift          top 8 of 8 chains
+
+Flat hold fell from +0.7 ps (top-17) to +0.3 ps at FF. The worst hold
+paths run from a lane's output register to the top: u_lane2's
+u_fir.dl_wdata[22] to SRAM 2's write data (+0.3 ps) and the delay line's
+read data to the lanes' LMS inputs (+1.0 and +1.8 ps).

@@ -358,9 +358,29 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 0
      - die 6,366 um2, leakage 0.45 mW; drop 0.29%; SIGNOFF PASS
+   * - top-17
+     - lane-17's views; split clock leaves fed by twins of their parent drivers (commit 0274f9a), 10 threads
+     - xtc_top
+     - sign-off, full
+     - +4.8 (SS)
+     - 0
+     - +8.3 (FF)
+     - 0 (6.7% of routing used)
+     - 0
+     - die 54,646 um2, 7,238 cells; electrical failed on one pin (326.6 ps of slew behind a repair buffer)
+   * - top-18
+     - top-17's routed database; ECO with a second repair on the rerouted nets' parasitics (commit 116caac)
+     - xtc_top
+     - sign-off, full
+     - +17.9 (SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - die 54,646 um2, 7,258 cells; SIGNOFF PASS, 30 checks (commit 9f99fc7)
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) and ``closure-lane17.rst`` (lane-17, top-17). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) and ``closure-lane17.rst`` (lane-17, top-17, top-18). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

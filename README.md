@@ -13,13 +13,10 @@ decoder.
 
 <img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-The lane is **signed off**: lane-17 ends SIGNOFF PASS (27 checks, func and
-shift, figures recorded), with setup +2.6 ps and hold +3.8 ps at SS. The
-top is **not yet signed off by a clean run**: top-18's sign-off passed 29
-checks (setup +17.9 ps, hold +7.6 ps, slew, DRC, LVS, levels) and failed only
-`rebuilt`, whose entries named hand-off views that are not committed yet;
-those entries were taken out again, and the run has not been repeated. The
-lane's release run (`--release`) ended the same way. Every miss is listed in
+Both levels are **signed off**: lane-17 ends SIGNOFF PASS (27 checks, func
+and shift, figures recorded), with setup +2.6 ps and hold +3.8 ps at SS, and
+top-18 ends SIGNOFF PASS (30 checks, levels among them, on commit 9f99fc7),
+with setup +17.9 ps at SS and hold +7.6 ps at FF. Every miss is listed in
 `signoff/pending` or under Open below.
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
@@ -32,7 +29,7 @@ lane-16's routed database (flow of commit 9a6ae07 up to routing) with the
 ECO of commit 5dd8122; top-17 is built from synthesis on lane-17's views and
 GDS with the flow of commit 0274f9a, and top-18 is top-17's routed database
 with the ECO of commit 116caac. The project's own checks ran on the sign-off
-outputs of the pair they name. Figures marked as
+outputs of the pair they name (lane-17 with top-18 on commit 9f99fc7). Figures marked as
 estimates rest on placed netlists or on the SRAM's typical-only view.
 
 | target | limit | measured | from | state |
@@ -46,25 +43,25 @@ estimates rest on placed netlists or on the SRAM's typical-only view.
 | lane static IR drop | 0.5% | 0.29% at full load (13.62 mW) | lane-17 sign-off | met |
 | lane power, traffic window at SS | | 13.62 mW (0.45 mW leakage) | lane-17 sign-off | |
 | lane die area | at most 6,500 um2 | 6,366 um2 | lane-17 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF FAIL on `rebuilt` only (entries for uncommitted views, since removed); 29 checks passed, figures recorded | top-18 sign-off | open: rerun |
+| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | top-18 sign-off, commit 9f99fc7 | met |
 | top setup, hold | slack at least 0 | +17.9 ps (SS), +7.6 ps | top-18 sign-off | met |
 | top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass (clock slew 45.7 ps); top-17 had one pin at 326.6 ps | top-18 sign-off | met |
 | top equivalence and RTL comparison | every register and macro pin | pass | top-18 sign-off | met |
 | top routing, DRC, LVS | no violation | pass | top-18 sign-off | met |
-| top global route | no overflow | 0 (6.7% of routing used) | top-17 | met |
+| top global route | no overflow | 0 (6.7% of routing used) | top-17 (top-18 keeps its route) | met |
 | top static IR drop | 2.5% | 1.48% | top-18 sign-off | met |
 | top die area | at most 55,700 um2 | 54,646 um2 | top-18 sign-off | met |
 | block power, traffic window at SS | | 106.2 mW (estimate: the SRAM's typical-only view) | top-18 sign-off | |
-| idle standard-cell power | at most 15% of full load | 14.38%, lanes 13.95% to 14.08%, top own 19.32% | `scripts/idle_power.sh`, lane-17 with top-17 | met |
-| flat timing, both levels, both modes | slack at least 0 | func setup +4.9 ps, hold +0.7 ps; shift setup +206.3 ps, hold +10.2 ps | own checks, lane-17 with top-17 (not rerun on top-18) | met |
-| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 469.3 ps, 52.2 ps over 9,524 registers | own checks, lane-17 with top-17 | met |
-| lane core_clk pins | within 30 ps | 2.5 ps | own checks, lane-17 with top-17 | met |
-| port registers against their level's mean | 30 ps | 32.1 ps (the top's u_output.fec_data[1]; 39.6 in top-16) | own checks, lane-17 with top-17 | open |
-| capture insertion, spread, data against clock | 150, 25, 40 ps | 140.5, 2.4, +27.5 ps (both data edges) | own checks, lane-17 with top-17 | met |
-| lane output loads against the lane's SDC | every net within | 0 of 516 over; the lane's views carry each load as max_capacitance | own checks, lane-17 with top-17 | met |
-| SLVT share | at most 35% of cells | lane 9.5%, top 12.5%, block 9.7% | own checks, lane-17 with top-17 | met |
-| utilization | 58% lane, 52% top | 58.1%, 51.9% at the floorplan | own checks, lane-17 with top-17 | met |
-| scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` on lane-17 and top-17 | met |
+| idle standard-cell power | at most 15% of full load | 14.38%, lanes 13.95% to 14.08%, top own 19.31% | `scripts/idle_power.sh`, lane-17 with top-18 | met |
+| flat timing, both levels, both modes | slack at least 0 | func setup +16.6 ps, hold +0.3 ps (u_lane2 to SRAM 2, FF); shift setup +206.3 ps, hold +10.2 ps | own checks, lane-17 with top-18 | met |
+| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 469.2 ps, 52.7 ps over 9,524 registers | own checks, lane-17 with top-18 | met |
+| lane core_clk pins | within 30 ps | 2.1 ps | own checks, lane-17 with top-18 | met |
+| port registers against their level's mean | 30 ps | 32.2 ps (the top's u_output.fec_data[1]; 32.1 in top-17, 39.6 in top-16); lanes 23.2 ps | own checks, lane-17 with top-18 | missed after three attempts |
+| capture insertion, spread, data against clock | 150, 25, 40 ps | 140.5, 2.4, +27.5 ps (both data edges) | own checks, lane-17 with top-18 | met |
+| lane output loads against the lane's SDC | every net within | 0 of 516 over; the lane's views carry each load as max_capacitance | own checks, lane-17 with top-18 | met |
+| SLVT share | at most 35% of cells | lane 9.5%, top 12.5%, block 9.7% | own checks, lane-17 with top-18 | met |
+| utilization | 58% lane, 52% top | 58.1%, 51.9% at the floorplan | own checks, lane-17 with top-18 | met |
+| scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` on lane-17 and top-18 | met |
 | four-state reset | no unknown control output | pass (RTL of this commit) | `make reset-four-state` | met |
 | bench | every run passes | 12 of 12, with the idle-gap, APB protocol and clock-gate checks | `make bench`, sign-off bench | met |
 | coverage | 90% of lines and branches | pass at both levels | sign-off coverage, lane-16 and top-16 | met |
@@ -99,20 +96,16 @@ Closed:
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
-- the top's sign-off must be run again without `rebuilt` entries (or with
-  the hand-off views committed); top-18's run failed only that check;
-- flat timing, idle power and the clock report ran on lane-17 with top-17,
-  not on top-18 (top-18 adds 20 repair buffers and swaps); flat func hold
-  was +0.7 ps there;
 - a second stray start without a SEEK between reaches the FIFO's abandon
   fill, since a hold keeps its extra fill while the lane runs; the bench
   empties the FIFOs between its rounds, and the specification's FIFO depth
   table covers only an alignment from an empty FIFO;
-- the top passes all of its own checks but not levels, since the lane is
-  not signed off;
-- port registers: the top's u_output.fec_data[1] sits 32.1 ps from the
-  top's mean arrival (30 allowed; 39.6 in top-16), after the split clock
-  leaves got their own feeders (top-17);
+- port registers: the top's u_output.fec_data[1] is clocked 32.2 ps later
+  than the mean of the top's 38 port registers in top-18 (30 allowed).
+  Three attempts have missed it: the repair ECO's move of port registers to
+  another leaf under the same gate (39.6 ps in top-16), a lower threshold
+  for that move, and split clock leaves with their own feeders (32.1 ps in
+  top-17);
 - the top's Liberty views against flat timing: input constraints up to
   22 ps and output early arrivals up to 32 ps optimistic, since
   write_timing_model leaves the derates out (top-14, `make handoff`);
