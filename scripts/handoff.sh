@@ -52,7 +52,6 @@ sram_lib=$(variable PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 need "$sram_lib"
 declare -A cells=([slow]="$(variable WC_NLDM_LIB_FILES)" [typical]="$(variable TC_NLDM_LIB_FILES)" \
   [fast]="$(variable BC_NLDM_LIB_FILES)")
-declare -A spef_corner=([slow]=SS [typical]=TT [fast]=FF)
 for corner in slow typical fast; do
   [ -n "${cells[$corner]}" ] || fail "the flow names no $corner libraries"
 done
@@ -72,14 +71,14 @@ session() {
   jobs_started+=("$name")
 }
 
-# the top's views, one corner a session, the lanes by their own view of that corner
+# the top's views, one corner a session, timed flat with the lanes' netlists and parasitics
 for corner in slow typical fast; do
-  session "views_$corner" env VIEW_LEVEL=xtc_top VIEW_CORNER=$corner TIMING_VIEWS=1 \
-    VIEW_ODB="$(results xtc_top)/6_final.odb" VIEW_SPEF="$signoff/xtc_top/parasitics/${spef_corner[$corner]}.spef" \
-    VIEW_LIBS="${cells[$corner]} $lane_views/xtc_lane_$corner.lib $sram_lib" \
-    VIEW_SDC="constraints/xtc_top.sdc constraints/xtc_top.scan.sdc" VIEW_DIR="$out/xtc_top" \
-    openroad -exit -no_init -no_splash -threads 1 scripts/handoff_views.tcl
+  session "views_$corner" env -u SDC_MODE VIEW_CORNER=$corner TIMING_VIEWS=1 VIEW_DIR="$out/xtc_top" \
+    LANE_DIR="$signoff/xtc_lane" TOP_DIR="$signoff/xtc_top" \
+    sta -no_init -no_splash -exit -threads 1 scripts/handoff_views.tcl
 done
+session abstract env VIEW_LEVEL=xtc_top VIEW_ODB="$(results xtc_top)/6_final.odb" VIEW_DIR="$out/xtc_top" \
+  openroad -exit -no_init -no_splash -threads 1 scripts/handoff_abstract.tcl
 
 # constraints of both modes, resolved at the slow corner
 for level in xtc_lane xtc_top; do
@@ -118,7 +117,8 @@ for name in "${jobs_started[@]}"; do
   fi
 done
 [ $failed = 0 ] || fail "a session failed"
-need "$out/xtc_top/xtc_top.lef" "$out/xtc_top"/xtc_top_{slow,typical,fast}.lib
+need "$out/xtc_top/xtc_top.lef" "$out/xtc_top"/xtc_top_{slow,typical,fast}.lib \
+  "$out/xtc_top"/xtc_top_{slow,typical,fast}_early.lib
 for level in xtc_lane xtc_top; do
   need "$out/$level/$level.func.sdc" "$out/$level/$level.shift.sdc" "$out/$level/$level.scan_chains.txt"
 done
@@ -131,10 +131,11 @@ if [ -n "${VIEWS_DIR:-}" ]; then
     cp "$out/$level/$level.lef" "$out/$level/${level}"_{slow,typical,fast}.lib \
       "$out/$level/$level.func.sdc" "$out/$level/$level.shift.sdc" "$VIEWS_DIR/"
   done
+  cp "$out/xtc_top"/xtc_top_{slow,typical,fast}_early.lib "$VIEWS_DIR/"
 fi
 
 # the top's views against flat timing at its ports
-VIEW_DIR="$out/xtc_top" REPORT_DIR="$work" sta -no_init -no_splash -exit -threads 1 scripts/handoff_compare.tcl \
+VIEW_DIR="$out/xtc_top" REPORT_DIR="$work" LANE_DIR="$signoff/xtc_lane" TOP_DIR="$signoff/xtc_top" sta -no_init -no_splash -exit -threads 1 scripts/handoff_compare.tcl \
   >"$work/compare.log" 2>&1 && compared=0 || compared=$?
 grep -v '^\[WARNING\|^Warning' "$work/compare.log" | tail -40
 need "$work/handoff_compare.rpt"

@@ -1,45 +1,195 @@
-# timing view of one corner of a routed level, and at the slow corner its abstract
-# env: VIEW_LEVEL, VIEW_CORNER (slow, typical or fast), VIEW_ODB, VIEW_SPEF,
-#   VIEW_LIBS, VIEW_SDC (constraint files) and VIEW_DIR
+# timing views of xtc_top at one corner, from the top linked flat with its four lanes
+# env: VIEW_CORNER (slow, typical or fast), VIEW_DIR, LANE_DIR and TOP_DIR (as
+#   flat_design.tcl reads them), TIMING_VIEWS
 # One corner a session, since with several corners loaded every view takes the
 # slow corner's clock-to-output. TIMING_VIEWS must be set, so that the ports'
-# driving cell stays out of the arcs.
+# driving cell stays out of the arcs. SDC_MODE stays unset, as in the flow,
+# so that the scan ports keep their arcs.
 
-proc need {path} {
-  if {![file readable $path] || [file size $path] == 0} {
-    error "handoff views: cannot read $path"
-  }
-  return $path
-}
-
-foreach name {VIEW_LEVEL VIEW_CORNER VIEW_ODB VIEW_SPEF VIEW_LIBS VIEW_SDC VIEW_DIR TIMING_VIEWS} {
+foreach name {VIEW_CORNER VIEW_DIR TIMING_VIEWS} {
   if {![info exists ::env($name)]} {
     error "handoff views: $name is not set"
   }
 }
-set level $::env(VIEW_LEVEL)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 
-# design and libraries
-read_db [need $::env(VIEW_ODB)]
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty [need $lib]
-}
-
-# constraints and parasitics
-set ::clock_tree_built 1
-foreach sdc $::env(VIEW_SDC) {
-  source [need $sdc]
-}
-read_spef [need $::env(VIEW_SPEF)]
-set_propagated_clock [all_clocks]
+# flat design
+# The lanes are timed by their netlists and parasitics. Their own views leave
+# out the derates inside the lane and see an ideal edge at every lane pin, so
+# the top's input arcs built on them came out 15 ps short at SS (lane-17).
+set ::env(CORNERS) $corner
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # the parent's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
 
+# derate convention
+# The setup and hold arcs carry the SDC's OCV derates, because a parent's
+# cell_delay derate does not reach a check arc. The clock-to-output arcs carry
+# none, because the parent derates them as it does its own cells, and a
+# derate in the view would count twice. xtc_top_CORNER.lib holds the latest
+# clock-to-output paths, for setup, and xtc_top_CORNER_early.lib the
+# earliest, for hold, since Liberty keeps one arc from a clock to a pin and
+# OpenSTA takes no second one. The parent reads the early file as its min
+# library (read_liberty -min, or define_scene -liberty_min).
 file mkdir $views
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+set late_file $views/xtc_top_$corner.lib
+set early_file $views/xtc_top_${corner}_early.lib
+write_timing_model -scene $corner -library_name xtc_top_$corner -cell_name xtc_top $late_file
+
+# worst input checks
+# write_timing_model leaves the derates out of every arc. Each check arc gets
+# the share of the derates that the timer finds on its worst path, measured
+# as the change of the check's figure when the derates are taken away; clock
+# edges and uncertainty cancel in that difference.
+proc clock_pin_name {clock} {
+  return [get_full_name [lindex [get_property $clock sources] 0]]
 }
+
+proc check_figures {scene} {
+  set found [dict create]
+  foreach port [all_inputs] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -scenes $scene -path_delay $side -${edge}_from $port \
+          -group_path_count 1 -endpoint_path_count 1]
+        foreach path $paths {
+          set clock [get_property $path endpoint_clock]
+          if {$clock eq "NULL" || $clock eq ""} {
+            continue
+          }
+          set start [get_property [lindex [get_property $path points] 0] arrival]
+          set slack [get_property $path slack]
+          set figure [expr {$check eq "setup" ? -$slack - $start : $start - $slack}]
+          set key [list $name [clock_pin_name $clock] $check $edge]
+          if {![dict exists $found $key] || $figure > [dict get $found $key]} {
+            dict set found $key $figure
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# output arrivals, latest and earliest, as {port clock side edge} -> ps
+# Only constrained paths count, so they are taken from path searches: a
+# vertex also holds the arrivals of paths that the constraints cut.
+proc output_arrivals {scene} {
+  set found [dict create]
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set paths [find_timing_paths -scenes $scene -path_delay $side -${edge}_to $port \
+          -group_path_count 1 -endpoint_path_count 1]
+        foreach path $paths {
+          set clock [get_property $path startpoint_clock]
+          if {$clock eq "NULL" || $clock eq ""} {
+            continue
+          }
+          set time [get_property [lindex [get_property $path points] end] arrival]
+          set key [list $name [clock_pin_name $clock] $side $edge]
+          if {![dict exists $found $key] || ($side eq "max" ? $time > [dict get $found $key] : $time < [dict get $found $key])} {
+            dict set found $key $time
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set derated [check_figures $corner]
+unset_timing_derate
+set underated [check_figures $corner]
+set arrivals [output_arrivals $corner]
+
+# corrected files
+# Scalar check values move by their derate share. The early file's delay
+# tables move by the earliest arrival less the latest at the port's SDC load,
+# for each output edge, which holds exactly at that load.
+# A check that the constraints never time, such as scan_en against pclk,
+# whose clocks have no hold check between them, has no path to measure and
+# keeps its written value; those arcs are listed.
+set untimed {}
+proc check_shift {key} {
+  if {![dict exists $::derated $key] || ![dict exists $::underated $key]} {
+    lappend ::untimed [join [lrange $key 0 2] /]
+    return 0.0
+  }
+  return [expr {[dict get $::derated $key] - [dict get $::underated $key]}]
+}
+
+proc early_shift {pin related edge} {
+  set latest [list $pin $related max $edge]
+  set earliest [list $pin $related min $edge]
+  if {![dict exists $::arrivals $latest] || ![dict exists $::arrivals $earliest]} {
+    error "handoff views: no arrival of $related at $pin ($edge)"
+  }
+  return [expr {[dict get $::arrivals $earliest] - [dict get $::arrivals $latest]}]
+}
+
+proc shifted {line shift} {
+  regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head text tail
+  set values {}
+  foreach value [split [string map {" " ""} $text] ,] {
+    lappend values [format %.5f [expr {$value + $shift}]]
+  }
+  return $head[join $values ,]$tail
+}
+
+proc rewrite {path early} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set out {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set checks 0
+  set delays 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set related ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table]} {
+    } elseif {[regexp {^\s*values\(} $line]} {
+      set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+      if {[regexp {^(setup|recovery)_} $type] && [string match *_constraint $table]} {
+        set line [shifted $line [check_shift [list $pin $related setup $edge]]]
+        incr checks
+      } elseif {[regexp {^(hold|removal)_} $type] && [string match *_constraint $table]} {
+        set line [shifted $line [check_shift [list $pin $related hold $edge]]]
+        incr checks
+      } elseif {$early && $type in {rising_edge falling_edge} && [string match cell_* $table]} {
+        set line [shifted $line [early_shift $pin $related $edge]]
+        incr delays
+      }
+    }
+    lappend out $line
+  }
+  return [list [join $out \n] $checks $delays]
+}
+
+lassign [rewrite $late_file 0] late checks
+lassign [rewrite $late_file 1] early - delays
+regsub {library \(xtc_top_\w+\)} $early "library (xtc_top_${corner}_early)" early
+foreach {path text} [list $late_file $late $early_file $early] {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+set untimed [lsort -unique $untimed]
+puts "handoff views: $corner, $checks check values with their derate share, $delays early delay tables"
+puts "handoff views: [llength $untimed] check arcs without a timed path, left as written: [join $untimed {, }]"
