@@ -7,9 +7,11 @@ proc setting {name default} {
 }
 set view_dir [setting VIEW_DIR build/handoff/xtc_top]
 foreach corner {slow fast} {
-  if {![file readable $view_dir/xtc_top_$corner.lib]} {
-    puts "FAIL  top views against flat timing: cannot read $view_dir/xtc_top_$corner.lib"
-    exit 2
+  foreach file [list xtc_top_$corner.lib xtc_top_${corner}_early.lib] {
+    if {![file readable $view_dir/$file]} {
+      puts "FAIL  top views against flat timing: cannot read $view_dir/$file"
+      exit 2
+    }
   }
 }
 
@@ -26,8 +28,9 @@ set report $report_dir/handoff_compare.rpt
 
 # liberty arcs
 # The views are read as text: every constraint of the top is scalar, and a
-# delay table is looked up at the port's load from the SDC, linearly between
-# its two nearest points.
+# delay table is looked up at the load that the parent's delay calculator
+# sees, the port's SDC load and the view's pin capacitance, linearly between
+# the two nearest points. Transition tables are not read.
 proc table_value {indices values load} {
   set count [llength $indices]
   set i 0
@@ -41,18 +44,25 @@ proc table_value {indices values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
+# {pin related type} -> the values of its rise and fall constraints or delays
 proc read_arcs {path loads} {
   if {![file readable $path] || [file size $path] == 0} {
     flat::fail "cannot read $path"
   }
   set arcs [dict create]
+  set capacitance [dict create]
   set file [open $path]
   set pin ""
   set related ""
   set type ""
+  set table ""
   set indices {}
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> value]} {
+      dict set capacitance $pin $value
       continue
     }
     if {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
@@ -61,11 +71,17 @@ proc read_arcs {path loads} {
     if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
       continue
     }
+    if {[regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table]} {
+      continue
+    }
     if {[regexp {index_1\("([^"]+)"\)} $line -> text]} {
       set indices [split [string map {" " ""} $text] ,]
       continue
     }
     if {[regexp {values\("([^"]+)"\)} $line -> text]} {
+      if {$table ni {rise_constraint fall_constraint cell_rise cell_fall}} {
+        continue
+      }
       set values [split [string map {" " ""} $text] ,]
       if {[llength $values] == 1} {
         set value [lindex $values 0]
@@ -77,13 +93,12 @@ proc read_arcs {path loads} {
             break
           }
         }
-        set value [table_value $indices $values $load]
+        if {![dict exists $capacitance $pin]} {
+          flat::fail "no capacitance on $pin in $path"
+        }
+        set value [table_value $indices $values [expr {$load + [dict get $capacitance $pin]}]]
       }
-      # rise and fall tables of one arc: the larger is the worse for every check here
-      set key [list $pin $related $type]
-      if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} {
-        dict set arcs $key $value
-      }
+      dict lappend arcs [list $pin $related $type] $value
     }
   }
   close $file
@@ -94,7 +109,8 @@ proc read_arcs {path loads} {
 set output_loads {fec_* 5.0 apb_* 5.0 * 2.0}
 set liberty [dict create]
 foreach scene $flat::corners {
-  dict set liberty $scene [read_arcs $view_dir/xtc_top_$scene.lib $output_loads]
+  dict set liberty $scene late [read_arcs $view_dir/xtc_top_$scene.lib $output_loads]
+  dict set liberty $scene early [read_arcs $view_dir/xtc_top_${scene}_early.lib $output_loads]
 }
 
 # interfaces: name, ports, the clock at their pins and the direction
@@ -156,19 +172,23 @@ proc add_figures {name paths clock direction side} {
   }
 }
 
-# write_timing_model leaves the SDC's derates out of the arcs, so a parent with
-# the same constraints derates an output arc by 5% as it does its own cells,
-# late for setup and early for hold. Setup and hold constraints are checks,
-# which the derate does not reach.
-proc liberty_figures {arcs ports clock direction check} {
+# the views as a parent times them
+# The check arcs carry the top's derates and the parent adds none to them. The
+# clock-to-output arcs carry none, and the parent derates them by 5% as it
+# does its own cells, the latest arc late for setup and the earliest arc
+# early for hold. Setup reads the latest file and hold the early one, and
+# of the rise and fall values of a pin the worse one counts.
+proc liberty_figures {views ports clock direction check} {
   set found [dict create]
+  set arcs [dict get $views [expr {$check eq "setup" ? "late" : "early"}]]
   set types [expr {$direction eq "output" ? "rising_edge" : "${check}_rising"}]
   set derate [expr {$direction eq "input" ? 1.0 : ($check eq "setup" ? 1.05 : 0.95)}]
+  set worst [expr {$direction eq "input" || $check eq "setup" ? "max" : "min"}]
   foreach port [get_ports $ports] {
     set name [get_full_name $port]
     set key [list $name $clock $types]
     if {[dict exists $arcs $key]} {
-      dict set found $name [expr {$derate * [dict get $arcs $key]}]
+      dict set found $name [expr {$derate * [tcl::mathfunc::$worst {*}[dict get $arcs $key]]}]
     }
   }
   return $found
