@@ -172,16 +172,18 @@ The front-end window therefore leaves about 217 ps of setup margin and
 lies at most 27.5 ps behind the clock's, against 40 ps (lane-17 with
 top-17).
 
-The views carry no OCV. A parent that times the top by its views must derate
-the xtc_top cell's arcs by 5% as it derates its own cells, and with that the
-output setup arcs lie within 2.2 ps of flat timing. The setup and hold
-constraints of the inputs leave out the OCV on the paths inside the top, so
-they are up to 23.3 ps short for setup and 16.3 ps for hold. An output keeps
-one arc, taken from its latest path, so its early arrival is up to 40.3 ps
-later than flat timing gives at SS and 12.5 ps at FF (top-17 on lane-17).
-Until this is closed, the parent should time the interfaces on the delivered
-netlist and SPEF, or keep those margins. ``reports/handoff_compare.rpt``
-lists every pin.
+The views follow one derate convention. The setup and hold constraints of
+the inputs carry the top's OCV, because a parent's cell derate does not reach
+a check arc. The clock-to-output arcs carry none, and the parent derates them
+by 5% as it derates its own cells. Liberty keeps one arc from a clock to an
+output pin, so each corner comes in two files: ``xtc_top_CORNER.lib`` holds
+the latest paths and serves setup, and ``xtc_top_CORNER_early.lib`` holds the
+earliest and is read as the parent's min library (``read_liberty -min``, or
+``-liberty_min`` of its scene). The views time the lanes by their netlists
+and parasitics. Read this way, every pin of the front-end, outer FEC and APB
+interfaces lies within 4.8 ps of flat timing at SS and FF, and no view
+figure is more than 0.5 ps on the optimistic side (lane-17 with top-18).
+``reports/handoff_compare.rpt`` lists every pin.
 
 Clocks and modes
 ================
