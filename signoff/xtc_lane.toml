@@ -144,3 +144,16 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 module = "xtc_lms"
 text = ["end else if (tap_index < 4'(COUNT)) begin"]
 reason = "the lane is tested through the top, whose register file refuses tap numbers of 3 x TAPS and above, so tap_index never selects a missing tap"
+
+# hand-off views, committed from make handoff and compared with its rebuild
+[[rebuilt]]
+committed = "views/xtc_lane*.lib"
+built = "build/handoff/xtc_lane/xtc_lane*.lib"
+
+[[rebuilt]]
+committed = "views/xtc_lane.lef"
+built = "build/handoff/xtc_lane/xtc_lane.lef"
+
+[[rebuilt]]
+committed = "views/xtc_lane.*.sdc"
+built = "build/handoff/xtc_lane/xtc_lane.*.sdc"

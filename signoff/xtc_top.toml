@@ -118,3 +118,16 @@ reason = "the slave registers its response from the setup phase, so the access p
 what = "unread_input"
 names = ["apb_wdata[31]", "apb_wdata[30]", "apb_wdata[29]", "apb_wdata[28]", "apb_wdata[27]", "apb_wdata[26]", "apb_wdata[25]", "apb_wdata[24]", "apb_wdata[23]", "apb_wdata[22]", "apb_wdata[21]", "apb_wdata[20]", "apb_wdata[19]", "apb_wdata[18]", "apb_wdata[17]", "apb_wdata[16]", "apb_wdata[15]", "apb_wdata[14]", "apb_wdata[13]", "apb_wdata[12]"]
 reason = "no register is wider than 12 bits; upper write-data bits are ignored as the register map states"
+
+# hand-off views, committed from make handoff and compared with its rebuild
+[[rebuilt]]
+committed = "views/xtc_top*.lib"
+built = "build/handoff/xtc_top/xtc_top*.lib"
+
+[[rebuilt]]
+committed = "views/xtc_top.lef"
+built = "build/handoff/xtc_top/xtc_top.lef"
+
+[[rebuilt]]
+committed = "views/xtc_top.*.sdc"
+built = "build/handoff/xtc_top/xtc_top.*.sdc"
