@@ -148,5 +148,5 @@ The project's own checks on lane-17 with top-18 (``build/checks18``):
 
 Flat hold fell from +0.7 ps (top-17) to +0.3 ps at FF. The worst hold
 paths run from a lane's output register to the top: u_lane2's
-u_fir.dl_wdata[22] to SRAM 2's write data (+0.3 ps) and the delay line's
+u_fir.dl_wdata[22] to SRAM 2's wen_in pin (+0.3 ps) and the delay line's
 read data to the lanes' LMS inputs (+1.0 and +1.8 ps).

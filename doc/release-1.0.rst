@@ -1,0 +1,146 @@
+==============================
+Microburst-XTC release 1.0
+==============================
+
+Release 1.0 delivers xtc_top, a hard macro of 404.784 x 135.0 um in ASAP7
+at 1.0625 GHz that holds four placed copies of the hardened lane xtc_lane
+and four 128x64 two-port SRAMs. The release pair is lane-17 with top-18
+(``runs/runs.rst``); the release commit is the one that adds these notes.
+The integration notes (``doc/integration.rst``) describe how a parent uses
+the views, and the closure summary (``doc/closure.rst``) what each run
+changed.
+
+Contents
+========
+
+``make handoff`` collects the hand-off into ``build/handoff`` from the
+routed databases and the sign-off outputs. It rebuilds no layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, per level
+     - content
+     - committed
+   * - LEVEL.gds
+     - layout; the top's includes the lane's
+     - no, checksum below
+   * - LEVEL.v
+     - final netlist
+     - no, checksum below
+   * - LEVEL.SS.spef, LEVEL.TT.spef, LEVEL.FF.spef
+     - parasitics per corner; the kit has one set of RC rules for the slow
+       and the fast corner, so the three files are equal
+     - no, checksum below
+   * - LEVEL.lef
+     - abstract
+     - ``views/``
+   * - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - timing views, each written in a session of its own from the SDC
+       without set_driving_cell
+     - ``views/``
+   * - xtc_top_CORNER_early.lib
+     - the top's early clock-to-output arcs per corner, for the parent's
+       min library
+     - ``views/``
+   * - LEVEL.func.sdc, LEVEL.shift.sdc
+     - constraints per mode as the parent reads them
+     - ``views/``
+   * - LEVEL.scan_chains.txt
+     - chain listing: clock, length, scan_in and scan_out, order
+     - no
+   * - reports/
+     - capture skew, idle power, the chain summary and the top's views
+       against flat timing
+     - excerpts in ``runs/reports-1.0.rst``
+
+The committed views carry a first line that names their generator. Both
+sign-off configurations compare them with a rebuild under ``[[rebuilt]]``.
+
+Figures
+=======
+
+Sign-off figures come from ``signoff run`` on the release pair; the
+project's own checks ran on its sign-off outputs (commit 0ef0e04 for the
+hand-off, 9f99fc7 for the checks). Power of the block rests on the SRAM's
+typical-only view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - xtc_lane (lane-17)
+     - xtc_top (top-18)
+   * - sign-off
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 30 checks
+   * - worst setup slack
+     - +2.6 ps (SS)
+     - +17.9 ps (SS)
+   * - worst hold slack
+     - +3.8 ps (SS), +4.6 ps (FF)
+     - +7.6 ps (FF)
+   * - power, traffic window at SS
+     - 13.62 mW (0.45 mW leakage)
+     - 106.25 mW with the SRAMs (estimate)
+   * - static IR drop
+     - 0.29%
+     - 1.48%
+   * - die area
+     - 6,366 um2
+     - 54,646 um2
+   * - clock slew
+     - 44.4 ps
+     - 45.7 ps
+
+Across the hierarchy (lane-17 with top-18): flat timing func setup
++16.6 ps and hold +0.3 ps, shift +206.3 and +10.2 ps; core_clk insertion
+469.2 ps and skew 52.7 ps over 9,524 registers; lane clock pins within
+2.1 ps; capture insertion 140.5 ps, spread 2.4 ps, data against clock
++27.5 ps; idle standard-cell power 14.38% of full load; SLVT share 9.5%,
+12.5% and 9.7% (lane, top, block); utilization 58.1% and 51.9% at the
+floorplan; scan shift through 4 of 4 lane chains and 8 of 8 top chains;
+the top's views within 5 ps of flat timing at every port (HANDOFF PASS).
+
+Release runs
+============
+
+The release runs (``signoff run --release``) at both levels follow the
+views' commit; their verdicts are added here once they have run.
+
+Open items
+==========
+
+- The top's port registers: u_output.fec_data[1] is clocked 32.2 ps later
+  than the mean of the top's 38 port registers (30 allowed), after three
+  attempts.
+- The lane's own views leave the derates out of their check arcs and carry
+  one clock-to-output arc a pin, so the top's own sign-off, which reads
+  them, times the lane boundary optimistically; flat timing of the top
+  with its four lanes covers those paths and passes.
+- The model test of DR6 at step 4 is a listed miss (``signoff/pending``).
+- The other open items of the README's Status section.
+
+Checksums
+=========
+
+SHA-256 of the large files of the release hand-off (``make handoff`` on
+lane-17 with top-18, commit 0ef0e04), as
+``scripts/release_checksums.py build/handoff`` prints them:
+
+::
+
+   =========================  ============  ================================================================
+   file                              bytes  sha256
+   =========================  ============  ================================================================
+   xtc_lane/xtc_lane.FF.spef      42980063  9eddb10c2d896bde13fb527e640153e5079f852f9a28694567f9b7d04976d4d3
+   xtc_lane/xtc_lane.SS.spef      42980063  9eddb10c2d896bde13fb527e640153e5079f852f9a28694567f9b7d04976d4d3
+   xtc_lane/xtc_lane.TT.spef      42980063  9eddb10c2d896bde13fb527e640153e5079f852f9a28694567f9b7d04976d4d3
+   xtc_lane/xtc_lane.gds          38030746  35fade256e0e618134acb820ba0867816dfd5905e9bc1f398bdb9ad1c8ba8234
+   xtc_lane/xtc_lane.v             3266005  d742fdb84841a13e1e249bfaa872c006e44d112d035a9fba9622f74ead84f73d
+   xtc_top/xtc_top.FF.spef        13758423  9d6f589b4473f95a96d178528cd0ef3d427f391779d7cab6df9165755992c629
+   xtc_top/xtc_top.SS.spef        13758423  9d6f589b4473f95a96d178528cd0ef3d427f391779d7cab6df9165755992c629
+   xtc_top/xtc_top.TT.spef        13758423  9d6f589b4473f95a96d178528cd0ef3d427f391779d7cab6df9165755992c629
+   xtc_top/xtc_top.gds            60688072  fa1d6e4bc6963bd7d57941f34644455d06fc5c4a69ed965e86626fe2d2068c43
+   xtc_top/xtc_top.v                852422  ab03057c351b468f669360e9cb301df2f21a72cc75e675064d1bb10396bf78c7
+   =========================  ============  ================================================================
