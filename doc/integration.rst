@@ -8,11 +8,13 @@ holds four placed copies of xtc_lane (89.316 x 71.28 um each) and four
 four front-end slices, drives core_clk from the module PLL at 1.0625 GHz and
 connects the outer RS(544,514) decoder on the north edge and the APB bus on
 the west edge. Figures below name the run they come from. lane-17 and
-top-17 are the current pair. lane-17 is lane-16's routed database with an
+top-18 are the release pair. lane-17 is lane-16's routed database with an
 ECO that centres the lane's port hold buffers in each port's window between
-setup and hold, and top-17 is built from synthesis on lane-17's views and
-GDS. lane-17 is signed off. top-17 is not, and the open items are listed at
-the end.
+setup and hold. top-17 is built from synthesis on lane-17's views and GDS,
+and top-18 is top-17's routed database with a second repair round on the
+parasitics of the rerouted nets. Both are signed off: lane-17 ends SIGNOFF PASS with 27
+checks passed, and top-18 ends SIGNOFF PASS with 30 checks passed on commit
+9f99fc7. The open items are listed at the end.
 
 Hand-off
 ========
@@ -20,9 +22,8 @@ Hand-off
 ``make handoff`` collects the files below into ``build/handoff`` from the
 routed databases and the sign-off outputs, and it writes the top's own views.
 It rebuilds no layout. ``build/handoff/checksums.txt`` holds the SHA-256 of
-every file. On lane-17 with top-17 it took 474 s with three sessions at a
-time. It writes every file and then ends with HANDOFF FAIL as long as the
-top's views differ from flat timing (see Timing at the ports).
+every file. On lane-17 with top-18 it wrote 32 files (265 MB) in 790 s with
+three sessions at a time and ended HANDOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -34,11 +35,17 @@ top's views differ from flat timing (see Timing at the ports).
    * - LEVEL.v
      - final netlist, physical-only cells removed
    * - LEVEL.SS.spef, LEVEL.TT.spef, LEVEL.FF.spef
-     - extracted parasitics per corner
+     - extracted parasitics per corner; the kit has one RC set, so the three
+       files of a level are identical
    * - LEVEL.lef
      - abstract, obstructions on M1 to M9
    * - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
-     - timing views at SS, TT and FF
+     - timing views at SS, TT and FF; the top's hold the latest
+       clock-to-output arcs and serve setup
+   * - xtc_top_slow_early.lib, xtc_top_typical_early.lib,
+       xtc_top_fast_early.lib
+     - the top's earliest clock-to-output arcs at SS, TT and FF, read as the
+       parent's min library for hold
    * - LEVEL.func.sdc, LEVEL.shift.sdc
      - constraints of each mode
    * - LEVEL.scan_chains.txt
@@ -49,16 +56,21 @@ top's views differ from flat timing (see Timing at the ports).
 
 The SDC files are the level's constraints resolved on its layout at SS. The
 budgets that count from a clock's mean arrival name the register nearest
-that mean with ``-reference_pin``, so they need the delivered netlist. Each
-view is written in a session of its own corner, with the lanes timed by
-their view of that corner and the SRAM by its typical view, and with no
-driving cell on the ports.
+that mean with ``-reference_pin``, so they need the delivered netlist.
+
+The top's views are written by ``scripts/handoff_views.tcl``, one corner to
+a session, from flat timing of the top linked with its four lanes'
+netlists and SPEF. The SRAMs are timed by their typical view with its 10%
+derate, the ports have no driving cell, and the clocks have zero source
+latency. The lane's views in the hand-off are the flow's own
+(``flow/scripts/write_views.tcl``), which the top's flow and sign-off read.
+They follow an older convention, given under Open items.
 
 Each output pin of the lane's Liberty views carries a max_capacitance equal
 to the load that the lane's SDC gives that output (10 to 70 fF), so the
 parent's repair and sign-off hold every lane output net to the load the lane
-was closed with. In top-17 none of the 516 lane output nets is over it
-(lane-17 with top-17).
+was closed with. In top-18 none of the 516 lane output nets is over it
+(lane-17 with top-18).
 
 Pins
 ====
@@ -101,11 +113,13 @@ for hold on every clock, with 5% OCV on cells and nets.
 
 The table gives the worst pin of each interface at the top's pins with an
 ideal clock edge at the clock pin, first from flat timing of the top with
-its four lanes and then from the top's views as a parent reads them (top-17
-on lane-17, func mode, clock source latency zero). An input's setup and hold
-figures are the times before and after the clock edge at which the data
-must be stable, so that the parent adds only its uncertainty. An output's
-figure is the delay from the clock edge at its pin.
+its four lanes and then from the top's views as a parent reads them (lane-17
+with top-18, func mode, clock source latency zero, from
+``reports/handoff_compare.rpt``). An input's setup and hold figures are the
+times before and after the clock edge at which the data must be stable, so
+that the parent adds only its uncertainty. An output's figure is the delay
+from the clock edge at its pin, with the parent's 5% derate on the view's
+arc.
 
 .. list-table::
    :header-rows: 1
@@ -119,58 +133,58 @@ figure is the delay from the clock edge at its pin.
    * - front end, fe_* against fwd_clkN
      - setup
      - 83.2 ps
-     - 65.8 ps
+     - 83.2 ps
      - 28.0 ps
-     - 20.0 ps
+     - 28.0 ps
    * -
      - hold
      - 0.8 ps
-     - -5.3 ps
+     - 0.8 ps
      - 15.7 ps
-     - 11.3 ps
+     - 15.7 ps
    * - outer FEC, core_clk to fec_*
      - latest
-     - 669.6 ps
-     - 668.9 ps
-     - 382.5 ps
-     - 381.9 ps
+     - 669.5 ps
+     - 669.2 ps
+     - 382.7 ps
+     - 382.3 ps
    * -
      - earliest
-     - 528.2 ps
-     - 554.8 ps
-     - 302.1 ps
-     - 310.8 ps
+     - 528.0 ps
+     - 527.7 ps
+     - 302.0 ps
+     - 301.7 ps
    * - APB inputs against pclk
      - setup
      - 302.5 ps
-     - 279.2 ps
+     - 302.5 ps
      - 151.9 ps
-     - 139.2 ps
+     - 151.9 ps
    * -
      - hold
      - 52.0 ps
-     - 42.8 ps
+     - 52.0 ps
      - 41.3 ps
-     - 35.9 ps
+     - 41.3 ps
    * - APB outputs, pclk to apb_*
      - latest
-     - 403.8 ps
-     - 402.7 ps
+     - 403.9 ps
+     - 403.5 ps
      - 205.6 ps
-     - 204.9 ps
+     - 205.3 ps
    * -
      - earliest
-     - 268.8 ps
-     - 286.9 ps
-     - 143.6 ps
-     - 151.0 ps
+     - 268.6 ps
+     - 268.3 ps
+     - 143.5 ps
+     - 143.1 ps
 
 The front-end window therefore leaves about 217 ps of setup margin and
 299 ps of hold margin at SS in flat timing. The capture check (report
 ``capture_skew.rpt``) reads the fwd_clk insertion to the capture flops at
 140.5 ps at most and their spread at 2.4 ps, and the data pin-to-flop delay
 lies at most 27.5 ps behind the clock's, against 40 ps (lane-17 with
-top-17).
+top-18).
 
 The views follow one derate convention. The setup and hold constraints of
 the inputs carry the top's OCV, because a parent's cell derate does not reach
@@ -179,11 +193,67 @@ by 5% as it derates its own cells. Liberty keeps one arc from a clock to an
 output pin, so each corner comes in two files: ``xtc_top_CORNER.lib`` holds
 the latest paths and serves setup, and ``xtc_top_CORNER_early.lib`` holds the
 earliest and is read as the parent's min library (``read_liberty -min``, or
-``-liberty_min`` of its scene). The views time the lanes by their netlists
-and parasitics. Read this way, every pin of the front-end, outer FEC and APB
-interfaces lies within 4.8 ps of flat timing at SS and FF, and no view
-figure is more than 0.5 ps on the optimistic side (lane-17 with top-18).
-``reports/handoff_compare.rpt`` lists every pin.
+``-liberty_min`` of its scene). Each check arc is given the share of the
+derates that the timer measures on its worst flat path, and the early file's
+delay tables are moved by the earliest arrival less the latest at the port's
+SDC load.
+
+The compare reads the views as a parent does and sets them pin by pin
+against flat timing at SS and FF, with a limit of 5 ps. On lane-17 with
+top-18 every one of the 216 pins of the front-end, outer FEC and APB
+interfaces passes. The worst rows of each interface are below, as the
+view's figure less the flat one. For an input a positive difference is on
+the safe side. For an output a negative difference is an earlier arrival,
+optimistic for setup and safe for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - check
+     - worst pin
+     - view less flat, SS
+     - view less flat, FF
+   * - front end, 120 pins
+     - setup, hold
+     - every pin
+     - 0.0 ps
+     - 0.0 ps
+   * - outer FEC, 36 pins
+     - latest
+     - fec_data[4]
+     - -0.4 ps
+     - -0.4 ps
+   * -
+     - earliest
+     - fec_data[25] (SS), fec_data[17] (FF)
+     - -0.4 ps
+     - -0.4 ps
+   * - APB inputs, 26 pins
+     - setup
+     - apb_wdata[4]
+     - +4.8 ps
+     - +0.5 ps
+   * -
+     - hold
+     - apb_wdata[4]
+     - +0.3 ps
+     - 0.0 ps
+   * - APB outputs, 34 pins
+     - latest
+     - apb_rdata[19]
+     - -0.5 ps
+     - -0.5 ps
+   * -
+     - earliest
+     - apb_rdata[28]
+     - -0.5 ps
+     - -0.5 ps
+
+No view figure is more than 0.5 ps on the optimistic side. The views are
+written from the same flat analysis that the compare times, so the compare
+checks the writing of the model and a parent's reading of it, not the
+analysis itself against an independent timer.
 
 Clocks and modes
 ================
@@ -209,10 +279,11 @@ Clocks and modes
      - APB side of the register file
 
 The fwd_clkN and pclk domains are asynchronous to core_clk. The parent must
-not relate them. core_clk reaches every register of the block with at most
-469.3 ps of insertion and 52.2 ps of skew at SS, measured through the
-hierarchy from the core_clk pin (lane-17 with top-17). The views count from
-the pins with zero source latency.
+not relate them. core_clk reaches the 9,524 registers of the block with at
+most 469.2 ps of insertion and 52.7 ps of skew at SS, measured through the
+hierarchy from the core_clk pin, and the four lane clock pins lie within
+2.1 ps of each other (lane-17 with top-18). The views count from the pins
+with zero source latency.
 
 Reset and start-up
 ==================
@@ -246,18 +317,20 @@ The register map is given in the ports document (Microburst-XTC ports,
 section Register map), and the outcome of accesses that meet in the same
 document's section Requests that meet. ID reads 0x58544300 + TAPS, which is
 0x58544302 for this revision. An access that crosses to core_clk takes six
-pclk cycles, and a read of ID or CLEAR takes two.
+pclk cycles, and a read of ID or CLEAR takes two. Every lane setting is held
+in a core_clk register and reaches the four lanes in the same core cycle.
 
 Test
 ====
 
-The block has full scan on SDFH flops, one chain per clock domain and no
+The block has full scan on SDFH flops, with chains per clock domain and no
 lockup elements. Every flop is on a chain except the twelve flops of the
-reset synchronizers. An SDFH flop has only an inverted output, so each chain
-inverts the shifted data at every flop, and scan_out gives the complement of
-scan_in for an odd length. The chain order is given in
-``xtc_top.scan_chains.txt``, and the lengths below are those of top-17 on
-lane-17.
+reset synchronizers, two in each lane and four in the top. An SDFH flop has
+only an inverted output, so each chain inverts the shifted data at every
+flop, and scan_out gives the complement of scan_in for an odd length. The
+chain order is given in ``xtc_top.scan_chains.txt`` and
+``xtc_lane.scan_chains.txt``, and the summary in ``reports/scan_chains.txt``.
+The lengths below are those of top-18 on lane-17.
 
 .. list-table::
    :header-rows: 1
@@ -266,36 +339,45 @@ lane-17.
      - clock
      - length
      - scan_in, scan_out
+     - lockups
      - at scan_out
    * - 0
      - core_clk
      - 3,172
      - scan_in[0], scan_out[0]
+     - 0
      - not inverted
    * - 1
      - core_clk
      - 3,173
      - scan_in[1], scan_out[1]
+     - 0
      - inverted
    * - 2
      - core_clk
      - 3,177
      - scan_in[2], scan_out[2]
+     - 0
      - inverted
    * - 3 to 6
      - fwd_clk0 to fwd_clk3
      - 1,001 each
      - scan_in[3+N], scan_out[3+N]
+     - 0
      - inverted
    * - 7
      - pclk
      - 47
      - scan_in[7], scan_out[7]
+     - 0
      - inverted
 
 The core_clk chains run through lanes 0 to 3 in order and then through the
-top's own core_clk flops (727, 727 and 728 flops in each lane, top-17 on
-lane-17). The test protocol is:
+top's own core_clk flops. In each lane they hold 727, 727 and 728 flops,
+and the lane's chain 3 holds its 1,001 fwd_clk flops (lane-17). A lane alone
+has four chains, from scan_in[2:0] to scan_out[2:0] on core_clk and from
+scan_in[3] to scan_out[3] on fwd_clk. Its chain 2 is not inverted and the
+others are. The test protocol is:
 
 .. list-table::
    :header-rows: 1
@@ -319,19 +401,24 @@ lane-17). The test protocol is:
      - scan_in held at 0, scan_out not sampled
      - driven and sampled within half a period of the chain's clock
 
-Every clock gate takes scan_en as its test enable (596 of 596 gates, lanes
-included, top-17 on lane-17), so each gated branch receives the clock while
-scan_en is high. No cell reads scan_mode in this revision, and it is kept
-at the pins and the lane boundary for a later test bypass. rst_n and
-presetn are held high through shift, so that the reset synchronizers,
-which are off the chains, keep the logic out of reset.
+Every clock gate takes scan_en as its test enable (596 of 596 gates in the
+top with its lanes, 146 of 146 in a lane, top-18 on lane-17), so each gated
+branch receives the clock while scan_en is high. scan_mode reaches the lane
+pins through a port buffer, and no other cell reads it in this revision. It
+is kept for a later test bypass. rst_n and presetn are held high through
+shift, so that the reset synchronizers, which are off the chains, keep the
+logic out of reset.
+
+The scan-shift check (``scripts/scan_shift.py``) shifts a pattern through
+every chain of the final netlists at 100 MHz with this protocol and compares
+it at scan_out. It passes 8 of 8 chains on top-18 and 4 of 4 on lane-17.
 
 Power
 =====
 
 Power is measured at SS, 0.63 V, 100 C, over the workload's traffic window
 for full load and with every lane invalid and all clocks running for idle
-(``reports/idle_power.rpt``, lane-17 with top-17).
+(``reports/idle_power.rpt``, lane-17 with top-18).
 
 .. list-table::
    :header-rows: 1
@@ -347,21 +434,22 @@ for full load and with every lane invalid and all clocks running for idle
    * - top's own standard cells
      - 3.87 mW
      - 0.75 mW
-     - 19.32%
+     - 19.31%
    * - block, standard cells
      - 58.31 mW
      - 8.38 mW
      - 14.38%
-   * - block with SRAMs, sign-off of top-17 (estimate)
+   * - block with SRAMs, sign-off of top-18 (estimate)
      - 106.25 mW
      -
      -
 
-The SRAMs have only a typical view, so their power is taken as 6 mW each,
-and every figure that includes them is an estimate. The same typical view
-times the SRAMs at every corner with 10% of derate on its delays, early and
-late. Paths that touch an SRAM are therefore estimates too, and none of them
-reaches a port.
+The SRAMs have only a typical view. Sign-off takes their power from that
+view (5.87 mW for each SRAM in top-18's workload), and the drop analysis
+loads each with 6 mW, so every figure that includes them is an estimate.
+The same typical view times the SRAMs at every corner with 10% of derate on
+its delays, early and late. Paths that touch an SRAM are therefore estimates
+too, and none of them reaches a port.
 
 What the parent provides
 ========================
@@ -373,15 +461,16 @@ What the parent provides
      - requirement
    * - supply
      - VDD and VSS bumps at 50 um pitch for each rail, 16 um pads, landing
-       on the block's M9 supply straps (1.6 um at 5.4 um pitch for each
-       rail, top-17)
+       on the block's M9 supply straps (1.6 um wide at 5.4 um pitch for each
+       rail, over the whole height, top-18)
    * - supply drop
      - the block's 3% static drop per rail is used up inside it (0.5% in a
        lane, 2.5% in the top), so the bumps must deliver the supply without
-       further drop; lane-17 reads 0.29% in a lane and top-17 1.48% in the
+       further drop; lane-17 reads 0.29% in a lane and top-18 1.48% in the
        top at 6 mW per SRAM (estimate)
-   * - routing
-     - none over the block: its abstract blocks M1 to M9
+   * - keep-out
+     - no parent routing or cells over the block: its abstract obstructs
+       M1 to M9 over the whole outline
    * - placement
      - the front-end slices under lanes 0 to 3 on the south edge, the outer
        decoder on the north edge, APB on the west edge
@@ -399,17 +488,37 @@ Open items
    :header-rows: 1
 
    * - item
-     - state (lane-17, top-17)
-   * - sign-off of both levels
-     - lane-17 signs off (SIGNOFF PASS, 27 checks passed). top-17 passes
-       28 checks and fails electrical on one pin, place3082/A at 326.6 ps of
-       slew at SS against 320 ps in both modes. top-18, a rerun of the top's
-       ECO, is under way to mend it.
-   * - the top's views against flat timing
-     - input constraints up to 23.3 ps for setup and 16.3 ps for hold, and
-       output early arrivals up to 40.3 ps, optimistic
+     - state (lane-17, top-18)
+   * - the lane's own views
+     - ``flow/scripts/write_views.tcl`` writes the lane's views, which the
+       top's flow and sign-off read, without the derates in the check arcs
+       and with one clock-to-output arc from the latest path. The top's own
+       sign-off is therefore optimistic on the lane-boundary checks. On
+       fe_data0[27] at SS the lane's setup arc leaves 15.4 ps more slack
+       than flat timing, about 10.6 ps from the derates inside the lane and
+       4.8 ps from the ideal edge at the lane's clock pin. Flat timing of
+       the top with its four lanes covers these paths and passes: func setup
+       +16.6 ps and hold +0.3 ps (an estimate, on a lane's write data into
+       SRAM 2), shift setup +206.3 ps and hold +10.2 ps.
+   * - scan_en hold arcs of the top's views
+     - five hold arcs from scan_en (against fwd_clk0 to fwd_clk3 and pclk)
+       have no timed path and keep the value the model wrote, without its
+       derate share
+   * - typical views
+     - xtc_top_typical.lib and xtc_top_typical_early.lib are written but
+       not compared with flat timing
+   * - a parent with ideal clocks
+     - the views carry the top's clock insertion as clock tree path arcs
+       (450.6 ps for the rising edge of core_clk at SS), and a timer with
+       ideal clocks takes it off the output arcs, so that fec_data[0] reads
+       177.9 ps instead of 628.6 ps at SS. The parent should time the block
+       with propagated clocks.
    * - the top's port registers against the mean core_clk arrival
-     - u_output.fec_data[1] at 32.1 ps from the top's mean against 30 ps
+     - u_output.fec_data[1] at 32.2 ps from the top's mean against 30 ps,
+       after three attempts
+   * - release
+     - the hand-off views are not committed to the repository, and no
+       ``--release`` sign-off run has passed
    * - LMS step
      - the model test of DR6 at step 4 is a listed miss, in which the taps
        swing by 404 LSB against 8 with no coupling. The 74-word loop delay
