@@ -12,9 +12,9 @@ top-18 are the release pair. lane-17 is lane-16's routed database with an
 ECO that centres the lane's port hold buffers in each port's window between
 setup and hold. top-17 is built from synthesis on lane-17's views and GDS,
 and top-18 is top-17's routed database with a second repair round on the
-parasitics of the rerouted nets. Both are signed off: lane-17 ends SIGNOFF PASS with 27
-checks passed, and top-18 ends SIGNOFF PASS with 30 checks passed on commit
-9f99fc7. The open items are listed at the end.
+parasitics of the rerouted nets. Both are signed off. lane-17 ends SIGNOFF
+PASS with 27 checks passed, and top-18 ends SIGNOFF PASS with 30 checks
+passed on commit 9f99fc7. The open items are listed at the end.
 
 Hand-off
 ========
@@ -38,7 +38,8 @@ three sessions at a time and ended HANDOFF PASS.
      - extracted parasitics per corner; the kit has one RC set, so the three
        files of a level are identical
    * - LEVEL.lef
-     - abstract, obstructions on M1 to M9
+     - abstract, obstructions on M1 to M6 for the lane and M1 to M9 for the
+       top
    * - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
      - timing views at SS, TT and FF; the top's hold the latest
        clock-to-output arcs and serve setup
@@ -444,9 +445,12 @@ for full load and with every lane invalid and all clocks running for idle
      -
      -
 
-The SRAMs have only a typical view. Sign-off takes their power from that
-view (5.87 mW for each SRAM in top-18's workload), and the drop analysis
-loads each with 6 mW, so every figure that includes them is an estimate.
+The SRAMs have only a typical view, so every figure that includes them is
+an estimate. The block figure of top-18's sign-off holds 101.94 mW of macro
+power, which is the four lanes at 13.62 mW each and each SRAM at 11.87 mW,
+the 5.87 mW that its view gives in the workload plus the 6 mW per SRAM of
+the sign-off configuration. The drop analysis is specified at 6 mW per
+SRAM.
 The same typical view times the SRAMs at every corner with 10% of derate on
 its delays, early and late. Paths that touch an SRAM are therefore estimates
 too, and none of them reaches a port.
