@@ -223,11 +223,11 @@ Power grid
    * - M8
      - horizontal straps
      - 1.6 um
-     - 21.6 um
+     - 5.4 um
    * - M9
      - vertical straps, supply pins
      - 1.6 um
-     - 21.6 um
+     - 5.4 um
 
 The lanes' M6 pins meet the M7 straps that cross them. The SRAMs' M4 supply
 pins meet the M5 straps over them. The M6 to M7 vias use a cut pitch of

@@ -51,7 +51,7 @@ estimates rest on placed netlists or on the SRAM's typical-only view.
 | top global route | no overflow | 0 (6.7% of routing used) | top-17 (top-18 keeps its route) | met |
 | top static IR drop | 2.5% | 1.48% | top-18 sign-off | met |
 | top die area | at most 55,700 um2 | 54,646 um2 | top-18 sign-off | met |
-| block power, traffic window at SS | | 106.2 mW (estimate: the SRAM's typical-only view) | top-18 sign-off | |
+| block power, traffic window at SS | | 106.2 mW as sign-off reads it, which counts each SRAM twice (view and macro power); about 82.8 mW with the specification's 6.0 mW an SRAM (estimates: the SRAM's typical-only view) | top-18 sign-off | |
 | idle standard-cell power | at most 15% of full load | 14.38%, lanes 13.95% to 14.08%, top own 19.31% | `scripts/idle_power.sh`, lane-17 with top-18 | met |
 | flat timing, both levels, both modes | slack at least 0 | func setup +16.6 ps, hold +0.3 ps (u_lane2 to SRAM 2, FF); shift setup +206.3 ps, hold +10.2 ps | own checks, lane-17 with top-18 | met |
 | core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 469.2 ps, 52.7 ps over 9,524 registers | own checks, lane-17 with top-18 | met |
@@ -90,9 +90,14 @@ Closed:
   setup of lane-15's misses but two status outputs, flat hold through the
   hierarchy, and the top's repair ECO kept to clock nets under the same gate
   (`runs/closure-lane16.rst`);
-- hand-off scripts: `make handoff` with the top's own views per corner, a
-  chain listing, integration notes (`doc/integration.rst`, figures of
-  lane-14 and top-14) and a closure summary (`doc/closure.rst`).
+- the hand-off: `make handoff` on lane-17 with top-18 ends HANDOFF PASS
+  (the top's views within 5 ps of flat timing at every port, 790 s); the
+  LEF, Liberty (with the top's early files) and SDC views are committed in
+  `views/` and compared with a rebuild by both sign-off configurations;
+  integration notes (`doc/integration.rst`), constraints notes
+  (`doc/constraints.rst`), a closure summary (`doc/closure.rst`), report
+  excerpts (`runs/reports-1.0.rst`) and release notes
+  (`doc/release-1.0.rst`) on the release pair.
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
@@ -106,9 +111,20 @@ Open (each with its row in `signoff/pending` where the command judges it):
   another leaf under the same gate (39.6 ps in top-16), a lower threshold
   for that move, and split clock leaves with their own feeders (32.1 ps in
   top-17);
-- the top's Liberty views against flat timing: input constraints up to
-  22 ps and output early arrivals up to 32 ps optimistic, since
-  write_timing_model leaves the derates out (top-14, `make handoff`);
+- the lane's own views (`flow/scripts/write_views.tcl`, which the top's
+  flow and sign-off read) leave the derates out of their check arcs and
+  carry one clock-to-output arc a pin from the latest path, so the lane
+  boundary in the top's own sign-off is timed optimistically (about 15 ps
+  on fe_data0[27] at SS); flat timing of the top with its four lanes covers
+  those paths and passes. The top's views are corrected for this
+  (`scripts/handoff_views.tcl`) and are written from the same flat analysis
+  that their compare uses, so the compare checks the model and a parent's
+  reading of it, not a second timer;
+- block power: sign-off's 106.25 mW for top-18 counts each SRAM twice,
+  5.87 mW from its Liberty view and the specification's 6.0 mW macro power
+  (four lanes at 13.62 mW, 23.5 mW of SRAM views and 24.0 mW of macro
+  power make its 101.94 mW of macro power), so the block draws about
+  82.8 mW with the specification's SRAM figure (estimate);
 - surviving mutants: top 105 and 109 are caught only by the bench's inside
   checks, which sign-off's bench does not run; lane 9 and 104 keep a gate
   open (power only); top 90 and 101 (a count bit, an SRAM zero flag),
