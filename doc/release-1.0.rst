@@ -62,7 +62,8 @@ Figures
 
 Sign-off figures come from ``signoff run`` on the release pair; the
 project's own checks ran on its sign-off outputs (commit 0ef0e04 for the
-hand-off, 9f99fc7 for the checks). Power of the block rests on the SRAM's
+hand-off, 9f99fc7 for the checks, 592b1b1 for the sign-off runs that
+compare the committed views with their rebuild). Power of the block rests on the SRAM's
 typical-only view and is an estimate.
 
 .. list-table::
@@ -72,8 +73,8 @@ typical-only view and is an estimate.
      - xtc_lane (lane-17)
      - xtc_top (top-18)
    * - sign-off
-     - SIGNOFF PASS, 27 checks
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
    * - worst setup slack
      - +2.6 ps (SS)
      - +17.9 ps (SS)

@@ -377,7 +377,7 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - +7.6 (FF)
      - 0
      - 0
-     - die 54,646 um2, 7,258 cells; SIGNOFF PASS, 30 checks (commit 9f99fc7)
+     - die 54,646 um2, 7,258 cells; SIGNOFF PASS, 30 checks (commit 9f99fc7), 31 with rebuilt (commit 592b1b1)
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),

@@ -13,10 +13,11 @@ decoder.
 
 <img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-Both levels are **signed off**: lane-17 ends SIGNOFF PASS (27 checks, func
-and shift, figures recorded), with setup +2.6 ps and hold +3.8 ps at SS, and
-top-18 ends SIGNOFF PASS (30 checks, levels among them, on commit 9f99fc7),
-with setup +17.9 ps at SS and hold +7.6 ps at FF. Every miss is listed in
+Both levels are **signed off**: on commit 592b1b1, with the committed
+hand-off views compared with their rebuild, lane-17 ends SIGNOFF PASS (29
+checks, func and shift), with setup +2.6 ps and hold +3.8 ps at SS, and
+top-18 ends SIGNOFF PASS (31 checks, levels among them), with setup +17.9 ps
+at SS and hold +7.6 ps at FF. Every miss is listed in
 `signoff/pending` or under Open below.
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
@@ -36,14 +37,14 @@ estimates rest on placed netlists or on the SRAM's typical-only view.
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | lane-17 sign-off | met |
+| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (27 before the views were committed), figures recorded | lane-17 sign-off, commit 592b1b1 | met |
 | lane setup, hold | slack at least 0 | setup +2.6 ps (SS; lane-16 -16.6 on 14 LMS port paths), outputs met; hold +3.8 ps (SS), +4.6 ps (FF) | lane-17 sign-off | met |
 | lane slew | 320 ps | pass at every corner | lane-17 sign-off | met |
 | lane routing, DRC, LVS | no violation | pass | lane-17 sign-off | met |
 | lane static IR drop | 0.5% | 0.29% at full load (13.62 mW) | lane-17 sign-off | met |
 | lane power, traffic window at SS | | 13.62 mW (0.45 mW leakage) | lane-17 sign-off | |
 | lane die area | at most 6,500 um2 | 6,366 um2 | lane-17 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks, figures recorded | top-18 sign-off, commit 9f99fc7 | met |
+| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks with rebuilt and levels, figures recorded | top-18 sign-off, commit 592b1b1 (30 checks on 9f99fc7) | met |
 | top setup, hold | slack at least 0 | +17.9 ps (SS), +7.6 ps | top-18 sign-off | met |
 | top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass (clock slew 45.7 ps); top-17 had one pin at 326.6 ps | top-18 sign-off | met |
 | top equivalence and RTL comparison | every register and macro pin | pass | top-18 sign-off | met |
