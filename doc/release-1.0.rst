@@ -106,8 +106,16 @@ the top's views within 5 ps of flat timing at every port (HANDOFF PASS).
 Release runs
 ============
 
-The release runs (``signoff run --release``) at both levels follow the
-views' commit; their verdicts are added here once they have run.
+``signoff run --release`` on commit 592b1b1, the lane first so that the
+top's levels check reads the lane's release report:
+
+::
+
+   xtc_lane  SIGNOFF PASS xtc_lane: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   xtc_top   SIGNOFF PASS xtc_top: 31 passed; not applicable: frozen, antenna, faults
+
+Neither run left an item open. The pending list holds one row, the model
+test of DR6 at step 4, which neither run reported.
 
 Open items
 ==========

@@ -22,6 +22,13 @@ at SS and hold +7.6 ps at FF. Every miss is listed in
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
 
+## Release
+
+Version 1.0: the release pair is lane-17 with top-18. `signoff run
+--release` ends SIGNOFF PASS at both levels (commit 592b1b1); the release
+notes (`doc/release-1.0.rst`) list the contents, figures, open items and
+the checksums of the hand-off's GDS, netlists and SPEF.
+
 ## Targets and results
 
 Figures name their run in `runs/runs.rst` and the records it lists
@@ -139,8 +146,11 @@ Open (each with its row in `signoff/pending` where the command judges it):
   lane's never joins; the allowed lane skew is 4 cycles;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
   makes steps below 6 unstable, and the reset step is 7;
-- release 1.0 is not made: the hand-off views are not committed, and the
-  top's release run is not made.
+- `make signoff` from a clean checkout is running for release 1.0; its
+  result is not yet compared with this table. Its lane differs from lane-17
+  from clock tree synthesis on: with the same inputs and 8 threads, the
+  legalization after the tree ends 0.6 um of HPWL apart, so the routed
+  lane and its ECO are not lane-17's.
 
 CI (`.ci/run` on a clean clone of commit 9a6ae07 with an empty HOME) passed 8 of 8; the later commits change the ECO stages, the lane views, the top clock tree, records and notes, none of which CI runs, and add `scripts/release_checksums.py` (not run by CI). CI was not run on this commit before its stop.
 
