@@ -118,7 +118,8 @@ Open (each with its row in `signoff/pending` where the command judges it):
   Three attempts have missed it: the repair ECO's move of port registers to
   another leaf under the same gate (39.6 ps in top-16), a lower threshold
   for that move, and split clock leaves with their own feeders (32.1 ps in
-  top-17);
+  top-17); it stands in `signoff/pending` as the project's own row
+  port_registers_top;
 - the lane's own views (`flow/scripts/write_views.tcl`, which the top's
   flow and sign-off read) leave the derates out of their check arcs and
   carry one clock-to-output arc a pin from the latest path, so the lane
