@@ -180,7 +180,11 @@ lane's abstract and `signoff run --early` on both levels, and ends with a line
 empty HOME: 8 passed, 0 failed (about 23 minutes).
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
-for a second build of a level beside the first.
+for a second build of a level beside the first, at the thread counts of the
+recorded runs (the lane's routing on 11 threads, the rest of the lane on 8,
+the top on 10); `XTC_THREADS` overrides them for probes. The flow does not
+repeat bit for bit even so: two lane builds from the same inputs on 8
+threads placed the clock tree's cells 0.6 um of HPWL apart.
 
 | command | what it does |
 |---|---|
