@@ -134,22 +134,24 @@ Checksums
 =========
 
 SHA-256 of the large files of the release hand-off (``make handoff`` on
-lane-17 with top-18, commit 0ef0e04), as
-``scripts/release_checksums.py build/handoff`` prints them:
+lane-17 with top-18, after the sign-off runs of commit 592b1b1, with the
+generator of this commit), as ``scripts/release_checksums.py build/handoff``
+prints them. Each SPEF carries the time of its extraction in its header
+(``*DATE``), so a new sign-off run changes its checksum and nothing else:
 
 ::
 
    =========================  ============  ================================================================
    file                              bytes  sha256
    =========================  ============  ================================================================
-   xtc_lane/xtc_lane.FF.spef      42980063  9eddb10c2d896bde13fb527e640153e5079f852f9a28694567f9b7d04976d4d3
-   xtc_lane/xtc_lane.SS.spef      42980063  9eddb10c2d896bde13fb527e640153e5079f852f9a28694567f9b7d04976d4d3
-   xtc_lane/xtc_lane.TT.spef      42980063  9eddb10c2d896bde13fb527e640153e5079f852f9a28694567f9b7d04976d4d3
+   xtc_lane/xtc_lane.FF.spef      42980063  ab49ad5bc9dfb82b3b650bb46b7a12cbe3b3ad3908539415e42691c17e31eeab
+   xtc_lane/xtc_lane.SS.spef      42980063  ab49ad5bc9dfb82b3b650bb46b7a12cbe3b3ad3908539415e42691c17e31eeab
+   xtc_lane/xtc_lane.TT.spef      42980063  ab49ad5bc9dfb82b3b650bb46b7a12cbe3b3ad3908539415e42691c17e31eeab
    xtc_lane/xtc_lane.gds          38030746  35fade256e0e618134acb820ba0867816dfd5905e9bc1f398bdb9ad1c8ba8234
    xtc_lane/xtc_lane.v             3266005  d742fdb84841a13e1e249bfaa872c006e44d112d035a9fba9622f74ead84f73d
-   xtc_top/xtc_top.FF.spef        13758423  9d6f589b4473f95a96d178528cd0ef3d427f391779d7cab6df9165755992c629
-   xtc_top/xtc_top.SS.spef        13758423  9d6f589b4473f95a96d178528cd0ef3d427f391779d7cab6df9165755992c629
-   xtc_top/xtc_top.TT.spef        13758423  9d6f589b4473f95a96d178528cd0ef3d427f391779d7cab6df9165755992c629
+   xtc_top/xtc_top.FF.spef        13758423  1c926ddab23bd80a7dfe736abf837964e4894fe5e593445b4f93a1cc53bc8bbf
+   xtc_top/xtc_top.SS.spef        13758423  1c926ddab23bd80a7dfe736abf837964e4894fe5e593445b4f93a1cc53bc8bbf
+   xtc_top/xtc_top.TT.spef        13758423  1c926ddab23bd80a7dfe736abf837964e4894fe5e593445b4f93a1cc53bc8bbf
    xtc_top/xtc_top.gds            60688072  fa1d6e4bc6963bd7d57941f34644455d06fc5c4a69ed965e86626fe2d2068c43
    xtc_top/xtc_top.v                852422  ab03057c351b468f669360e9cb301df2f21a72cc75e675064d1bb10396bf78c7
    =========================  ============  ================================================================

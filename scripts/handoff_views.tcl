@@ -47,6 +47,19 @@ proc clock_pin_name {clock} {
   return [get_full_name [lindex [get_property $clock sources] 0]]
 }
 
+# the worst path of one port and edge, with its clock, where a clock times it
+proc clocked_paths {scene side through port clock_property} {
+  set found {}
+  foreach path [find_timing_paths -scenes $scene -path_delay $side -$through $port \
+    -group_path_count 1 -endpoint_path_count 1] {
+    set clock [get_property $path $clock_property]
+    if {$clock ne "NULL" && $clock ne ""} {
+      lappend found $path $clock
+    }
+  }
+  return $found
+}
+
 proc check_figures {scene} {
   set found [dict create]
   foreach port [all_inputs] {
@@ -56,13 +69,7 @@ proc check_figures {scene} {
     set name [get_full_name $port]
     foreach edge {rise fall} {
       foreach {check side} {setup max hold min} {
-        set paths [find_timing_paths -scenes $scene -path_delay $side -${edge}_from $port \
-          -group_path_count 1 -endpoint_path_count 1]
-        foreach path $paths {
-          set clock [get_property $path endpoint_clock]
-          if {$clock eq "NULL" || $clock eq ""} {
-            continue
-          }
+        foreach {path clock} [clocked_paths $scene $side ${edge}_from $port endpoint_clock] {
           set start [get_property [lindex [get_property $path points] 0] arrival]
           set slack [get_property $path slack]
           set figure [expr {$check eq "setup" ? -$slack - $start : $start - $slack}]
@@ -86,13 +93,7 @@ proc output_arrivals {scene} {
     set name [get_full_name $port]
     foreach edge {rise fall} {
       foreach side {max min} {
-        set paths [find_timing_paths -scenes $scene -path_delay $side -${edge}_to $port \
-          -group_path_count 1 -endpoint_path_count 1]
-        foreach path $paths {
-          set clock [get_property $path startpoint_clock]
-          if {$clock eq "NULL" || $clock eq ""} {
-            continue
-          }
+        foreach {path clock} [clocked_paths $scene $side ${edge}_to $port startpoint_clock] {
           set time [get_property [lindex [get_property $path points] end] arrival]
           set key [list $name [clock_pin_name $clock] $side $edge]
           if {![dict exists $found $key] || ($side eq "max" ? $time > [dict get $found $key] : $time < [dict get $found $key])} {
@@ -182,8 +183,51 @@ proc rewrite {path early} {
   return [list [join $out \n] $checks $delays]
 }
 
+# timing groups in a fixed order
+# write_timing_model lists a pin's arcs from several clocks in an order that
+# changes from one session to the next, so each run of timing groups is sorted
+# by related pin and type, and a rebuild of the views compares equal.
+proc sorted_groups {text} {
+  set out {}
+  set run {}
+  set group {}
+  set close ""
+  foreach line [split $text \n] {
+    if {$close ne ""} {
+      lappend group $line
+      if {$line eq $close} {
+        set body [join $group \n]
+        regexp {related_pin\s*:\s*"([^"]*)"} $body -> related
+        regexp {timing_type\s*:\s*(\w+)} $body -> type
+        lappend run [list "$related $type" $body]
+        set group {}
+        set close ""
+      }
+      continue
+    }
+    if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      set related ""
+      set type ""
+      set group [list $line]
+      set close "$indent\}"
+      continue
+    }
+    foreach entry [lsort -index 0 [lsort -index 1 $run]] {
+      lappend out [lindex $entry 1]
+    }
+    set run {}
+    lappend out $line
+  }
+  if {$close ne "" || [llength $run] > 0} {
+    error "handoff views: a timing group is not closed"
+  }
+  return [join $out \n]
+}
+
 lassign [rewrite $late_file 0] late checks
 lassign [rewrite $late_file 1] early - delays
+set late [sorted_groups $late]
+set early [sorted_groups $early]
 regsub {library \(xtc_top_\w+\)} $early "library (xtc_top_${corner}_early)" early
 foreach {path text} [list $late_file $late $early_file $early] {
   set file [open $path w]
