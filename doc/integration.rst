@@ -14,8 +14,8 @@ setup and hold. top-17 is built from synthesis on lane-17's views and GDS,
 and top-18 is top-17's routed database with a second repair round on the
 parasitics of the rerouted nets. Both are signed off. lane-17 ends SIGNOFF
 PASS with 29 checks passed and top-18 ends SIGNOFF PASS with 31 checks
-passed, both on commit 592b1b1 with the committed views compared with their
-rebuild. The open items are listed at the end.
+passed (commits 592b1b1 and 144eab2), with the committed views compared
+with their rebuild. The open items are listed at the end.
 
 Hand-off
 ========

@@ -62,8 +62,8 @@ Figures
 
 Sign-off figures come from ``signoff run`` on the release pair; the
 project's own checks ran on its sign-off outputs (commit 0ef0e04 for the
-hand-off, 9f99fc7 for the checks, 592b1b1 for the sign-off runs that
-compare the committed views with their rebuild). Power of the block rests on the SRAM's
+hand-off, 9f99fc7 for the checks, 592b1b1 (lane) and 144eab2 (top) for
+the sign-off runs that compare the committed views with their rebuild). Power of the block rests on the SRAM's
 typical-only view and is an estimate.
 
 .. list-table::
@@ -106,16 +106,25 @@ the top's views within 5 ps of flat timing at every port (HANDOFF PASS).
 Release runs
 ============
 
-``signoff run --release`` on commit 592b1b1, the lane first so that the
-top's levels check reads the lane's release report:
+``signoff run --release``, the lane first so that the top's levels check
+reads the lane's release report; xtc_lane on commit 592b1b1 and xtc_top on
+commit 144eab2 (its views in a fixed arc order, see below; the top's run on
+592b1b1 passed too):
 
 ::
 
    xtc_lane  SIGNOFF PASS xtc_lane: 29 passed; not applicable: frozen, macros, antenna, levels, faults
    xtc_top   SIGNOFF PASS xtc_top: 31 passed; not applicable: frozen, antenna, faults
 
-Neither run left an item open. The pending list holds one row, the model
-test of DR6 at step 4, which neither run reported.
+Neither run left an item open. The pending list holds the project's own
+rows (the model test of DR6 at step 4 and the top's port registers), which
+neither run reads.
+
+A second ``make handoff`` wrote the top's views with a pin's arcs from
+several clocks (scan_en's) in another order, which the rebuilt comparison
+failed on 6 of 9 entries. The generator now sorts each pin's timing groups;
+sorted, the two builds' views are equal, and the committed views are the
+sorted build.
 
 Open items
 ==========

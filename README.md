@@ -13,11 +13,11 @@ decoder.
 
 <img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-Both levels are **signed off**: on commit 592b1b1, with the committed
-hand-off views compared with their rebuild, lane-17 ends SIGNOFF PASS (29
-checks, func and shift), with setup +2.6 ps and hold +3.8 ps at SS, and
-top-18 ends SIGNOFF PASS (31 checks, levels among them), with setup +17.9 ps
-at SS and hold +7.6 ps at FF. Every miss is listed in
+Both levels are **signed off**, with the committed hand-off views compared
+with their rebuild: lane-17 ends SIGNOFF PASS (29 checks, func and shift,
+commit 592b1b1), with setup +2.6 ps and hold +3.8 ps at SS, and top-18 ends
+SIGNOFF PASS (31 checks, levels among them, commit 144eab2), with setup
++17.9 ps at SS and hold +7.6 ps at FF. Every miss is listed in
 `signoff/pending` or under Open below.
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
@@ -25,7 +25,9 @@ at SS and hold +7.6 ps at FF. Every miss is listed in
 ## Release
 
 Version 1.0: the release pair is lane-17 with top-18. `signoff run
---release` ends SIGNOFF PASS at both levels (commit 592b1b1); the release
+--release` ends SIGNOFF PASS at both levels (xtc_lane on commit 592b1b1,
+xtc_top on 144eab2, whose views differ from 592b1b1's in the order of their
+arcs only); the release
 notes (`doc/release-1.0.rst`) list the contents, figures, open items and
 the checksums of the hand-off's GDS, netlists and SPEF.
 
@@ -51,7 +53,7 @@ estimates rest on placed netlists or on the SRAM's typical-only view.
 | lane static IR drop | 0.5% | 0.29% at full load (13.62 mW) | lane-17 sign-off | met |
 | lane power, traffic window at SS | | 13.62 mW (0.45 mW leakage) | lane-17 sign-off | |
 | lane die area | at most 6,500 um2 | 6,366 um2 | lane-17 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks with rebuilt and levels, figures recorded | top-18 sign-off, commit 592b1b1 (30 checks on 9f99fc7) | met |
+| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks with rebuilt and levels, figures recorded | top-18 sign-off, commit 144eab2 (30 checks on 9f99fc7) | met |
 | top setup, hold | slack at least 0 | +17.9 ps (SS), +7.6 ps | top-18 sign-off | met |
 | top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass (clock slew 45.7 ps); top-17 had one pin at 326.6 ps | top-18 sign-off | met |
 | top equivalence and RTL comparison | every register and macro pin | pass | top-18 sign-off | met |
