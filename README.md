@@ -155,7 +155,7 @@ Open (each with its row in `signoff/pending` where the command judges it):
   legalization after the tree ends 0.6 um of HPWL apart, so the routed
   lane and its ECO are not lane-17's.
 
-CI (`.ci/run` on a clean clone of commit 8ad2622 with an empty HOME) passed 8 of 8 in about 23 minutes; the later commits change the release notes, the README and the pending list only.
+CI (`.ci/run` on a clean clone of commit 6b7e0e3 with an empty HOME) passed 8 of 8 in about 22 minutes; the later commits change the README and notes only.
 
 ## RTL freeze
 
@@ -178,8 +178,8 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` on a clean clone of commit 8ad2622 with an
-empty HOME: 8 passed, 0 failed (about 23 minutes).
+`N passed, M failed`. `.ci/run` on a clean clone of commit 6b7e0e3 with an
+empty HOME: 8 passed, 0 failed (about 22 minutes).
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
 for a second build of a level beside the first, at the thread counts of the
