@@ -139,6 +139,65 @@ Open items
 - The model test of DR6 at step 4 is a listed miss (``signoff/pending``).
 - The other open items of the README's Status section.
 
+``make signoff`` from a clean checkout
+======================================
+
+``make signoff`` ran once on a clean clone of commit 9f99fc7, whose flow,
+constraints, RTL and sign-off scripts equal this release's, in 5 hours 23
+minutes. It ended 9 passed, 1 failed: both levels SIGNOFF PASS (the clone's
+configurations had no ``[[rebuilt]]`` entries yet), scan shift, four-state
+reset, idle power and both floorplan checks passed, and ``flat_checks``
+failed on the port registers only, the listed miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this table (lane-17, top-18)
+     - clean checkout
+   * - lane setup, hold (SS)
+     - +2.6 ps, +3.8 ps
+     - +1.7 ps, +4.6 ps
+   * - lane power, IR drop
+     - 13.62 mW, 0.29%
+     - 13.62 mW, 0.29%
+   * - top setup (SS), hold (FF)
+     - +17.9 ps, +7.6 ps
+     - +19.1 ps, +8.1 ps
+   * - top cells, clock skew, clock slew
+     - 7,258, 52 ps, 45.7 ps
+     - 7,221, 42 ps, 47.3 ps
+   * - flat func setup, hold
+     - +16.6 ps, +0.3 ps
+     - +14.9 ps, +0.8 ps
+   * - flat shift setup, hold
+     - +206.3 ps, +10.2 ps
+     - +205.4 ps, +9.8 ps
+   * - core_clk insertion, skew
+     - 469.2 ps, 52.7 ps
+     - 467.7 ps, 45.3 ps
+   * - port registers (limit 30 ps)
+     - 32.2 ps
+     - 33.9 ps
+   * - capture insertion, spread, data
+     - 140.5, 2.4, +27.5 ps
+     - 140.4, 2.4, +28.3 ps
+   * - idle power
+     - 14.38%
+     - 14.36%
+   * - SLVT share lane, top, block
+     - 9.5, 12.5, 9.7%
+     - 9.4, 12.5, 9.6%
+
+The figures differ because the flow does not repeat bit for bit: the
+clock tree stage of the lane, with the same inputs and the same 8 threads,
+ended its legalization 0.6 um of HPWL from lane-16's (103,232.6 against
+103,233.2 um), so the lane's route, its ECO and the top built on it are
+other layouts of the same design. Every difference stays on the same side
+of its limit, and sign-off's record check passed at both levels (the main
+figures within 2% of ``runs/signoff.csv``). The release ships lane-17 with
+top-18, whose figures the table above gives.
+
 Checksums
 =========
 

@@ -149,11 +149,14 @@ Open (each with its row in `signoff/pending` where the command judges it):
   lane's never joins; the allowed lane skew is 4 cycles;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
   makes steps below 6 unstable, and the reset step is 7;
-- `make signoff` from a clean checkout is running for release 1.0; its
-  result is not yet compared with this table. Its lane differs from lane-17
-  from clock tree synthesis on: with the same inputs and 8 threads, the
-  legalization after the tree ends 0.6 um of HPWL apart, so the routed
-  lane and its ECO are not lane-17's.
+- `make signoff` from a clean checkout (a clone of 9f99fc7, whose flow
+  equals this release's) ended 9 passed, 1 failed in 5 h 23 min: both
+  levels SIGNOFF PASS, every own check passed but the port registers
+  (33.9 ps there). Its layouts are not lane-17's and top-18's, since the
+  lane's clock tree stage does not repeat bit for bit (0.6 um of HPWL
+  apart with the same inputs and threads), so its figures differ a little,
+  each on the same side of its limit (table in `doc/release-1.0.rst`); the
+  release ships lane-17 with top-18;
 
 CI (`.ci/run` on a clean clone of commit 6b7e0e3 with an empty HOME) passed 8 of 8 in about 22 minutes; the later commits change the README and notes only.
 
