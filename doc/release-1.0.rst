@@ -196,7 +196,9 @@ ended its legalization 0.6 um of HPWL from lane-16's (103,232.6 against
 other layouts of the same design. Every difference stays on the same side
 of its limit, and sign-off's record check passed at both levels (the main
 figures within 2% of ``runs/signoff.csv``). The release ships lane-17 with
-top-18, whose figures the table above gives.
+top-18, whose figures the table above gives. ``make handoff`` on a clean
+clone of commit a5d157d, reading that run's outputs, built all 32 files and
+ended HANDOFF PASS (842 s).
 
 Checksums
 =========

@@ -156,7 +156,8 @@ Open (each with its row in `signoff/pending` where the command judges it):
   lane's clock tree stage does not repeat bit for bit (0.6 um of HPWL
   apart with the same inputs and threads), so its figures differ a little,
   each on the same side of its limit (table in `doc/release-1.0.rst`); the
-  release ships lane-17 with top-18;
+  release ships lane-17 with top-18; `make handoff` on a clean clone of
+  a5d157d, on that run's outputs, ended HANDOFF PASS;
 
 CI (`.ci/run` on a clean clone of commit 6b7e0e3 with an empty HOME) passed 8 of 8 in about 22 minutes; the later commits change the README and notes only.
 
