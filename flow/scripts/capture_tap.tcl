@@ -31,7 +31,7 @@ foreach port [$block getBTerms] {
 if {[llength $capture] == 0} {
   error "capture tap: no flop behind $::env(CAPTURE_INPUTS)"
 }
-set capture [lsort -unique $capture]
+set capture [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $capture]
 
 set sum_x 0
 set sum_y 0
@@ -64,7 +64,7 @@ puts "capture tap: [llength $capture] flops on $::env(CAPTURE_BUFFER) from [$clo
 
 # tree buffers left without loads
 set removed 0
-set nets [lsort -unique $old_nets]
+set nets [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $old_nets]
 while {[llength $nets] > 0} {
   set next {}
   foreach net $nets {
@@ -81,7 +81,7 @@ while {[llength $nets] > 0} {
     lappend next $input_net
     incr removed
   }
-  set nets [lsort -unique $next]
+  set nets [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $next]
 }
 puts "capture tap: $removed tree buffers without loads removed"
 

@@ -126,7 +126,7 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW]} {
       }
     }
     set moved 0
-    foreach register [lsort -unique $port_registers] {
+    foreach register [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $port_registers] {
       set name [$register getName]
       if {![dict exists $arrival $name] || abs([dict get $arrival $name] - $mean) <= $::env(ECO_PORT_SKEW)} {
         continue
@@ -224,7 +224,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set nets [lsort -unique [concat $nets $::eco_nets]]
+set nets [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [concat $nets $::eco_nets]]
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -405,7 +405,7 @@ if {[env_var_exists_and_non_empty ECO_CAPTURE_CELLS]} {
         }
       }
     }
-    set nets [lsort -unique $next]
+    set nets [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $next]
   }
 
   # then the capture tap's delay cells slower

@@ -83,7 +83,8 @@ case $stage in
     ;;
   final)
     previous=eco
-    inputs="$flow/$level/route.mk $flow/scripts/bump_sources.tcl $(variable PRE_FINAL_REPORT_TCL)"
+    inputs="$flow/$level/route.mk $flow/scripts/bump_sources.tcl $(variable PRE_FINAL_REPORT_TCL)
+            $flow/scripts/gds_dates.py"
     ;;
   abstract)
     previous=place
@@ -192,6 +193,7 @@ case $stage in
     ;;
   final)
     orfs do-finish do-gds
+    python3 "$flow/scripts/gds_dates.py" "$results/6_final.gds"
     if [ -n "$(variable BUMP_SOURCES_FILE)" ]; then
       orfs run RUN_SCRIPT="$flow/scripts/bump_sources.tcl" RUN_LOG_NAME_STEM=6_9_bumps
     fi
