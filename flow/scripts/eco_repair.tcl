@@ -241,6 +241,28 @@ puts "eco repair: $changed new, resized or moved cells, $removed removed, [lleng
 
 global_route -end_incremental
 
+# clock trunk rules off for the route
+# The router makes a trunk net's pin vias (CTS_NDR_0) with the default rule,
+# but reads them back from the database under the rule's double spacing, so
+# it marks them and reroutes untouched trunks and their neighbours. Every
+# untouched net loses its rule for the route, and its wire is saved, because
+# the router writes the wire back without the taper flags.
+set eco_names [lmap net $nets {$net getName}]
+set trunk_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getName] in $eco_names} {
+    continue
+  }
+  set copy NULL
+  if {[$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+  }
+  dict set trunk_rules [$net getName] [list $net $rule $copy]
+  $net setNonDefaultRule NULL
+}
+
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch (lane-17: a decoder flop's SI pin, with and
 # without resized cells nearby). That net loses its wires too, gets a guide
@@ -284,10 +306,32 @@ for {set attempt 0} {1} {incr attempt} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    lappend eco_names [$net getName]
+    if {[dict exists $trunk_rules [$net getName]]} {
+      lassign [dict get $trunk_rules [$net getName]] net rule copy
+      $net setNonDefaultRule $rule
+      if {$copy ne "NULL"} {
+        odb::dbWire_destroy $copy
+      }
+      dict unset trunk_rules [$net getName]
+    }
     puts "eco repair: $name has no access point, net [$net getName] routed again"
   }
   global_route -end_incremental
 }
+
+# trunk rules and wires back
+dict for {name entry} $trunk_rules {
+  lassign $entry net rule copy
+  $net setNonDefaultRule $rule
+  if {$copy ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+  }
+}
+puts "eco repair: [dict size $trunk_rules] clock trunk nets kept their wires"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
