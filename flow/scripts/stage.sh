@@ -91,7 +91,7 @@ case $stage in
     ;;
   views)
     previous=final
-    inputs="$flow/scripts/write_views.tcl $(variable FLOW_SDC_FILES)"
+    inputs="$flow/scripts/write_views.tcl $flow/scripts/view_arcs.tcl $(variable FLOW_SDC_FILES)"
     ;;
   images_routed)
     previous=final

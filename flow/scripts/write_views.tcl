@@ -1,4 +1,4 @@
-# timing view of one corner, and the abstract
+# timing views of one corner, and the abstract
 # Each corner is written in a session of its own: with several loaded, every
 # view gets the slow corner's clock-to-output. The constraints are read with
 # TIMING_VIEWS set, so the ports' driving cell stays out of the arcs.
@@ -17,11 +17,16 @@ foreach sdc $::env(FLOW_SDC_FILES) {
   source $sdc
 }
 if {$source eq "6_final"} {
-  read_spef $results/6_final.spef
+  set spef $results/6_final.spef
 } else {
+  # With the parasitics that estimate_parasitics keeps, write_timing_model's
+  # output tables ignored the SDC load and came out 20 ps high on live_out at
+  # SS, so the estimate is written to a SPEF file and read back.
+  set spef $results/${source}_views.spef
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -global_routing
+  estimate_parasitics -global_routing -spef_file $spef
 }
+read_spef $spef
 set_propagated_clock [all_clocks]
 
 # the top's tree supplies the source latency
@@ -35,11 +40,11 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 # it, so that the parent's repair and its sign-off hold the net at the top
 # to the figure the block was closed with (top-16 left lane 3's
 # stat_corrected net at 43.5 fF against the lane's 41).
-set limits {}
+set loads {}
 foreach port [all_outputs] {
   set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
   if {$load > 0} {
-    dict set limits [get_name $port] $load
+    dict set loads [get_name $port] $load
   }
 }
 set file [open $lib_file]
@@ -53,15 +58,15 @@ foreach line $lines {
   if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
     set pin $name
   } elseif {$pin ne "" && [regexp {^(\s*)direction\s*:\s*output\s*;} $line -> indent]} {
-    if {[dict exists $limits $pin]} {
-      lappend out [format "%smax_capacitance : %.4f;" $indent [dict get $limits $pin]]
+    if {[dict exists $loads $pin]} {
+      lappend out [format "%smax_capacitance : %.4f;" $indent [dict get $loads $pin]]
       incr added
     }
     set pin ""
   }
 }
-if {$added != [dict size $limits]} {
-  error "views: max_capacitance on $added output pins of [dict size $limits] with a load"
+if {$added != [dict size $loads]} {
+  error "views: max_capacitance on $added output pins of [dict size $loads] with a load"
 }
 set file [open $lib_file w]
 puts -nonewline $file [join $out \n]
@@ -88,3 +93,12 @@ if {$corner eq "slow"} {
   puts $file [format %.1f [expr {$sum / $count}]]
   close $file
 }
+
+# derate shares and the early view
+# This takes the derates off the session, so it comes after the clock mean.
+# write_timing_model has taken the parasitics off the port nets, and the
+# output tables are set to the arrivals with them, so they are read again.
+read_spef $spef
+source [file join [file dirname [info script]] view_arcs.tcl]
+set early_file $views/$::env(DESIGN_NAME)_${corner}_early.lib
+view_arcs::finish [get_scenes] $lib_file $early_file $loads
