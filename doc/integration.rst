@@ -42,11 +42,10 @@ three sessions at a time and ended HANDOFF PASS.
      - abstract, obstructions on M1 to M6 for the lane and M1 to M9 for the
        top
    * - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
-     - timing views at SS, TT and FF; the top's hold the latest
-       clock-to-output arcs and serve setup
-   * - xtc_top_slow_early.lib, xtc_top_typical_early.lib,
-       xtc_top_fast_early.lib
-     - the top's earliest clock-to-output arcs at SS, TT and FF, read as the
+     - timing views at SS, TT and FF with the latest clock-to-output arcs,
+       for setup
+   * - LEVEL_slow_early.lib, LEVEL_typical_early.lib, LEVEL_fast_early.lib
+     - the earliest clock-to-output arcs at SS, TT and FF, read as the
        parent's min library for hold
    * - LEVEL.func.sdc, LEVEL.shift.sdc
      - constraints of each mode
@@ -54,7 +53,8 @@ three sessions at a time and ended HANDOFF PASS.
      - scan chains with their order
    * - ``reports/``
      - capture skew per lane, idle power per lane, scan chain summary, the
-       comparison of the top's views with flat timing
+       comparisons of the top's views with flat timing and of the lane's
+       views with the lane's own timing
 
 The SDC files are the level's constraints resolved on its layout at SS. The
 budgets that count from a clock's mean arrival name the register nearest
@@ -66,7 +66,11 @@ netlists and SPEF. The SRAMs are timed by their typical view with its 10%
 derate, the ports have no driving cell, and the clocks have zero source
 latency. The lane's views in the hand-off are the flow's own
 (``flow/scripts/write_views.tcl``), which the top's flow and sign-off read.
-They follow an older convention, given under Open items.
+They are written in the same way, one corner to a session, from the routed
+lane and the flow's extracted parasitics, and the code that adds the derates
+and writes the early file is shared by both levels
+(``flow/scripts/view_arcs.tcl``). The release pair's lane views are older,
+as given under Open items.
 
 Each output pin of the lane's Liberty views carries a max_capacitance equal
 to the load that the lane's SDC gives that output (10 to 70 fF), so the
@@ -198,7 +202,12 @@ earliest and is read as the parent's min library (``read_liberty -min``, or
 ``-liberty_min`` of its scene). Each check arc is given the share of the
 derates that the timer measures on its worst flat path, and the early file's
 delay tables are moved by the earliest arrival less the latest at the port's
-SDC load.
+SDC load. In the lane's views both files' delay tables are instead set to
+the measured latest and earliest arrival at each output's SDC load.
+write_timing_model takes the parasitics off the port nets and leaves out the
+delay of the wire between an output's driver and its pin, which is under
+0.5 ps at the top's loads of 2 and 5 fF but reached 11 ps on the lane's
+live_out pins at 70 fF (global route, SS).
 
 The compare reads the views as a parent does and sets them pin by pin
 against flat timing at SS and FF, with a limit of 5 ps. On lane-17 with
@@ -256,6 +265,17 @@ No view figure is more than 0.5 ps on the optimistic side. The views are
 written from the same flat analysis that the compare times, so the compare
 checks the writing of the model and a parent's reading of it, not the
 analysis itself against an independent timer.
+
+The lane's views are compared in the same way with the lane's own timing
+(``scripts/handoff_lane_compare.tcl``, report
+``reports/handoff_lane_compare.rpt``). It times the lane's netlist with
+sign-off's parasitics and the lane's constraints in func mode, without the
+driving cell and with zero source latency, while the views come from the
+flow's parasitics. It covers the front-end pins against fwd_clk, the core_clk
+inputs and outputs, and scan_out for hold, since scan_en, scan_mode and
+scan_in are held at 0 in func. A port outside these groups that still has a
+timed path fails it. The limit is again 5 ps, and ``make handoff`` fails
+when either compare fails.
 
 Clocks and modes
 ================
@@ -495,23 +515,28 @@ Open items
    * - item
      - state (lane-17, top-18)
    * - the lane's own views
-     - ``flow/scripts/write_views.tcl`` writes the lane's views, which the
-       top's flow and sign-off read, without the derates in the check arcs
-       and with one clock-to-output arc from the latest path. The top's own
-       sign-off is therefore optimistic on the lane-boundary checks. On
+     - lane-17's views, which the top's flow and sign-off read, were written
+       without the derates in the check arcs and with one clock-to-output
+       arc from the latest path. The top's own sign-off of top-18 is
+       therefore optimistic on the lane-boundary checks. On
        fe_data0[27] at SS the lane's setup arc leaves 15.4 ps more slack
        than flat timing, about 10.6 ps from the derates inside the lane and
        4.8 ps from the ideal edge at the lane's clock pin. Flat timing of
        the top with its four lanes covers these paths and passes: func setup
        +16.6 ps and hold +0.3 ps (an estimate, on a lane's write data into
-       SRAM 2), shift setup +206.3 ps and hold +10.2 ps.
-   * - scan_en hold arcs of the top's views
-     - five hold arcs from scan_en (against fwd_clk0 to fwd_clk3 and pclk)
-       have no timed path and keep the value the model wrote, without its
-       derate share
+       SRAM 2), shift setup +206.3 ps and hold +10.2 ps. The lane's views
+       are now written with the top's convention and compared with the
+       lane's own timing, but no release pair has been built on them. The
+       top's flow and sign-off read only the late files, since both take
+       one Liberty file per corner for a macro.
+   * - scan_en hold arcs of the views
+     - five hold arcs from scan_en in the top's views (against fwd_clk0 to
+       fwd_clk3 and pclk) and one in the lane's (against fwd_clk) have no
+       timed path and keep the value the model wrote, without its derate
+       share
    * - typical views
-     - xtc_top_typical.lib and xtc_top_typical_early.lib are written but
-       not compared with flat timing
+     - the typical views and their early files are written for both levels
+       but not compared
    * - a parent with ideal clocks
      - the views carry the top's clock insertion as clock tree path arcs
        (450.6 ps for the rising edge of core_clk at SS), and a timer with
