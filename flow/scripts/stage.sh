@@ -210,10 +210,11 @@ case $stage in
     slow_libs=$(variable SLOW_LIB_FILES)
     typical_libs=$(variable TC_NLDM_LIB_FILES)
     fast_libs=$(variable FAST_LIB_FILES)
+    platform_dir=$(variable PLATFORM_DIR)
     for corner in slow typical fast; do
       libs_name=${corner}_libs
       VIEW_CORNER=$corner VIEW_LIBS="${!libs_name}" TIMING_VIEWS=1 VIEW_DIR="$work/views" \
-        FLOW_SDC_FILES="$(variable FLOW_SDC_FILES)" RESULTS_DIR="$results" DESIGN_NAME="$level" \
+        FLOW_SDC_FILES="$(variable FLOW_SDC_FILES)" RESULTS_DIR="$results" DESIGN_NAME="$level" PLATFORM_DIR="$platform_dir" \
         openroad -exit -no_init -no_splash -threads "$num_cores" "$flow/scripts/write_views.tcl" \
         >"$work/logs/asap7/$level/base/7_views_$corner.log" 2>&1
     done
