@@ -102,7 +102,8 @@ for level in xtc_lane xtc_top; do
   cp "$(results $level)/6_final.gds" "$out/$level/$level.gds"
   cp "$signoff/$level/layout/final.v" "$out/$level/$level.v"
   for corner in SS TT FF; do
-    cp "$signoff/$level/parasitics/$corner.spef" "$out/$level/$level.$corner.spef"
+    # the extraction's date is left out, so that two builds hand off equal files
+    sed 's/^\*DATE .*/*DATE ""/' "$signoff/$level/parasitics/$corner.spef" >"$out/$level/$level.$corner.spef"
   done
 done
 cp "$lane_views/xtc_lane.lef" "$lane_views"/xtc_lane_{slow,typical,fast}.lib \

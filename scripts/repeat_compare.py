@@ -141,8 +141,11 @@ def main():
                     example = differing[0]
                     counts.append(f"(first: {sections[0][key].get(example, '-')} | {sections[1][key].get(example, '-')})")
             detail = ", ".join(counts)
+            if file_digest(defs[0]) == file_digest(defs[1]):
+                print(f"same     {name} (database bytes differ, DEF identical)")
+                continue
             if all(f" 0/" in part for part in counts if "/" in part):
-                print(f"same     {name} (bytes differ, DEF equal)")
+                print(f"same     {name} (database and DEF bytes differ, DEF sections equal)")
                 continue
         print(f"DIFFER   {name} {detail}")
         if first_difference is None:
