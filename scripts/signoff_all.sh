@@ -34,9 +34,9 @@ signoff_level() {
 item layout_lane make lane-views
 item layout_top make top-final
 
-# the sign-off command
-item signoff_xtc_lane signoff_level xtc_lane
-item signoff_xtc_top signoff_level xtc_top
+# sign-off's netlists and parasitics, which the own checks and the hand-off read
+item parasitics_xtc_lane signoff run signoff/xtc_lane.toml --only parasitics -j "$threads"
+item parasitics_xtc_top signoff run signoff/xtc_top.toml --only parasitics -j "$threads"
 
 # own checks
 item scan_shift make scan-shift
@@ -45,6 +45,13 @@ item flat_checks make flat-checks
 item idle_power make idle-power
 item floorplan_lane make check-floorplan
 item floorplan_top make check-floorplan-top
+
+# the hand-off, whose views the sign-off command compares with the committed ones
+item handoff make handoff
+
+# the sign-off command, the lane first, since the top's levels check reads its report
+item signoff_xtc_lane signoff_level xtc_lane
+item signoff_xtc_top signoff_level xtc_top
 
 for result in "${results[@]}"; do
   echo "$result"
