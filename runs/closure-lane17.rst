@@ -42,7 +42,10 @@ buffer and the cell that drives it in every flavour, and the hold buffer
 taken out with its driver in every flavour. The score is port_hold.tcl's,
 the smaller of setup slack and hold slack above 5 ps; a removal is judged
 from the buffer's own delays less 1 ps of wire on each side and is taken
-only if it gains 2 ps. Only the nets of removed buffers are routed again.
+only if it gains 2 ps. Only the nets of removed buffers lose their wires.
+(Corrected for release 1.1: the router then rerouted untouched nets too, all
+64 iterations ran and 353 markers stood on clock nets that no change touched;
+the cause and the fix are in ``repeat-1.1.rst``.)
 
 ::
 

@@ -378,9 +378,49 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 0
      - die 54,646 um2, 7,258 cells; SIGNOFF PASS, 30 checks (commit 9f99fc7), 31 with rebuilt (commit 592b1b1)
+   * - lane-18
+     - synthesis to GDS, flow of commit 304a69f (capture tap sorted by name, ECO route keeping untouched nets), views of c3f26e4 with derated check arcs, 8 threads (route 11)
+     - xtc_lane
+     - sign-off, full
+     - -0.3 (SS)
+     - -0.3
+     - +4.8 (FF), +4.9 (SS)
+     - 0
+     - 0
+     - die 6,366 um2, 28,672 cells, 13.63 mW; drop 0.29%; SIGNOFF FAIL on slack and rebuilt (listed)
+   * - lane-18, repeat
+     - lane-18's commit in a second flow folder, at a lower priority beside it
+     - xtc_lane
+     - GDS
+     - equal
+     - equal
+     - equal
+     - equal
+     - not run
+     - every stage output equal to lane-18's (6_1_merged.gds in its dates only)
+   * - top-19
+     - synthesis to GDS on lane-18's views and GDS, flow of commit c3f26e4, 10 threads
+     - xtc_top
+     - sign-off, full
+     - +12.4 (SS)
+     - 0
+     - +0.8 (FF, shift)
+     - 0
+     - 0
+     - die 54,646 um2, 7,552 cells, 106.39 mW; drop 1.48%; SIGNOFF FAIL on electrical (1 net), rebuilt, levels and record; flat func +8.6/+2.4 ps
+   * - top-19, repeat
+     - top-19's commit in a second flow folder, on lane-18's views
+     - xtc_top
+     - GDS
+     - equal
+     - equal
+     - equal
+     - equal
+     - not run
+     - every stage output equal to top-19's (6_1_merged.gds in its dates only)
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) and ``closure-lane17.rst`` (lane-17, top-17, top-18). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) ``closure-lane17.rst`` (lane-17, top-17, top-18), ``repeat-1.1.rst`` (the repeat of lane-18 and top-19) and ``closure-views.rst`` (lane-18, top-19). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

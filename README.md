@@ -13,12 +13,22 @@ decoder.
 
 <img src="runs/xtc_top_routed.png" width="600" alt="xtc_top routed">
 
-Both levels are **signed off**, with the committed hand-off views compared
+Release 1.0 is **signed off**, with the committed hand-off views compared
 with their rebuild: lane-17 ends SIGNOFF PASS (29 checks, func and shift,
 commit 592b1b1), with setup +2.6 ps and hold +3.8 ps at SS, and top-18 ends
 SIGNOFF PASS (31 checks, levels among them, commit 144eab2), with setup
 +17.9 ps at SS and hold +7.6 ps at FF. Every miss is listed in
 `signoff/pending` or under Open below.
+
+Release 1.1 is under way and **not signed off**. The flow now repeats
+exactly: two builds of each level from one commit compare equal at every
+stage (`runs/repeat-1.1.rst`). The repair ECO's route keeps the wires of
+the nets that its markers do not reach, and the lane's views carry the
+derates in their check arcs and an early file a corner, so the top's own
+sign-off times the lane boundary as flat timing does
+(`runs/closure-views.rst`). Its first pair, lane-18 with top-19, misses
+lane setup by 0.3 ps at SS and has four misses at the top, each in
+`signoff/pending`.
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
 
@@ -29,11 +39,38 @@ Version 1.0: the release pair is lane-17 with top-18. `signoff run
 xtc_top on 144eab2, whose views differ from 592b1b1's in the order of their
 arcs only); the release
 notes (`doc/release-1.0.rst`) list the contents, figures, open items and
-the checksums of the hand-off's GDS, netlists and SPEF.
+the checksums of the hand-off's GDS, netlists and SPEF. Commit 35d1970,
+the last of release 1.0, still builds it (its clean `make signoff` is in
+the notes); `views/` and `runs/signoff.csv` still hold its views and
+figures.
+
+Version 1.1 has no release pair yet. lane-18 (flow of commit 304a69f, views
+of c3f26e4) and top-19 (flow of c3f26e4) are its first build:
+
+| figure | limit | lane-18 with top-19 | state |
+|---|---|---|---|
+| lane sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; slack and rebuilt failed, run before their pending rows) | open |
+| lane setup, hold | slack at least 0 | -0.3 ps (SS, agg_delayed[69] into u_lms.delayed_c73[69]); hold +4.8 ps (FF) | open |
+| lane power, IR drop | 0.5% | 13.63 mW, 0.29% | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; electrical, rebuilt, levels and record failed) | open |
+| top setup, hold (own, on the derated lane views) | slack at least 0 | +12.4 ps (SS), +0.8 ps (FF, shift) | met |
+| top capacitance | the lane view's 34 fF | u_lane3/align_running 41.4 fF | open |
+| top power, IR drop | 2.5% | 106.39 mW as sign-off reads it (estimate, see Open), 1.48% | met |
+| flat timing, func and shift | slack at least 0 | func +8.6 ps, +2.4 ps; shift +206.7 ps, +2.6 ps | met |
+| core_clk insertion, skew | 595 ps, 100 ps | 469.3 ps, 114.8 ps (top registers 354.5 to 462.9 ps) | skew open |
+| lane core_clk pins | within 30 ps | 5.4 ps | met |
+| port registers | 30 ps | 42.5 ps (u_reset.u_core_sync.sync_rst_n) | open |
+| capture insertion, spread, data | 150, 25, 40 ps | 140.2, 2.7, +27.4 ps | met |
+| lane output loads | every net within | 1 of 516 over (align_running) | open |
+| SLVT share, utilization | 35%; 58%, 52% | 9.6, 12.0, 9.8%; 58.1%, 51.9% | met |
+| idle power | 15% | 14.42% | met |
+| scan shift, four-state reset | pass | lane 4 of 4, top 8 of 8; pass | met |
+| lane views against the lane's timing | within 5 ps | 0.0 ps, every arc at SS and FF | met |
+| repeat | equal outputs | both levels: every stage equal, GDS, netlist, SPEF and DEF | met |
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst` and the records it lists
+This table is release 1.0's. Figures name their run in `runs/runs.rst` and the records it lists
 (`runs/closure-lane17.rst` for lane-17, top-17 and top-18). lane-17 is
 lane-16's routed database (flow of commit 9a6ae07 up to routing) with the
 ECO of commit 5dd8122; top-17 is built from synthesis on lane-17's views and
@@ -107,7 +144,23 @@ Closed:
   integration notes (`doc/integration.rst`), constraints notes
   (`doc/constraints.rst`), a closure summary (`doc/closure.rst`), report
   excerpts (`runs/reports-1.0.rst`) and release notes
-  (`doc/release-1.0.rst`) on the release pair.
+  (`doc/release-1.0.rst`) on the release pair;
+- a flow that repeats: two builds of each level from one commit, in two
+  flow folders at the pinned thread counts, compare equal at every stage
+  (`scripts/repeat_compare.py`, `runs/repeat-1.1.rst`). The clock tree
+  stage had differed because a hook sorted database handles by their
+  memory address; the GDS's dates are zeroed and the hand-off's SPEF has no
+  extraction date;
+- the repair ECO's detailed route: the clock nets' non-default rules come
+  off the untouched nets for the route and their wires are kept, so the
+  lane's ECO route converged in 4 iterations (254 markers, then 0) in under
+  5 minutes, where release 1.0's clean build started at 775 and took 20 to
+  30 minutes a pass;
+- the lane's views with derated check arcs and early files, the lane's
+  views compared with the lane's own timing in `make handoff` (0.0 ps on
+  lane-18) and the top's own sign-off timing the lane boundary on them
+  (`runs/closure-views.rst`); `make signoff` writes the hand-off before the
+  sign-off verdicts, which compare the committed views with it.
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
@@ -116,21 +169,29 @@ Open (each with its row in `signoff/pending` where the command judges it):
   empties the FIFOs between its rounds, and the specification's FIFO depth
   table covers only an alignment from an empty FIFO;
 - port registers: the top's u_output.fec_data[1] is clocked 32.2 ps later
-  than the mean of the top's 38 port registers in top-18 (30 allowed).
-  Three attempts have missed it: the repair ECO's move of port registers to
-  another leaf under the same gate (39.6 ps in top-16), a lower threshold
-  for that move, and split clock leaves with their own feeders (32.1 ps in
-  top-17); it stands in `signoff/pending` as the project's own row
-  port_registers_top;
-- the lane's own views (`flow/scripts/write_views.tcl`, which the top's
-  flow and sign-off read) leave the derates out of their check arcs and
-  carry one clock-to-output arc a pin from the latest path, so the lane
-  boundary in the top's own sign-off is timed optimistically (about 15 ps
-  on fe_data0[27] at SS); flat timing of the top with its four lanes covers
-  those paths and passes. The top's views are corrected for this
-  (`scripts/handoff_views.tcl`) and are written from the same flat analysis
-  that their compare uses, so the compare checks the model and a parent's
-  reading of it, not a second timer;
+  than the mean of the top's 38 port registers in top-18 (30 allowed), and
+  top-19's u_reset.u_core_sync.sync_rst_n 42.5 ps. Three attempts have
+  missed it: the repair ECO's move of port registers to another leaf under
+  the same gate (39.6 ps in top-16), a lower threshold for that move, and
+  split clock leaves with their own feeders (32.1 ps in top-17); it stands
+  in `signoff/pending` as the project's own row port_registers_top;
+- release 1.1's first pair (lane-18 with top-19) is not signed off: lane
+  setup -0.3 ps at SS on one port path, where the port buffer's faster
+  flavour would leave 4.6 ps of hold at SS against the ECO's 9 ps margin;
+  at the top, core_clk skew 114.8 ps through the hierarchy (the top's own
+  registers 354.5 to 462.9 ps, not traced), the port registers above, one
+  lane output net (u_lane3/align_running) at 41.4 fF against 34, and the
+  record check's cell area (+2.4%). `views/` keeps release 1.0's views, so
+  both levels' rebuilt checks differ until a pair is signed off;
+- the ECO's route also reroutes untouched nets next to its markers (lane-18:
+  101 besides the 26 that the ECO changed); no router setting tried on the
+  kit's example design kept them, and the comment in
+  `flow/xtc_lane/route.mk` still says that only the changed nets are routed
+  again (an input of four stages, left as it is so that lane-18's stages
+  stay valid);
+- the top's flow and sign-off read the lanes' late views only, since each
+  takes one Liberty file a corner for a macro; the early files serve a
+  parent's min library;
 - block power: sign-off's 106.25 mW for top-18 counts each SRAM twice,
   5.87 mW from its Liberty view and the specification's 6.0 mW macro power
   (four lanes at 13.62 mW, 23.5 mW of SRAM views and 24.0 mW of macro
@@ -149,17 +210,14 @@ Open (each with its row in `signoff/pending` where the command judges it):
   lane's never joins; the allowed lane skew is 4 cycles;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
   makes steps below 6 unstable, and the reset step is 7;
-- `make signoff` from a clean checkout (a clone of 9f99fc7, whose flow
-  equals this release's) ended 9 passed, 1 failed in 5 h 23 min: both
-  levels SIGNOFF PASS, every own check passed but the port registers
-  (33.9 ps there). Its layouts are not lane-17's and top-18's, since the
-  lane's clock tree stage does not repeat bit for bit (0.6 um of HPWL
-  apart with the same inputs and threads), so its figures differ a little,
-  each on the same side of its limit (table in `doc/release-1.0.rst`); the
-  release ships lane-17 with top-18; `make handoff` on a clean clone of
-  a5d157d, on that run's outputs, ended HANDOFF PASS;
+- release 1.0's `make signoff` from a clean checkout (a clone of 9f99fc7)
+  ended 9 passed, 1 failed in 5 h 23 min, on other layouts than lane-17's
+  and top-18's, since that flow did not repeat (table in
+  `doc/release-1.0.rst`); a clean `make signoff` of release 1.1's flow has
+  not been run, and its two builds were made in this checkout's build
+  folders, not in clean clones;
 
-CI (`.ci/run` on a clean clone of commit 6b7e0e3 with an empty HOME) passed 8 of 8 in about 22 minutes; the later commits change the README and notes only.
+CI (`.ci/run` on a clean clone of commit 8a6dc16 with an empty HOME) passed 8 of 8 in about 22 minutes; the later commits change the README, records and pending rows only.
 
 ## RTL freeze
 
@@ -182,15 +240,16 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` on a clean clone of commit 6b7e0e3 with an
+`N passed, M failed`. `.ci/run` on a clean clone of commit 8a6dc16 with an
 empty HOME: 8 passed, 0 failed (about 22 minutes).
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
 for a second build of a level beside the first, at the thread counts of the
 recorded runs (the lane's routing on 11 threads, the rest of the lane on 8,
-the top on 10); `XTC_THREADS` overrides them for probes. The flow does not
-repeat bit for bit even so: two lane builds from the same inputs on 8
-threads placed the clock tree's cells 0.6 um of HPWL apart.
+the top on 10); `XTC_THREADS` overrides them for probes. Two builds of
+each level from one commit at these counts compare equal at every stage
+(`python3 scripts/repeat_compare.py build/flow OTHER_FLOW_DIR LEVEL`).
+The top's configuration reads the lane's views and GDS from `build/flow`.
 
 | command | what it does |
 |---|---|
@@ -203,7 +262,7 @@ threads placed the clock tree's cells 0.6 um of HPWL apart.
 | `make flat-checks` | flat timing, core_clk through the hierarchy, capture skew, SLVT share, utilization |
 | `make idle-power` | per-lane idle power against full load |
 | `make handoff` | GDS, LEF, Liberty per corner for both levels, netlists, SPEF per corner, SDC, checksums, the views against flat timing and the chain listing in `build/handoff` |
-| `make signoff` | every level from this checkout to GDS, `signoff run` on each and all the checks above |
+| `make signoff` | every level from this checkout to GDS, sign-off's netlists and parasitics, the checks above, the hand-off, then `signoff run` on each level |
 | `make ci` | everything that CI runs |
 
 ## Contents
