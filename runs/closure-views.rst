@@ -50,9 +50,13 @@ live_out at 70 fF). On lane-18's views:
 
 ``make handoff`` now compares the lane's views with the lane's own timing
 (sign-off's netlist and parasitics, the lane's SDC in func, no driving
-cell, zero source latency), pin by pin at SS and FF. On lane-18 every arc
-of the front-end, core_clk and scan_out pins is within 0.0 ps of it, with
-no timed pin left without an arc. The compare was seen to fail on a view
+cell, zero source latency), pin by pin at SS and FF. On lane-18 with
+top-19 it ended HANDOFF PASS (36 files, 847 s): every arc of the lane's
+front-end, core_clk and scan_out pins is within 0.0 ps of the lane's own
+timing, with no timed pin left without an arc, and the top's views are
+within 4.8 ps of flat timing (apb_wdata[4] setup at SS, as in release
+1.0). Sign-off's and the flow's extractions of the lane gave the same
+figures, so the 0.0 ps also holds the views' source against sign-off's. The compare was seen to fail on a view
 with one setup arc raised by 8 ps, one with a hold arc removed, and a
 port left out of its interfaces (probe copies, not committed). The top's
 flow and sign-off read the late files only, since both take one Liberty

@@ -138,8 +138,8 @@ writes each SPEF with an empty ``*DATE``.
      - d58c724fea0d2398...
      - d58c724fea0d2398...
    * - 6_final.v
-     - 9b59368df0235ae0...
-     - 9b59368df0235ae0...
+     - 7ae3b5510c0a4783...
+     - 7ae3b5510c0a4783...
    * - 6_final.odb as DEF
      - identical
      - identical
@@ -148,3 +148,26 @@ Stage times of the two builds (the repeat ran at a lower priority beside
 the first, so its times are longer): synthesis 107 s, floorplan 102 s,
 clock tree 251 and 261 s, global route 434 and 497 s, detailed route 4,422
 and 5,635 s, ECO 2,251 and 2,336 s, final 150 and 142 s.
+
+The hand-off
+============
+
+``make handoff`` on lane-18 with top-19 (HANDOFF PASS) gave these large
+files, as ``scripts/release_checksums.py build/handoff`` prints them. The
+GDS and netlists equal those of both flow builds. Sign-off extracts each
+level with one set of RC rules for every corner, so its SS, TT and FF
+SPEF files are equal; a second ``--only parasitics`` run of lane-18 wrote
+the same SPEF and netlist as the first, less the date.
+
+::
+
+   xtc_lane/xtc_lane.SS.spef      42979497  7e5ddf5b38646e05a0c7ee8f3f9f0bd23d16a56b60cf9f71e7e5aedd80c2264a
+   xtc_lane/xtc_lane.gds          38077092  d58c724fea0d239861742bae97cb676419248b1d4586a9cc3d64a3355e98af79
+   xtc_lane/xtc_lane.v             3265817  7ae3b5510c0a478308199f0a61f698f9cf4398b32bfda6e6da63708dac26a0cf
+   xtc_top/xtc_top.SS.spef        13915734  557fdab6d1abe79699548c8b0861fa6e088e796da7cd182afcd3a2be8a0813fb
+   xtc_top/xtc_top.gds            60863876  03d659a8af454a5585ec92bc18ffcd23a687e42fc68344ffd77885e940074e91
+   xtc_top/xtc_top.v               875645  e38b5322c89777c41ed12151f29f33e5c0175eef20fa9a753879eeefd5855d01
+
+Not done: the builds ran in this checkout's two flow folders, not in clean
+clones, and the repeat of the top read the first build's lane views. A
+clean ``make signoff`` of release 1.1's flow has not been run.
