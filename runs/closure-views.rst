@@ -135,5 +135,8 @@ Not done
 The lane's -0.3 ps setup at SS and the top's four misses above are open
 (``signoff/pending``), so no release pair of 1.1 exists. ``views/`` keeps
 release 1.0's views, which lane-18's and top-19's rebuild differs from.
-The lane's own sign-off was run before its pending rows were written and
-ended SIGNOFF FAIL on slack and rebuilt.
+The lane's sign-off on commit 041a642 ends SIGNOFF OPEN (27 passed, slack
+and rebuilt open). The top's on commit ed29f41 ends SIGNOFF FAIL (27
+passed, electrical, rebuilt and record open, levels failed, since the
+lane's run says OPEN); with the levels row added, a run of that check
+alone reads it open.

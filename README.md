@@ -49,10 +49,10 @@ of c3f26e4) and top-19 (flow of c3f26e4) are its first build:
 
 | figure | limit | lane-18 with top-19 | state |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; slack and rebuilt failed, run before their pending rows) | open |
+| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 passed; slack and rebuilt open under their rows, commit 041a642) | open |
 | lane setup, hold | slack at least 0 | -0.3 ps (SS, agg_delayed[69] into u_lms.delayed_c73[69]); hold +4.8 ps (FF) | open |
 | lane power, IR drop | 0.5% | 13.63 mW, 0.29% | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; electrical, rebuilt, levels and record failed) | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; electrical, rebuilt and record open under their rows, levels failed before its row, commit ed29f41); levels alone is open with it | open |
 | top setup, hold (own, on the derated lane views) | slack at least 0 | +12.4 ps (SS), +0.8 ps (FF, shift) | met |
 | top capacitance | the lane view's 34 fF | u_lane3/align_running 41.4 fF | open |
 | top power, IR drop | 2.5% | 106.39 mW as sign-off reads it (estimate, see Open), 1.48% | met |
