@@ -103,7 +103,13 @@ area, and three of the project's own checks fail on the pair:
   796 registers arrive from 354.5 to 462.9 ps (mean 417.7) and the lanes'
   from 430 to 469 ps. The top's register tree was aimed at 452.7 ps on
   placement parasitics (the tree stage's log: "register tree: mean arrival
-  347.8 to 450.1 ps against 452.7, 5 delay cells"). Not traced further;
+  347.8 to 450.1 ps against 452.7, 5 delay cells"). A session on top-19's
+  sign-off outputs (SS, func) lists the earliest registers: the delay
+  line's gated branches arrive first, lane 1's at 354.8 to 357.5 ps on its
+  eight leaves, lane 0's at 370 to 374 and lane 2's at 383 to 386, against
+  425 to 463 ps for the rest. Those branches behind the delay line's clock
+  gates are not delayed to the mean as the ungated register tree is, and
+  balancing them is the next fix;
 - port registers: u_reset.u_core_sync.sync_rst_n is clocked 42.5 ps from
   the mean of the top's port registers against 30 (32.2 ps in top-18);
 - record: cell area 921.2 um2 against the recorded 899.6.

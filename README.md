@@ -179,7 +179,8 @@ Open (each with its row in `signoff/pending` where the command judges it):
   setup -0.3 ps at SS on one port path, where the port buffer's faster
   flavour would leave 4.6 ps of hold at SS against the ECO's 9 ps margin;
   at the top, core_clk skew 114.8 ps through the hierarchy (the top's own
-  registers 354.5 to 462.9 ps, not traced), the port registers above, one
+  registers 354.5 to 462.9 ps, the earliest on the delay line's gated
+  branches, which the top's tree does not delay to the mean), the port registers above, one
   lane output net (u_lane3/align_running) at 41.4 fF against 34, and the
   record check's cell area (+2.4%). `views/` keeps release 1.0's views, so
   both levels' rebuilt checks differ until a pair is signed off;
@@ -217,7 +218,7 @@ Open (each with its row in `signoff/pending` where the command judges it):
   not been run, and its two builds were made in this checkout's build
   folders, not in clean clones;
 
-CI (`.ci/run` on a clean clone of commit 8a6dc16 with an empty HOME) passed 8 of 8 in about 22 minutes; the later commits change the README, records and pending rows only.
+CI (`.ci/run` on clean clones of commits 8a6dc16 and ed29f41 with an empty HOME) passed 8 of 8 each in about 22 minutes; the later commits change the README, records and pending rows only.
 
 ## RTL freeze
 
@@ -240,7 +241,7 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` on a clean clone of commit 8a6dc16 with an
+`N passed, M failed`. `.ci/run` on a clean clone of commit ed29f41 with an
 empty HOME: 8 passed, 0 failed (about 22 minutes).
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
