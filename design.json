@@ -90,7 +90,7 @@
       "+test=lane1_idle",
       "+test=apb",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb +verilator+rand+reset+2",
       "+test=reset_both",
       "+test=workload +seed=2"
     ]

@@ -15,10 +15,10 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 # a start that reaches the pins up to ALIGN_SKEW cycles after the first lane's makes the common start, and one
-# JOIN_SKEW - 2 to JOIN_SKEW cycles after it is left out and joins the next group. Other lateness is refused,
+# JOIN_SKEW - 1 to JOIN_SKEW cycles after it is left out and joins the next group. Other lateness is refused,
 # since its outcome depends on the clock phases or the lane never joins.
 ALIGN_SKEW = 6
-JOIN_SKEW = 10
+JOIN_SKEW = 9
 
 # taps per aggressor of the design, the default of xtc_lane
 TAPS = 2
@@ -83,7 +83,7 @@ def run_slots(words, lane_enable, late=(0, 0, 0, 0), align_margin=8):
                 behind = late[lane] - first
                 if behind <= ALIGN_SKEW:
                     run_start[lane] = n
-                elif behind < JOIN_SKEW - 2 or behind > JOIN_SKEW:
+                elif behind < JOIN_SKEW - 1 or behind > JOIN_SKEW:
                     raise ValueError(f"lane {lane} slot {n}: {behind} cycles late at the common start")
             grid = n % GROUP_CYCLES
             close = begins[n + 1:n + 1 + align_margin] & np.array([run_start[i] is None for i in range(LANES)])

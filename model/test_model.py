@@ -6,8 +6,8 @@ import pytest
 
 import gen_cases
 from channel import Traffic, coupling_matrix, pack
-from xtc_model import (COLUMNS, GROUP_CYCLES, LANES, LATENCY, Control, aggressor_lane, decode, encode,
-                       simulate, slice_level, unpack_words)
+from xtc_model import (COLUMNS, GROUP_CYCLES, LANES, LATENCY, LEVEL_BITS, Control, aggressor_lane, decode,
+                       encode, simulate, slice_level, unpack_words)
 
 FIRST = 64
 
@@ -252,6 +252,20 @@ def test_errors_case_outcomes(cases, results):
     assert not result.out_valid[case.run_stop[3]:, 3].any()
 
 
+def test_group_left_part_way_is_not_decoded(cases, results):
+    case, result = cases["errors"], results["errors"]
+    stray = case.run_stop[3]
+    origin = stray - (stray - FIRST) % GROUP_CYCLES
+    assert (3, origin) not in result.codeword_outcome
+    level = slice_level(result.y[origin:stray, 3])
+    received = np.zeros(stray - origin, dtype=np.int64)
+    for k in range(4):
+        received |= np.array(LEVEL_BITS)[level[:, k], 0] << (2 * k + 1)
+        received |= np.array(LEVEL_BITS)[level[:, k], 1] << (2 * k)
+    assert result.out_valid[origin:stray, 3].all()
+    assert (result.out_data[origin:stray, 3] == received).all()
+
+
 def test_idle_lane_freezes_its_taps(results):
     result = results["lane1_idle"]
     for lane in (0, 2, 3):
@@ -271,7 +285,7 @@ def test_late_lane_joins_next_group(cases, results):
     assert on_time[0] == [FIRST] * LANES
 
 
-@pytest.mark.parametrize("behind", [7, 11])
+@pytest.mark.parametrize("behind", [7, 10])
 def test_lateness_with_unsure_outcome_refused(cases, behind):
     with pytest.raises(ValueError):
         gen_cases.run_slots(cases["late"].words, 0xF, (0, 0, 0, behind))

@@ -223,6 +223,10 @@ def simulate(words, run_start, run_stop=None, control=CONTROL_RESET, initial_tap
             if group_cycle[n, lane] != GROUP_CYCLES - 1:
                 continue
             first = n - (GROUP_CYCLES - 1)
+
+            # a group that the lane left part way is passed on as received
+            if not running[first:n + 1, lane].all():
+                continue
             results = []
             for k in range(SLOTS):
                 codeword = bits[first:n + 1, lane, k, :].reshape(CODE_BITS)

@@ -30,16 +30,20 @@ module xtc_align (
   align_state_t state;
   logic [2:0]   count;
   logic [3:0]   holding_enabled;
-  logic [3:0]   running_enabled;
+  logic [3:0]   joining;
+  logic [1:0][3:0] go_delayed;
   logic         seek_start;
   logic         align_enable;
   logic         align_clk;
 
   assign holding_enabled = holding & lane_enable;
-  assign running_enabled = running & lane_enable;
+
+  // a lane given go counts as running until its running report arrives,
+  // three cycles later, so that a join does not look like every lane leaving
+  assign joining = go | go_delayed[0] | go_delayed[1];
 
   // common start needed
-  assign seek_start = state == IDLE || (state == RUN && running_enabled == 4'd0);
+  assign seek_start = state == IDLE || (state == RUN && ((running | joining) & lane_enable) == 4'd0);
 
   // in IDLE with no lane holding only count and group move, and both are
   // loaded again on the way to RUN
@@ -57,10 +61,12 @@ module xtc_align (
       state      <= IDLE;
       count      <= '0;
       go         <= '0;
+      go_delayed <= '0;
       align_miss <= '0;
       group      <= '0;
     end else begin
       go         <= '0;
+      go_delayed <= {go_delayed[0], go};
       align_miss <= '0;
       group      <= group + 6'd1;
 

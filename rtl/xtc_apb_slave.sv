@@ -45,6 +45,9 @@ module xtc_apb_slave #(
   logic [31:0] read_value;
   logic        access_enable;
   logic        access_clk;
+  logic        ready_q;
+  logic        slverr_q;
+  logic [31:0] rdata_q;
 
   synchronizer #(
     .WIDTH (2)
@@ -82,16 +85,18 @@ module xtc_apb_slave #(
   // tap snapshots arrive sign-extended to 16 bits
   assign read_value = request_address[6] ? {{16{snapshot[15]}}, snapshot} : {16'd0, snapshot};
 
-  // presetn drops request at once. A transfer the core side has already
-  // taken is acknowledged and released within about 14 ns, well before this
-  // side leaves a 20 ns reset, so no old acknowledge ends a new access.
+  // The synchronized presetn asserts at once, but these registers reset
+  // only at the next pclk edge, so it masks the response outputs meanwhile.
+  assign apb_ready  = ready_q & rst_n;
+  assign apb_slverr = slverr_q & rst_n;
+  assign apb_rdata  = rdata_q & {32{rst_n}};
+
   always_ff @(posedge access_clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      request    <= 1'b0;
-      apb_ready  <= 1'b0;
-      apb_slverr <= 1'b0;
-      apb_rdata  <= '0;
+      state     <= IDLE;
+      ready_q   <= 1'b0;
+      slverr_q  <= 1'b0;
+      rdata_q   <= '0;
     end else begin
       case (state)
         // the access phase of an access that began while presetn was still
@@ -100,13 +105,13 @@ module xtc_apb_slave #(
           if (apb_sel) begin
             state <= WAIT;
             if (refused) begin
-              state      <= RESPOND;
-              apb_ready  <= 1'b1;
-              apb_slverr <= 1'b1;
+              state    <= RESPOND;
+              ready_q  <= 1'b1;
+              slverr_q <= 1'b1;
             end else if (local_read) begin
-              state     <= RESPOND;
-              apb_ready <= 1'b1;
-              apb_rdata <= is_id ? ID : 32'd0;
+              state   <= RESPOND;
+              ready_q <= 1'b1;
+              rdata_q <= is_id ? ID : 32'd0;
             end
           end
         end
@@ -114,38 +119,50 @@ module xtc_apb_slave #(
         // a new request waits for the previous acknowledge to fall
         WAIT: begin
           if (error_seen) begin
-            state      <= RESPOND;
-            apb_ready  <= 1'b1;
-            apb_slverr <= 1'b1;
+            state    <= RESPOND;
+            ready_q  <= 1'b1;
+            slverr_q <= 1'b1;
           end else if (!acknowledge_seen) begin
-            state   <= TRANSFER;
-            request <= 1'b1;
+            state <= TRANSFER;
           end
         end
 
         TRANSFER: begin
           if (acknowledge_seen) begin
-            state     <= RESPOND;
-            request   <= 1'b0;
-            apb_ready <= 1'b1;
+            state   <= RESPOND;
+            ready_q <= 1'b1;
             if (!request_write) begin
-              apb_rdata <= read_value;
+              rdata_q <= read_value;
             end
           end else if (error_seen) begin
-            state      <= RESPOND;
-            request    <= 1'b0;
-            apb_ready  <= 1'b1;
-            apb_slverr <= 1'b1;
+            state    <= RESPOND;
+            ready_q  <= 1'b1;
+            slverr_q <= 1'b1;
           end
         end
 
         default: begin
-          state      <= IDLE;
-          apb_ready  <= 1'b0;
-          apb_slverr <= 1'b0;
-          apb_rdata  <= '0;
+          state    <= IDLE;
+          ready_q  <= 1'b0;
+          slverr_q <= 1'b0;
+          rdata_q  <= '0;
         end
       endcase
+    end
+  end
+
+  // req drops as soon as presetn falls, so that no core_clk edge takes a
+  // request once the APB side is in reset. A transfer the core side has
+  // already taken is acknowledged and released within about 14 ns, well
+  // before this side leaves a 20 ns reset, so no old acknowledge ends a new
+  // access.
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else if (state == WAIT && !error_seen && !acknowledge_seen) begin
+      request <= 1'b1;
+    end else if (state == TRANSFER && (acknowledge_seen || error_seen)) begin
+      request <= 1'b0;
     end
   end
 

@@ -4,6 +4,7 @@ module xtc_decoder (
   input  logic       scan_en,
   input  logic       wake,
   input  logic [5:0] word_group,
+  input  logic       running,
   input  logic       valid_c6,
   input  logic       start_c5,
   input  logic [7:0] pairs_c6,
@@ -72,6 +73,9 @@ module xtc_decoder (
   logic              first_c6;
   logic [6:0]        pointer;
   logic [6:0]        pointer_next;
+  logic [6:1]        running_c;
+  logic              intact;
+  logic              intact_c6;
   logic              done;
   logic              pending;
   logic              active;
@@ -159,13 +163,21 @@ module xtc_decoder (
     end
   end
 
-  // a group is decoded once its word at group cycle 63 is in
+  // a group is decoded once its word at group cycle 63 is in, unless the
+  // lane left RUN within it: the words it dropped would enter the syndromes
+  // as zeros and name a bit of a word that was received
+  assign intact_c6 = (first_c6 | intact) & running_c[6];
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      running_c <= '0;
+      intact <= 1'b0;
       done <= 1'b0;
       pending <= 1'b0;
     end else begin
-      done <= group_c6 == 6'd63;
+      running_c <= {running_c[5:1], running};
+      intact <= intact_c6;
+      done <= group_c6 == 6'd63 && intact_c6;
       pending <= done;
     end
   end

@@ -189,6 +189,7 @@ module xtc_lane #(
     .scan_en            (scan_en),
     .wake               (wake),
     .word_group         (word_group),
+    .running            (running),
     .valid_c6           (valid_c6),
     .start_c5           (start_c5),
     .pairs_c6           (pairs_c6),

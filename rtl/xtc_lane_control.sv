@@ -31,6 +31,7 @@ module xtc_lane_control (
   logic [5:0]  fill;
   logic        fifo_empty;
   logic        fifo_high;
+  logic        fifo_lead;
   logic        head_valid;
   logic        head_start;
   logic [5:0]  group_next;
@@ -59,6 +60,7 @@ module xtc_lane_control (
   assign fill       = write_pointer - read_pointer;
   assign fifo_empty = write_gray_sync == read_gray;
   assign fifo_high  = fill >= 6'd28;
+  assign fifo_lead  = fill >= 6'd2;
 
   // head of the fifo
   assign read_address      = read_pointer[4:0];
@@ -96,7 +98,8 @@ module xtc_lane_control (
           if (fifo_high) begin
             state_next   = SEEK;
             load_pointer = 1'b1;
-          end else if (align_go) begin
+          end else if (align_go && fifo_lead) begin
+            // a start with less lead is not on the running grid
             state_next = RUN;
             start_run  = 1'b1;
           end

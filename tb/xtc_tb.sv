@@ -12,6 +12,7 @@ module xtc_tb;
   localparam int BUFFER_ENTRIES = 66;
   localparam int OUTPUT_LATENCY = 74;
   localparam int LATEST_JOIN = 7;
+  localparam int NEVER_JOIN = 10;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int PCLK_PERIOD = 10000;
   localparam int APB_TIMEOUT = 400;
@@ -35,8 +36,11 @@ module xtc_tb;
   logic        core_clk = 1'b0;
   logic        pclk = 1'b0;
   logic        fwd_clk [LANES];
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
+
+  // both resets start high, so that their fall at time 0 clears the reset synchronizers as the level would
+  // in silicon; registers that the simulator fills at random are then cleared like in the device
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
   logic [27:0] fe_data [LANES];
   logic        fe_valid [LANES];
   logic        fe_start [LANES];
@@ -117,8 +121,8 @@ module xtc_tb;
   int     restart_groups = 0;
 
   // slots of valid words and of starts for DRIVE_PATTERN, with random samples
-  bit     pattern_valid [MAX_SLOTS];
-  bit     pattern_start [MAX_SLOTS];
+  bit     pattern_valid [LANES][MAX_SLOTS];
+  bit     pattern_start [LANES][MAX_SLOTS];
   int     pattern_slots = 0;
 
   // case data
@@ -311,10 +315,10 @@ module xtc_tb;
         end
       end
       DRIVE_PATTERN: begin
-        if (slot >= 0 && slot < pattern_slots && pattern_valid[slot]) begin
+        if (slot >= 0 && slot < pattern_slots && pattern_valid[lane][slot]) begin
           word[27:0] = 28'($urandom);
           word[28] = 1'b1;
-          word[29] = pattern_start[slot];
+          word[29] = pattern_start[lane][slot];
         end
       end
       default: begin
@@ -324,6 +328,26 @@ module xtc_tb;
     fe_valid[lane] = word[28];
     fe_start[lane] = word[29];
   endtask
+
+  // patterns
+  function automatic void pattern_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+        pattern_valid[lane][slot] = 1'b0;
+        pattern_start[lane][slot] = 1'b0;
+      end
+    end
+    pattern_slots = 0;
+  endfunction
+
+  // valid words from first up to last, with a start every group from first if starts is set
+  function automatic void pattern_words(int lane, int first, int last, bit starts);
+    for (int slot = first; slot < last; slot++) begin
+      pattern_valid[lane][slot] = 1'b1;
+      pattern_start[lane][slot] = starts && (slot - first) % GROUP == 0;
+    end
+    pattern_slots = (last > pattern_slots) ? last : pattern_slots;
+  endfunction
 
   // output checker
   function automatic string lane_text(logic [8:0] value);
@@ -398,18 +422,91 @@ module xtc_tb;
   longint burst_first [LANES];
   bit burst_entry [LANES][BUFFER_ENTRIES];
 
+  // start cycle and length of every burst, and the words of the current one
+  longint     burst_starts [LANES][$];
+  int         burst_lengths [LANES][$];
+  logic [7:0] burst_words [LANES][$];
+
+  // every burst of every lane starts on the group grid of the first one
+  bit     grid_check = 1'b0;
+  longint grid_origin = -1;
+
+  // every burst carries a run of consecutive valid words of the case, as sent
+  bit     sent_check = 1'b0;
+  longint sent_next [LANES];
+  int     changed_words = 0;
+
+  // the bit pairs that a case word was sent with, from the level nearest to each sample
+  function automatic logic [7:0] sent_pairs(logic [31:0] word);
+    logic [7:0] pairs;
+    int sample;
+    int level;
+    for (int k = 0; k < 4; k++) begin
+      sample = int'(signed'(word[7*k +: 7]));
+      level = int'(sample >= -32) + int'(sample >= 0) + int'(sample >= 32);
+      pairs[2*k+1] = level >= 2;
+      pairs[2*k] = level == 1 || level == 2;
+    end
+    return pairs;
+  endfunction
+
+  // the run is searched from the end of the last one, since a lane that left RUN skips words
+  function automatic void match_burst(int lane);
+    int length;
+    int equal;
+    int best;
+    longint best_first;
+    logic [31:0] sent;
+    length = burst_words[lane].size();
+    best = 0;
+    best_first = sent_next[lane];
+    for (longint first = sent_next[lane]; first + length <= slots && first <= current_slot(); first++) begin
+      equal = 0;
+      for (int word = 0; word < length; word++) begin
+        sent = stimulus[int'(4 * (first + word)) + lane];
+        equal += (sent[28] && sent_pairs(sent) == burst_words[lane][word]) ? 1 : 0;
+      end
+      if (equal > best) begin
+        best = equal;
+        best_first = first;
+      end
+      if (equal == length) begin
+        break;
+      end
+    end
+    if (best < length) begin
+      changed_words += length - best;
+      fail($sformatf("lane %0d: the burst of %0d words that ended at cycle %0d is no run of words as sent, %0d differ at best",
+                     lane, length, core_cycle, length - best));
+    end
+    sent_next[lane] = best_first + length;
+  endfunction
+
   always @(negedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (fec_valid[lane]) begin
         if (burst_length[lane] == 0) begin
           burst_first[lane] = (burst_count[lane] == 0) ? core_cycle : burst_first[lane];
           burst_entry[lane][core_cycle % BUFFER_ENTRIES] = 1'b1;
+          burst_starts[lane].push_back(core_cycle);
+          if (grid_check && grid_origin < 0) begin
+            grid_origin = core_cycle;
+          end else if (grid_check && (core_cycle - grid_origin) % GROUP != 0) begin
+            fail($sformatf("lane %0d began a burst at cycle %0d, %0d cycles off the grid of the first burst", lane,
+                           core_cycle, (core_cycle - grid_origin) % GROUP));
+          end
         end
         burst_length[lane]++;
+        burst_words[lane].push_back(fec_data[8*lane +: 8]);
       end else if (burst_length[lane] > 0) begin
         if (burst_check && burst_length[lane] != DATA_CYCLES) begin
           fail($sformatf("lane %0d gave %0d valid outputs in a row, not %0d", lane, burst_length[lane], DATA_CYCLES));
         end
+        if (sent_check) begin
+          match_burst(lane);
+        end
+        burst_lengths[lane].push_back(burst_length[lane]);
+        burst_words[lane].delete();
         burst_count[lane]++;
         burst_length[lane] = 0;
       end
@@ -424,8 +521,35 @@ module xtc_tb;
       for (int entry = 0; entry < BUFFER_ENTRIES; entry++) begin
         burst_entry[lane][entry] = 1'b0;
       end
+      burst_starts[lane].delete();
+      burst_lengths[lane].delete();
+      burst_words[lane].delete();
+      sent_next[lane] = 0;
     end
+    grid_origin = -1;
   endtask
+
+  function automatic bit burst_at(int lane, longint cycle);
+    for (int i = 0; i < burst_starts[lane].size(); i++) begin
+      if (burst_starts[lane][i] == cycle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint burst_first_last(int lane);
+    return (burst_starts[lane].size() > 0) ? burst_starts[lane][burst_starts[lane].size() - 1] : -1;
+  endfunction
+
+  function automatic int burst_length_at(int lane, longint cycle);
+    for (int i = 0; i < burst_starts[lane].size() && i < burst_lengths[lane].size(); i++) begin
+      if (burst_starts[lane][i] == cycle) begin
+        return burst_lengths[lane][i];
+      end
+    end
+    return 0;
+  endfunction
 
   task automatic check_idle(check_t mode);
     following = 1'b0;
@@ -1063,14 +1187,17 @@ module xtc_tb;
     expect_counters(12, '{0, 0, 0, 0}, "alignment misses at 6 cycles of skew");
     expect_counters(8, '{0, 0, 0, 0}, "misalign at 6 cycles of skew");
 
-    // 10 cycles late: left out of the common start, joins the next group
+    // 9 cycles late: left out of the common start, joins the next group with a fill of 2
     base = $urandom_range(2, 0);
     for (int lane = 0; lane < LANES; lane++) begin
-      skew[lane] = (lane == 3) ? base + 10 : base;
+      skew[lane] = (lane == 3) ? base + 9 : base;
     end
     play_case("late");
-    expect_counters(12, '{0, 0, 0, 1}, "alignment misses with lane 3 late by 10 cycles");
-    expect_counters(8, '{0, 0, 0, 0}, "misalign with lane 3 late by 10 cycles");
+    expect_counters(12, '{0, 0, 0, 1}, "alignment misses with lane 3 late by 9 cycles");
+    expect_counters(8, '{0, 0, 0, 0}, "misalign with lane 3 late by 9 cycles");
+
+    // 10 cycles late: the lane holds with a fill of 1 when each go arrives, so it never joins
+    align_after_enable(1 << 3, NEVER_JOIN, 6);
   endtask
 
   // lane 2 enabled in mid-traffic, 4 cycles ahead of lanes that set the read time
@@ -1111,11 +1238,12 @@ module xtc_tb;
   endtask
 
   // lanes enabled over APB seek from an empty FIFO, so without wander the alignment limit holds to the
-  // cycle: a start 7 cycles after the first lane's joins the common start, one 8 cycles after it joins the
-  // next group. Wander is stopped before the lanes are disabled, since a crossing that gains a cycle while
-  // a lane seeks leaves a word in its FIFO.
-  task automatic align_after_enable(int late_lanes, int lateness);
+  // cycle: a start 7 cycles after the first lane's joins the common start, one 8 or 9 cycles after it joins
+  // the next group, and one 10 cycles after it never joins. Wander is stopped before the lanes are disabled,
+  // since a crossing that gains a cycle while a lane seeks leaves a word in its FIFO.
+  task automatic align_after_enable(int late_lanes, int lateness, int groups = 2);
     int misses [LANES];
+    int joined [LANES];
     bit late;
     longint common;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1123,19 +1251,20 @@ module xtc_tb;
       skew[lane] = late ? lateness : 0;
       wander[lane] = 0;
       misses[lane] = (late && lateness > LATEST_JOIN) ? 1 : 0;
+      joined[lane] = (late && lateness >= NEVER_JOIN) ? 0 : groups - misses[lane];
     end
     quiesce();
     apb_write_register(CLEAR_ADDRESS, 32'hF);
     apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
     wait_core(40);
     restart_period = GROUP;
-    restart_groups = 2;
+    restart_groups = groups;
     clear_bursts();
     burst_check = 1'b1;
     check_idle(CHECK_ANY);
     stim_start = core_cycle + 8;
     all_lanes(DRIVE_RESTART);
-    wait_slot(2 * GROUP + lateness + DRAIN_CYCLES);
+    wait_slot(groups * GROUP + lateness + DRAIN_CYCLES);
     burst_check = 1'b0;
     note($sformatf("lanes %b enabled and %0d cycles late: outputs from cycles %0d %0d %0d %0d, groups %0d %0d %0d %0d",
                    4'(late_lanes), lateness, burst_first[0], burst_first[1], burst_first[2], burst_first[3],
@@ -1147,11 +1276,11 @@ module xtc_tb;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (burst_count[lane] != 2 - misses[lane]) begin
+      if (burst_count[lane] != joined[lane]) begin
         fail($sformatf("lane %0d, %0d cycles late after its enable, gave %0d groups, not %0d", lane,
-                       late_lanes[lane] ? lateness : 0, burst_count[lane], 2 - misses[lane]));
+                       late_lanes[lane] ? lateness : 0, burst_count[lane], joined[lane]));
       end
-      if (common < 0 || burst_first[lane] != common + GROUP * misses[lane]) begin
+      if (joined[lane] > 0 && (common < 0 || burst_first[lane] != common + GROUP * misses[lane])) begin
         fail($sformatf("lane %0d, %0d cycles late after its enable, began its output at cycle %0d, not %0d", lane,
                        late_lanes[lane] ? lateness : 0, burst_first[lane], common + GROUP * misses[lane]));
       end
@@ -1231,27 +1360,20 @@ module xtc_tb;
     for (int cycle = 1; cycle <= 24; cycle++) begin
       cycles.push_back(cycle);
     end
-    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
-      pattern_valid[slot] = 1'b0;
-      pattern_start[slot] = 1'b0;
-    end
+    pattern_clear();
     origin = 0;
     foreach (cycles[i]) begin
       stray.push_back(origin + GROUP + cycles[i]);
-      for (int word = 0; word < GROUP; word++) begin
-        pattern_valid[origin + word] = 1'b1;
-        pattern_valid[stray[i] + word] = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        pattern_words(lane, int'(origin), int'(origin) + GROUP, 1'b1);
+        pattern_words(lane, int'(stray[i]), int'(stray[i]) + GROUP + 1, 1'b0);
+        pattern_start[lane][stray[i]] = 1'b1;
       end
-      pattern_valid[stray[i] + GROUP] = 1'b1;
-      pattern_start[origin] = 1'b1;
-      pattern_start[stray[i]] = 1'b1;
       origin = stray[i] + 5 * GROUP;
     end
-    for (int word = 0; word < GROUP; word++) begin
-      pattern_valid[origin + word] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pattern_words(lane, int'(origin), int'(origin) + GROUP, 1'b1);
     end
-    pattern_start[origin] = 1'b1;
-    pattern_slots = int'(origin) + GROUP;
 
     quiesce();
     apb_write_register(CLEAR_ADDRESS, 32'hF);
@@ -2235,6 +2357,659 @@ module xtc_tb;
     end
   endtask
 
+  // lanes that leave RUN between a go and its running report. The controller gives lane 0 a go at group 61
+  // after it met its new start at group cycle 60, and lanes 1 to 3 meet theirs three cycles later, before
+  // lane 0's running report is back. Lane 0 must still count as running, so that lanes 1 to 3 join its grid
+  // one group later instead of starting a grid of their own.
+  task automatic join_race_restart();
+    int restart;
+    int first;
+    int expected [LANES];
+    quiesce();
+    apb_write_register(CLEAR_ADDRESS, 32'hF);
+    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
+    wait_core(40);
+
+    // four groups and half a group, invalid words, then new groups from group cycle 60 of the old grid
+    restart = 4 * GROUP;
+    pattern_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = restart + 60 + ((lane == 0) ? 0 : 3);
+      pattern_words(lane, 0, restart + GROUP / 2, 1'b1);
+      pattern_words(lane, first, first + 6 * GROUP, 1'b1);
+    end
+    clear_bursts();
+    grid_check = 1'b1;
+    check_idle(CHECK_ANY);
+    stim_start = core_cycle + 8;
+    all_lanes(DRIVE_PATTERN);
+    wait_slot(pattern_slots + DRAIN_CYCLES);
+    grid_check = 1'b0;
+    check_idle(CHECK_ZERO);
+    note($sformatf("restart against a join: %0d %0d %0d %0d groups, the last from cycles %0d %0d %0d %0d",
+                   burst_count[0], burst_count[1], burst_count[2], burst_count[3], burst_first_last(0),
+                   burst_first_last(1), burst_first_last(2), burst_first_last(3)));
+
+    // lane 0 runs every group; lanes 1 to 3 hold a start three cycles off its grid until the fill of 28
+    expected = '{11, 10, 10, 10};
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_count[lane] != expected[lane]) begin
+        fail($sformatf("lane %0d gave %0d groups around a restart that met a join, not %0d", lane, burst_count[lane],
+                       expected[lane]));
+      end
+      if (burst_first_last(lane) != burst_first_last(0)) begin
+        fail($sformatf("lane %0d ended its last group at cycle %0d, lane 0 at %0d", lane, burst_first_last(lane),
+                       burst_first_last(0)));
+      end
+    end
+    expect_counters(8, '{1, 1, 1, 1}, "misalign after a restart that met a join");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a restart that met a join");
+    expect_register(STATUS_ADDRESS, 32'hF, "status after a restart that met a join");
+  endtask
+
+  // lanes 0 and 1 enabled. Lane 1, disabled and enabled again, is given its go for group G while lane 0, the
+  // only running lane, meets a stray start at group cycle 61 and leaves RUN. Lane 0 must join lane 1 at the
+  // next group instead of starting alone.
+  task automatic join_race_stray();
+    int stray_group;
+    int groups;
+    longint origin;
+    bit want;
+    quiesce();
+    apb_write_register(CLEAR_ADDRESS, 32'hF);
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_0703);
+    wait_core(40);
+    stray_group = 6;
+    groups = 12;
+    pattern_clear();
+    for (int lane = 0; lane < 2; lane++) begin
+      pattern_words(lane, 0, groups * GROUP, 1'b1);
+    end
+    pattern_start[0][stray_group * GROUP - 3] = 1'b1;
+    clear_bursts();
+    grid_check = 1'b1;
+    check_idle(CHECK_ANY);
+    stim_start = core_cycle + 8;
+    all_lanes(DRIVE_PATTERN);
+
+    // lane 1 off after two groups, then on again so that it seeks the start of the stray start's next group;
+    // the write reaches the lane about 21 to 32 cycles after the call
+    wait_slot(2 * GROUP + 10);
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_0701);
+    wait_slot(stray_group * GROUP - 58);
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_0703);
+    note($sformatf("lane 1 enabled again, call ended at slot %0d", current_slot()));
+    wait_slot(pattern_slots + DRAIN_CYCLES);
+    grid_check = 1'b0;
+    check_idle(CHECK_ZERO);
+
+    // lane 0 misses only the group whose go met its stray start; lane 1 runs from that group on
+    origin = (burst_starts[0].size() > 0) ? burst_starts[0][0] : -1;
+    note($sformatf("stray start against a join: lane 0 gave %0d groups, lane 1 %0d, from cycle %0d", burst_count[0],
+                   burst_count[1], origin));
+    for (int group = 0; group < groups; group++) begin
+      want = group != stray_group;
+      if (burst_at(0, origin + longint'(group) * GROUP) != want) begin
+        fail($sformatf("lane 0 %s group %0d of lane 1's grid after its stray start", want ? "missed" : "ran",
+                       group));
+      end
+      if (group >= stray_group && !burst_at(1, origin + longint'(group) * GROUP)) begin
+        fail($sformatf("lane 1, enabled again, missed group %0d", group));
+      end
+    end
+    expect_counters(8, '{1, 0, 0, 0}, "misalign after a stray start against a join");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a stray start against a join");
+    expect_register(STATUS_ADDRESS, 32'h3, "status after a stray start against a join");
+  endtask
+
+  // the forwarded clocks brought in step with the latest one, with the lanes quiet; a phase only grows here,
+  // so each clock's next edge comes later and none is lost
+  task automatic clocks_in_step();
+    int latest;
+    quiesce();
+    latest = phase[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      latest = (phase[lane] > latest) ? phase[lane] : latest;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      phase[lane] = latest;
+    end
+    wait_core(4);
+  endtask
+
+  task automatic test_join_race();
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = 0;
+      wander[lane] = 0;
+    end
+    join_race_restart();
+    join_race_stray();
+  endtask
+
+  // the front end restarts its groups on a new grid after a common start at a fill of 11. Lanes 0 and 3 send
+  // valid words without a start through the old grid's next group start, so they seek, and lanes 1 and 2 send
+  // invalid words and run on. The new starts of lanes 0, 2 and 3 reach the pins five cycles before the old
+  // grid's group start after that reaches c0, lane 1's 2 to 4 cycles later. Lanes 0 and 3 then hold with a
+  // fill of 1 or less when the old grid's go arrives, too little to join it, and every lane must start again
+  // on one new grid.
+  task automatic test_regrid_skew();
+    int last_old;
+    int new_start;
+    int new_groups;
+    int lateness;
+    int first;
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = 0;
+      wander[lane] = 0;
+    end
+    last_old = 3 * GROUP;
+    new_start = last_old + 2 * GROUP + 10;
+    new_groups = 5;
+    for (int round = 0; round < 8; round++) begin
+      lateness = 2 + round % 3;
+      quiesce();
+      apb_write_register(CLEAR_ADDRESS, 32'hF);
+      apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
+      wait_core(40);
+      pattern_clear();
+      for (int lane = 0; lane < LANES; lane++) begin
+        first = new_start + ((lane == 1) ? lateness : 0);
+        pattern_words(lane, 0, last_old + GROUP, 1'b1);
+        if (lane == 0 || lane == 3) begin
+          pattern_words(lane, last_old + GROUP, new_start, 1'b0);
+        end
+        pattern_words(lane, first, first + new_groups * GROUP, 1'b1);
+      end
+      clear_bursts();
+      burst_check = 1'b1;
+      check_idle(CHECK_ANY);
+      stim_start = core_cycle + 8;
+      all_lanes(DRIVE_PATTERN);
+      wait_slot(pattern_slots + DRAIN_CYCLES);
+      burst_check = 1'b0;
+      check_idle(CHECK_ZERO);
+      note($sformatf("restart %0d, lane 1 %0d cycles late: %0d %0d %0d %0d groups, the last from cycles %0d %0d %0d %0d",
+                     round, lateness, burst_count[0], burst_count[1], burst_count[2], burst_count[3],
+                     burst_first_last(0), burst_first_last(1), burst_first_last(2), burst_first_last(3)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (burst_count[lane] != 4 + new_groups) begin
+          fail($sformatf("restart %0d, lane 1 %0d cycles late: lane %0d gave %0d groups, not %0d", round, lateness,
+                         lane, burst_count[lane], 4 + new_groups));
+        end else begin
+          for (int group = 4; group < 4 + new_groups; group++) begin
+            if (burst_starts[lane][group] != burst_starts[0][group]) begin
+              fail($sformatf("restart %0d, lane 1 %0d cycles late: lane %0d began new group %0d %0d cycles after lane 0",
+                             round, lateness, lane, group - 4, burst_starts[lane][group] - burst_starts[0][group]));
+            end
+          end
+        end
+      end
+      expect_counters(8, '{1, 1, 1, 1}, $sformatf("misalign after restart %0d", round));
+      expect_counters(12, '{0, 0, 0, 0}, $sformatf("alignment misses after restart %0d", round));
+      expect_register(STATUS_ADDRESS, 32'hF, $sformatf("status after restart %0d", round));
+    end
+  endtask
+
+  // clean coded traffic with the LMS off, so every valid output is the word as sent
+  task automatic group_cut_begin();
+    case_prepare("nocoupling", 1'b1, ~32'h0000_0010);
+    clear_bursts();
+    grid_check = 1'b1;
+    sent_check = 1'b1;
+  endtask
+
+  task automatic group_cut_end(string what);
+    wait_slot(slots + longest_skew() + DRAIN_CYCLES);
+    check_mode = CHECK_ZERO;
+    all_lanes(DRIVE_IDLE);
+    grid_check = 1'b0;
+    sent_check = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_first_last(lane) != burst_first_last(0)) begin
+        fail($sformatf("%s: lane %0d ended its last group at cycle %0d, lane 0 at %0d", what, lane,
+                       burst_first_last(lane), burst_first_last(0)));
+      end
+    end
+    expect_counters(0, '{0, 0, 0, 0}, $sformatf("corrected codewords with %s", what));
+    expect_counters(4, '{0, 0, 0, 0}, $sformatf("uncorrectable codewords with %s", what));
+    expect_counters(12, '{0, 0, 0, 0}, $sformatf("alignment misses with %s", what));
+    expect_register(STATUS_ADDRESS, 32'hF, $sformatf("status after %s", what));
+  endtask
+
+  // group cycle at c0 when a write set up at a falling pclk edge reaches the lanes, about 21 cycles later
+  function automatic int arrival_group(longint setup_time, longint grid_c0);
+    return int'((setup_time / core_period + 21 - grid_c0) % GROUP);
+  endfunction
+
+  // a lane's enable cleared so that it reaches the lane inside a group, and set again about 150 cycles later
+  task automatic enable_cuts(int count);
+    logic [31:0] control;
+    longint setup_time;
+    longint grid_c0;
+    int lane;
+    int target;
+    int cycle;
+    int cuts [LANES];
+    int short_bursts;
+    string lengths;
+    group_cut_begin();
+    control = case_control & ~32'h0000_0010;
+    case_start();
+    check_mode = CHECK_ANY;
+    wait (grid_origin >= 0);
+    grid_c0 = grid_origin - OUTPUT_LATENCY;
+    cuts = '{0, 0, 0, 0};
+    for (int i = 0; i < count; i++) begin
+      lane = $urandom_range(LANES - 1, 0);
+      target = $urandom_range(52, 8);
+      setup_time = pclk_phase + PCLK_PERIOD / 2;
+      while (setup_time < $time + 2 * PCLK_PERIOD) begin
+        setup_time += PCLK_PERIOD;
+      end
+      cycle = arrival_group(setup_time, grid_c0);
+      while (cycle < target - 6 || cycle > target + 6) begin
+        setup_time += PCLK_PERIOD;
+        cycle = arrival_group(setup_time, grid_c0);
+      end
+      #(setup_time - 1000 - $time);
+      apb_free_time = -1;
+      apb_write_register(CONTROL_ADDRESS, control & ~(32'h1 << lane));
+      wait_core(110);
+      apb_write_register(CONTROL_ADDRESS, control);
+      cuts[lane]++;
+      wait_core(150);
+    end
+    group_cut_end("enables cleared inside groups");
+    expect_counters(8, '{0, 0, 0, 0}, "misalign with enables cleared inside groups");
+
+    // each enable cleared inside a group leaves one short group
+    for (int lane = 0; lane < LANES; lane++) begin
+      short_bursts = 0;
+      lengths = "";
+      for (int i = 0; i < burst_lengths[lane].size(); i++) begin
+        if (burst_lengths[lane][i] < DATA_CYCLES) begin
+          short_bursts++;
+          lengths = {lengths, $sformatf(" %0d", burst_lengths[lane][i])};
+        end
+      end
+      note($sformatf("lane %0d disabled %0d times, groups cut after%s words", lane, cuts[lane], lengths));
+      if (short_bursts != cuts[lane]) begin
+        fail($sformatf("lane %0d was disabled %0d times, but %0d groups were cut", lane, cuts[lane], short_bursts));
+      end
+    end
+  endtask
+
+  // one valid word with a start at group cycle 20 to 50 of one lane. The lane leaves RUN there, so that group
+  // gives exactly the words before it. It holds the stray word until the fill of 28, about 17 cycles, and
+  // that abandon also flushes the next group's start once it has reached the FIFO, from about group cycle 53
+  // on; a stray after about group cycle 35 therefore makes the lane join one group later. A stray held
+  // when the next go arrives is taken with it instead, which the lane leaves again at the next group start.
+  task automatic stray_cuts(int count);
+    int lane;
+    int group;
+    int cycle;
+    int strays [LANES];
+    int stray_lane [$];
+    int stray_group [$];
+    int stray_cycle [$];
+    logic [31:0] misaligned;
+    longint cut;
+    string joined;
+    group_cut_begin();
+    strays = '{0, 0, 0, 0};
+    for (int i = 0; i < count; i++) begin
+      lane = i % LANES;
+      group = 2 + 2 * i;
+      cycle = $urandom_range(50, 20);
+      stimulus[4 * (run_start[lane] + group * GROUP + cycle) + lane][29] = 1'b1;
+      stray_lane.push_back(lane);
+      stray_group.push_back(group);
+      stray_cycle.push_back(cycle);
+      strays[lane]++;
+    end
+    case_start();
+    check_mode = CHECK_ANY;
+    group_cut_end("stray starts");
+    foreach (stray_lane[i]) begin
+      cut = grid_origin + longint'(stray_group[i]) * GROUP;
+      joined = "neither group after it";
+      if (burst_at(stray_lane[i], cut + GROUP)) begin
+        joined = "the next group";
+      end else if (burst_at(stray_lane[i], cut + 2 * GROUP)) begin
+        joined = "one group later";
+      end
+      note($sformatf("lane %0d stray start at group cycle %0d of group %0d: %0d words, joined %s", stray_lane[i],
+                     stray_cycle[i], stray_group[i], burst_length_at(stray_lane[i], cut), joined));
+      if (burst_length_at(stray_lane[i], cut) != stray_cycle[i]) begin
+        fail($sformatf("lane %0d gave %0d words of the group with a stray start at group cycle %0d", stray_lane[i],
+                       burst_length_at(stray_lane[i], cut), stray_cycle[i]));
+      end
+      if (!burst_at(stray_lane[i], cut + GROUP) && !burst_at(stray_lane[i], cut + 2 * GROUP)) begin
+        fail($sformatf("lane %0d joined neither of the two groups after its stray start at group cycle %0d",
+                       stray_lane[i], stray_cycle[i]));
+      end
+    end
+
+    // a stray start late in a group can still be held when the next go arrives and is then taken, which
+    // leaves RUN a second time at the next group start
+    for (int index = 0; index < LANES; index++) begin
+      apb_read_register(counter_address(index, 8), misaligned);
+      note($sformatf("lane %0d: %0d stray starts, misalign %0d", index, strays[index], misaligned));
+      if (int'(misaligned) < strays[index] || int'(misaligned) > 2 * strays[index]) begin
+        fail($sformatf("lane %0d left RUN out of step %0d times for %0d stray starts", index, misaligned,
+                       strays[index]));
+      end
+    end
+  endtask
+
+  task automatic test_group_cut();
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = 0;
+      wander[lane] = 0;
+    end
+    changed_words = 0;
+    for (int play = 0; play < 4; play++) begin
+      enable_cuts(4);
+    end
+    stray_cuts(12);
+    note($sformatf("%0d words left changed", changed_words));
+  endtask
+
+  // with presetn low from power-up, before any pclk edge, the response outputs are low
+  task automatic power_up_outputs();
+    #(200);
+    while ($time < longint'(PCLK_PERIOD) + pclk_phase - 100) begin
+      if (apb_ready !== 1'b0 || apb_slverr !== 1'b0 || apb_rdata !== 32'h0) begin
+        fail($sformatf("apb_ready %b apb_slverr %b apb_rdata %h at power-up before the first pclk edge", apb_ready,
+                       apb_slverr, apb_rdata));
+        break;
+      end
+      #(500);
+    end
+  endtask
+
+  // presetn falls in the cycle in which apb_ready is high, with the access phase held through it, and must
+  // mask the response at once
+  task automatic preset_in_response(bit write, logic [11:0] address, logic [31:0] data, bit error,
+                                    logic [31:0] read_data, string what);
+    longint access_time;
+    longint ready_edge;
+    longint fall_time;
+    longint earliest;
+    int cycles;
+    if ($time != apb_free_time) begin
+      @(negedge pclk);
+    end
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = write ? data : 32'h0;
+    apb_setup_time = $time;
+    access_time = $time + PCLK_PERIOD;
+    ready_edge = -1;
+    cycles = 0;
+    fork
+      begin
+        #(PCLK_PERIOD);
+        apb_enable = 1'b1;
+      end
+      begin
+        while (ready_edge < 0 && cycles < APB_TIMEOUT) begin
+          @(posedge pclk);
+          #1;
+          cycles++;
+          ready_edge = apb_ready ? $time - 1 : -1;
+        end
+      end
+    join
+    if (ready_edge < 0) begin
+      fail($sformatf("%s never ended", what));
+    end else if (apb_slverr !== error || (!write && !error && apb_rdata !== read_data)) begin
+      fail($sformatf("%s ended with apb_slverr %b apb_rdata %h", what, apb_slverr, apb_rdata));
+    end
+
+    // before the next rising edge, and once the access phase has begun
+    earliest = (access_time > ready_edge) ? access_time : ready_edge;
+    fall_time = earliest + 200 + $urandom_range(int'(ready_edge + PCLK_PERIOD - 700 - earliest), 0);
+    #(fall_time - $time);
+    presetn = 1'b0;
+    #1;
+    while ($time < fall_time + APB_RESET_PS) begin
+      if (apb_ready !== 1'b0 || apb_slverr !== 1'b0 || apb_rdata !== 32'h0) begin
+        fail($sformatf("%s: apb_ready %b apb_slverr %b apb_rdata %h %0d ps after presetn fell %0d ps after the edge",
+                       what, apb_ready, apb_slverr, apb_rdata, $time - fall_time, fall_time - ready_edge));
+        break;
+      end
+      #(100);
+    end
+    #(fall_time + APB_RESET_PS - $time);
+    presetn = 1'b1;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_wdata = 32'h0;
+    note($sformatf("%s: presetn fell %0d ps after the edge that raised apb_ready", what, fall_time - ready_edge));
+    wait_pclk(3);
+    apb_free_time = -1;
+    expect_register(ID_ADDRESS, 32'h5854_4300 + 32'(taps), $sformatf("ID after presetn in the response to a %s", what));
+  endtask
+
+  task automatic test_preset_response();
+    apb_write_register(tap_address(1, 2), tap_word(-1365));
+    for (int round = 0; round < 2; round++) begin
+      preset_in_response(1'b0, ID_ADDRESS, 32'h0, 1'b0, 32'h5854_4300 + 32'(taps), "read of ID");
+      preset_in_response(1'b0, tap_address(1, 2), 32'h0, 1'b0, tap_word(-1365), "read of a tap");
+      preset_in_response(1'b1, ID_ADDRESS, 32'h0000_0555, 1'b1, 32'h0, "refused write");
+    end
+    expect_register(tap_address(1, 2), tap_word(-1365), "tap after presetn in responses");
+  endtask
+
+`ifdef XTC_GATE_CHECKS
+  // the request into the core side and the registers that a write changes
+  wire                probe_request = dut.u_regfile.request;
+  wire [3:0]          probe_step = dut.u_regfile.u_core.step;
+  wire [3*4*12-1:0]   probe_lane0_taps = dut.u_lane0.u_lms.taps;
+  longint             request_rise = -1;
+
+  always @(posedge probe_request) begin
+    request_rise = $time;
+  end
+
+  function automatic logic [11:0] watched_register(bit tap, int index);
+    return tap ? probe_lane0_taps[12*index +: 12] : {8'h0, probe_step};
+  endfunction
+`endif
+
+  // core_clk edges after the edge of from_cycle up to the one that changes the tap or the step register to
+  // value; 0 if it holds value already, -1 if it does not change in 200 cycles or without the probes
+  task automatic edges_to_change(input bit tap, input int index, input logic [11:0] value, input longint from_cycle,
+                                 output int edges);
+    edges = -1;
+`ifdef XTC_GATE_CHECKS
+    begin
+      logic [11:0] previous;
+      previous = watched_register(tap, index);
+      edges = (previous == value) ? 0 : -1;
+      for (int cycle = 0; cycle < 200 && edges < 0; cycle++) begin
+        @(posedge core_clk);
+        #1;
+        if (watched_register(tap, index) != previous) begin
+          edges = int'(core_cycle - from_cycle);
+        end
+      end
+    end
+`endif
+  endtask
+
+  // the first falling pclk edge, at least two cycles ahead, whose setup phase raises the request at a pclk
+  // edge with more than clearance ps before the next core_clk edge, and at least 30 ps after the last one
+  function automatic longint setup_with_clearance(int clearance);
+    longint setup_time;
+    longint request_edge;
+    setup_time = pclk_phase + PCLK_PERIOD / 2;
+    request_edge = setup_time + 3 * PCLK_PERIOD / 2;
+    while (setup_time < $time + 2 * PCLK_PERIOD || request_edge % core_period < 30
+           || core_period - request_edge % core_period <= clearance) begin
+      setup_time += PCLK_PERIOD;
+      request_edge = setup_time + 3 * PCLK_PERIOD / 2;
+    end
+    return setup_time;
+  endfunction
+
+  // a write whose request rises at the second rising pclk edge after its setup phase begins, the edge that
+  // moves it from waiting to transferring; presetn falls offset ps after that edge for 20 ns
+  task automatic write_under_preset(bit tap, int lane, int index, logic [11:0] value, longint setup_time,
+                                    longint offset, output int edges);
+    logic [31:0] read_data;
+    logic [11:0] address;
+    longint request_edge;
+    longint fall_cycle;
+    bit error;
+    bit aborted;
+    int cycles;
+    address = tap ? tap_address(lane, index) : CONTROL_ADDRESS;
+    request_edge = setup_time + 3 * PCLK_PERIOD / 2;
+    edges = -1;
+    #(setup_time - 1000 - $time);
+    apb_free_time = -1;
+    fork
+      begin
+        apb_transfer(1'b1, address, tap ? tap_word(int'(signed'(value))) : {20'h0, value}, read_data, error, aborted,
+                     cycles);
+        if (!aborted) begin
+          fail($sformatf("write to %03h ended although presetn fell %0d ps after its request", address, offset));
+        end
+      end
+      begin
+        #(request_edge + offset - $time);
+        presetn = 1'b0;
+        fall_cycle = core_cycle;
+        fork
+          begin
+            #(APB_RESET_PS);
+            presetn = 1'b1;
+          end
+          begin
+            if (lane == 0 || !tap) begin
+              edges_to_change(tap, index, tap ? value : {8'h0, value[11:8]}, fall_cycle, edges);
+            end
+          end
+        join
+      end
+    join
+`ifdef XTC_GATE_CHECKS
+    if (request_rise != request_edge) begin
+      fail($sformatf("the request of the write to %03h rose at %0d ps, not at the pclk edge at %0d ps", address,
+                     request_rise, request_edge));
+    end
+`endif
+    apb_free_time = -1;
+    wait_pclk(4);
+  endtask
+
+  // presetn within 600 ps after the request rises, before a core_clk edge samples it: the write is not
+  // performed. Later, once an edge has sampled it, the write is performed once, and the core_clk edges from
+  // presetn to the register change are measured.
+  task automatic test_preset_request();
+    logic [31:0] data;
+    logic [11:0] old_value;
+    logic [11:0] new_value;
+    longint setup_time;
+    longint offset;
+    longint gap;
+    longint e1_cycle;
+    int lane;
+    int index;
+    int edges;
+    int performed;
+    int latest [2];
+    int fewest;
+    int most;
+    apb_write_register(CONTROL_ADDRESS, 32'h0000_070F);
+
+    // request not yet sampled
+    performed = 0;
+    for (int round = 0; round < 16; round++) begin
+      lane = round % LANES;
+      index = round % (3 * taps);
+      old_value = 12'(round * 97 - 700);
+      new_value = 12'(-(round * 131) + 900);
+      apb_write_register(tap_address(lane, index), tap_word(int'(signed'(old_value))));
+      offset = 50 + round * 36;
+      setup_time = setup_with_clearance(int'(offset) + 40);
+      write_under_preset(1'b1, lane, index, new_value, setup_time, offset, edges);
+      apb_read_register(tap_address(lane, index), data);
+      if (data === tap_word(int'(signed'(new_value)))) begin
+        performed++;
+        fail($sformatf("tap write performed although presetn fell %0d ps after its request, before any core_clk edge",
+                       offset));
+      end else if (data !== tap_word(int'(signed'(old_value)))) begin
+        fail($sformatf("tap reads %08h after a write dropped by presetn, expected %08h", data,
+                       tap_word(int'(signed'(old_value)))));
+      end
+    end
+    note($sformatf("writes performed with presetn before the first core_clk edge after the request: %0d of 16",
+                   performed));
+
+    // request sampled by one to five core_clk edges before presetn: performed once, on lane 0's tap and on step
+    latest = '{-1, -1};
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int sampled = 1; sampled <= 5; sampled++) begin
+        index = sampled % (3 * taps);
+        old_value = (kind == 0) ? 12'(sampled * 211 - 1000) : 12'(sampled);
+        new_value = (kind == 0) ? 12'(-(sampled * 173) + 600) : 12'(sampled + 8);
+        if (kind == 0) begin
+          apb_write_register(tap_address(0, index), tap_word(int'(signed'(old_value))));
+        end else begin
+          apb_write_register(CONTROL_ADDRESS, {20'h0, old_value[3:0], 8'h0F});
+        end
+        setup_time = setup_with_clearance(0);
+        gap = core_period - (setup_time + 3 * PCLK_PERIOD / 2) % core_period;
+        offset = gap + longint'(sampled - 1) * core_period + 100;
+        write_under_preset(kind == 0, 0, index, (kind == 0) ? new_value : {new_value[3:0], 8'h0F}, setup_time,
+                           offset, edges);
+        if (kind == 0) begin
+          expect_register(tap_address(0, index), tap_word(int'(signed'(new_value))),
+                          $sformatf("tap written with presetn after %0d core_clk edges sampled the request", sampled));
+        end else begin
+          expect_register(CONTROL_ADDRESS, {20'h0, new_value[3:0], 8'h0F},
+                          $sformatf("control written with presetn after %0d core_clk edges sampled the request",
+                                    sampled));
+        end
+        note($sformatf("%s write, presetn %0d ps after the request (%0d core_clk edges sampled it): %s",
+                       (kind == 0) ? "tap" : "control", offset, sampled,
+                       (edges > 0) ? $sformatf("register changed %0d core_clk edges after presetn", edges)
+                       : (edges == 0) ? "register changed before presetn" : "no change seen"));
+        latest[kind] = (edges > latest[kind]) ? edges : latest[kind];
+      end
+    end
+    note($sformatf("latest change after presetn: tap %0d, control %0d core_clk edges", latest[0], latest[1]));
+
+    // an undisturbed control write, counted from the rising pclk edge that ends its setup phase
+    fewest = 1000;
+    most = -1;
+    for (int round = 0; round < 8; round++) begin
+      setup_time = setup_with_clearance(0) + longint'(round % 3) * PCLK_PERIOD;
+      #(setup_time - 1000 - $time);
+      apb_free_time = -1;
+      fork
+        apb_write_register(CONTROL_ADDRESS, {20'h0, 4'(round + 1), 8'h0F});
+        begin
+          #(setup_time + PCLK_PERIOD / 2 - $time);
+          #1;
+          e1_cycle = core_cycle;
+          edges_to_change(1'b0, 0, 12'(round + 1), e1_cycle, edges);
+        end
+      join
+      fewest = (edges < fewest) ? edges : fewest;
+      most = (edges > most) ? edges : most;
+    end
+    note($sformatf("control write: step register changed %0d to %0d core_clk edges after the pclk edge that ends the setup phase",
+                   fewest, most));
+    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
+  endtask
+
 `ifdef XTC_GATE_CHECKS
   // clock gates inside the lanes. These probes reach into the design, so only tests/run_bench.sh builds
   // them; the bench that runs on netlists sees the ports alone.
@@ -2288,6 +3063,18 @@ module xtc_tb;
   logic [7:0] buffer_pairs [LANES][BUFFER_ENTRIES];
   int         flagged_writes [LANES];
 
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      valid_history[lane] = '0;
+      reset_pin_before[lane] = 1'b0;
+      tap_write_before[lane] = 1'b0;
+      tap_write_earlier[lane] = 1'b0;
+      since_reset[lane] = 0;
+      buffer_predicted[lane] = 1'b0;
+      flagged_writes[lane] = 0;
+    end
+  end
+
   function automatic void copy_buffer(int lane);
     for (int entry = 0; entry < BUFFER_ENTRIES; entry++) begin
       buffer_valid[lane][entry] = probe_entry_valid[lane][entry];
@@ -2318,6 +3105,14 @@ module xtc_tb;
 
   initial begin
     awake_cycles = dut.u_lane0.HOLD_CYCLES;
+    for (int lane = 0; lane < LANES; lane++) begin
+      quiet[lane] = 0;
+      lane_idle[lane] = 1'b0;
+      tap_load_near[lane] = 1'b0;
+      idle_cycles[lane] = 0;
+      index_sampled[lane] = '0;
+      index_read[lane] = '0;
+    end
   end
 
   typedef enum int {BRANCH_FIR, BRANCH_DECODER, BRANCH_LMS} branch_t;
@@ -2492,6 +3287,7 @@ module xtc_tb;
       lane_last[lane] = 0;
       lane_count[lane] = 0;
     end
+    clear_bursts();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_folder));
@@ -2504,6 +3300,13 @@ module xtc_tb;
       phase[lane] = $urandom_range(core_period - 60, 60);
       wander_offset[lane] = $urandom_range(4000, 0);
     end
+
+    // these runs are written for forwarded clocks in step
+    if (test_name == "join_race" || test_name == "regrid_skew" || test_name == "group_cut") begin
+      for (int lane = 1; lane < LANES; lane++) begin
+        phase[lane] = phase[0];
+      end
+    end
     note($sformatf("test %s seed %0d core_clk %0d ps fwd_clk phases %0d %0d %0d %0d ps", test_name, seed,
                    core_period, phase[0], phase[1], phase[2], phase[3]));
     fork
@@ -2514,14 +3317,28 @@ module xtc_tb;
       run_forward_clock(2);
       run_forward_clock(3);
     join_none
+    if (test_name == "preset_response" || test_name == "reset_apb") begin
+      fork
+        power_up_outputs();
+      join_none
+    end
     power_up();
     case (test_name)
       "idle": test_idle();
       "workload": test_workload();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        clocks_in_step();
+        test_group_cut();
+      end
       "align": test_align();
       "join": test_join();
-      "realign": test_realign();
+      "realign": begin
+        test_realign();
+        clocks_in_step();
+        test_join_race();
+        test_regrid_skew();
+      end
       "lane1_idle": begin
         test_lane1_idle();
         test_idle_gap();
@@ -2529,9 +3346,18 @@ module xtc_tb;
       "idle_gap": test_idle_gap();
       "apb": test_apb();
       "apb_protocol": test_apb_protocol();
-      "reset_apb": test_reset_apb();
+      "reset_apb": begin
+        test_reset_apb();
+        test_preset_request();
+        test_preset_response();
+      end
       "reset_core": test_reset_core();
       "reset_both": test_reset_both();
+      "join_race": test_join_race();
+      "regrid_skew": test_regrid_skew();
+      "group_cut": test_group_cut();
+      "preset_response": test_preset_response();
+      "preset_request": test_preset_request();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(16);
