@@ -146,11 +146,11 @@ Power grid
    * - M5
      - vertical straps
      - 0.12 um
-     - 5.4 um
+     - 2.7 um
    * - M6
      - horizontal straps, block supply pins
      - 0.288 um
-     - 5.4 um
+     - at most 5.4 um, even over the core height
 
 Signals route on M2 to M6.
 

@@ -106,7 +106,7 @@ xtc_top ports
      - 1
      - pclk
      - west
-     - PREADY, registered
+     - PREADY, registered, low during presetn
    * - apb_slverr
      - out
      - 1
@@ -142,7 +142,10 @@ xtc_lane ports
 ==============
 
 Every input and output is a register at the pin, except clocks, scan and the
-capture inputs. The aggressor buses order lanes i+1, i+2 and i+3 modulo 4 in
+capture inputs. The cycles that the specification gives for cfg_enable,
+cfg_lms_enable and cfg_step (DISABLED in the next cycle, LMS enable sampled in
+c73, the step applied in c75) count from these registers, one cycle after the
+pin. The aggressor buses order lanes i+1, i+2 and i+3 modulo 4 in
 bits [28a+27:28a].
 
 .. list-table::
@@ -162,7 +165,8 @@ bits [28a+27:28a].
      - in
      - 1
      - north, middle
-     - reset, synchronous to core_clk, active low
+     - reset, synchronous to core_clk, active low, low for at least 10
+       core_clk cycles as xtc_top drives it
    * - fwd_clk
      - in
      - 1
@@ -252,17 +256,20 @@ bits [28a+27:28a].
      - out
      - 4
      - north
-     - one-cycle pulse per slot whose codeword was corrected
+     - one-cycle pulse per slot whose codeword was corrected, in c72 of the
+       group's word at group cycle 0
    * - stat_uncorrectable
      - out
      - 4
      - north
-     - one-cycle pulse per slot whose codeword had a double error
+     - one-cycle pulse per slot whose codeword had a double error, in c72 of
+       the group's word at group cycle 0
    * - stat_misalign
      - out
      - 1
      - north
-     - one-cycle pulse when the lane leaves RUN out of step
+     - one-cycle pulse when the lane leaves RUN out of step, in the cycle in
+       which align_running falls
    * - align_holding
      - out
      - 1
@@ -272,12 +279,14 @@ bits [28a+27:28a].
      - out
      - 1
      - north
-     - the lane is in RUN
+     - the lane is in RUN, high from c1 of the start word
    * - align_go
      - in
      - 1
      - north
-     - start RUN with the held word
+     - start RUN with the held word. It is taken only while the lane holds
+       with a read-side fill of at least 2, and the held word is then at c0 as
+       group cycle 0 two cycles after align_go is high at the pin.
    * - scan_en, scan_mode
      - in
      - 1
@@ -366,7 +375,9 @@ Requests that meet
    * - counter read while the counter counts
      - The read returns the counter as it stood at the end of the core cycle
        of the snapshot. An event in that cycle is counted and shows in the
-       next read. Counters saturate at 0xFFFF.
+       next read. A group's codewords are counted from c74 of its word at
+       group cycle 0, the cycle in which that word is on fec_data. Counters
+       saturate at 0xFFFF.
    * - CLEAR of a lane while its counters count
      - The clear wins over an increment in the same cycle. Events up to one
        cycle after the clear reaches the core are lost, later ones counted.
@@ -382,15 +393,20 @@ Requests that meet
        that cycle may be returned, and both are valid snapshots.
    * - APB access while the core side is in reset, or one that is waiting when
        rst_n asserts
-     - Ends with apb_slverr and no effect. An access that starts within 60 ns
-       after rst_n rises can still end so, because the core side refuses
-       requests for 32 core_clk cycles after its reset, until a request that
-       the APB side raised before it saw the reset has reached it.
+     - Ends with apb_slverr and no effect. Reads of ID and CLEAR are answered
+       as usual. An access that starts within 60 ns after rst_n rises can
+       still end so, because the core side refuses requests for 32 core_clk
+       cycles after its reset, until a request that the APB side raised
+       before it saw the reset has reached it.
    * - presetn during an access
-     - The access ends without a response. If the core side had already taken
-       the request, it is performed exactly once; otherwise not at all. The
-       first access after presetn waits until the core side has released the
-       last transfer.
+     - The access ends without a response. req, apb_ready, apb_slverr and
+       apb_rdata are low throughout presetn, from its fall. If a core_clk edge
+       sampled req high before presetn fell, the transfer is performed exactly
+       once. A write then changes its core register at the latest at the third
+       core_clk edge after presetn falls, and a tap register two edges later.
+       Otherwise the transfer is not performed. The first access after
+       presetn waits until the core side has released the last transfer. It
+       takes at most one pclk cycle more than usual.
    * - two APB accesses
      - APB allows one access at a time, and each transfer completes in the
        core before the next request is raised, so accesses take effect in

@@ -260,14 +260,18 @@ FIFO read to fec_data is 74 cycles, against the limit of 84. The group buffer
 holds 66 entries of 10 bits (the four bit pairs, the word's valid and its
 group-start flag) and is read just before it is overwritten.
 
-A group is decoded once the word at group cycle 63 has been sliced, whether or
-not its words were valid, and invalid words count as zeros. A group that is cut
-short because the lane enters RUN again is not decoded and gives no counts,
-although its valid words still adapt the taps from their uncorrected
-decisions. The y field of dl_wdata is zero for an invalid word. cfg_lms_enable
-is sampled for each word in its c73, and a tap written over APB is in the tap
-register two cycles after tap_write reaches the lane pin. dl_wen rises two
-cycles after lane_rst_n.
+A group is decoded once its word at group cycle 63 has been sliced, provided
+the lane was in RUN for all 64 of its words. Invalid words that the front end
+sends inside a group count as zeros. A group that the lane leaves part way
+(out of step, cfg_enable cleared or FIFO run empty), or that is cut short
+because the lane enters RUN again, is not decoded and gives no counts. Its
+words leave on fec_data as they arrived, and its valid words still adapt the
+taps from their uncorrected decisions.
+
+The y field of dl_wdata is zero for an invalid word. cfg_lms_enable is sampled
+for each word in its c73, and a tap written over APB is in the tap register two
+cycles after tap_write reaches the lane pin. dl_wen rises two cycles after
+lane_rst_n.
 
 Delay line
 ----------
@@ -332,6 +336,10 @@ wide, Gray-coded, and crosses by a two-flop synchronizer. The writer never
 stalls, so no read pointer goes back. The read side
 computes the fill as the synchronized write pointer minus its own pointer.
 
+fwd_clkN may stop. Its lane then leaves RUN out of step on its empty FIFO and
+seeks again. The word captured at the last edge before a stop is written at
+the next edge.
+
 FIFO depth
 ----------
 
@@ -361,9 +369,10 @@ set.
 
 A 32-entry FIFO leaves 7 entries of margin. The wait of 7 cycles also keeps
 the latest lane at a read-side fill of at least 2 at 4 cycles of skew, so that
-wander cannot empty it. A holding lane abandons its start
-when the read-side fill reaches 28 (32 less the synchronizer lag of 4), flushes
-and seeks again, so a held word is never overwritten.
+wander cannot empty it, and a holding lane takes align_go only with that lead.
+A holding lane abandons its start when the read-side fill reaches 28 (32 less
+the synchronizer lag of 4), flushes and seeks again, so a held word is never
+overwritten.
 
 Lane control
 ------------
@@ -386,8 +395,12 @@ Each lane has four states.
        bit stands in the read register.
    * - HOLD
      - The start word stays in the read register and align_holding is 1. The
-       lane pops nothing until align_go, which starts RUN with the start word
-       as group cycle 0. A fill of 28 returns the lane to SEEK.
+       lane pops nothing until it takes align_go, which starts RUN with the
+       start word as group cycle 0. It takes align_go only while its read-side
+       fill (the words behind the start word) is at least 2, the lead that the
+       FIFO depth table assumes. A start word with less lead reached the pins
+       too late to be on the running lanes' grid and would leave wander no
+       room. A fill of 28 returns the lane to SEEK.
    * - RUN
      - One word is popped every cycle and the group counter advances modulo 64.
        A valid word with the start bit at a group cycle other than 0 makes the
@@ -409,24 +422,32 @@ With no lane in RUN, the top waits for the first enabled lane to report
 align_holding, then waits ALIGN_WAIT = 7 more cycles and gives align_go to every
 lane that holds at that moment, in one cycle. These lanes start RUN together
 and the top's group counter starts with them. Each enabled lane that was not
-holding then counts one alignment miss.
+holding then counts one alignment miss. Whether a lane whose enable changes
+within two cycles of a common start counts an alignment miss is free.
 
 With at least one lane in RUN, align_go is given to every enabled lane that is
 not in RUN, timed so that a held start word is at c0 in the cycle in which the
-running lanes' word at group cycle 0 is at c0. A lane takes align_go only if it
-holds when align_go reaches it, because the holding report is two cycles old
-at the top. An abandon at fill 28 wins over align_go in the same cycle. It joins without disturbing them. A lane that is not holding
-at that time waits for the next group.
+running lanes' word at group cycle 0 is at c0. The holding report is two cycles
+old at the top, so the lane decides. It takes align_go only if it holds when
+align_go reaches it, with a read-side fill of at least 2, and then joins
+without disturbing the running lanes. An abandon at fill 28 wins over align_go
+in the same cycle. A lane that does not take align_go waits for the next group.
 
-When every enabled lane has left RUN (all out of step together, for instance
-after the front end restarts its groups on a new grid), the first rule applies
-again.
+The top counts a lane given align_go as running until that lane's running
+report arrives, three cycles after align_go. A join in the cycles in which the
+last running lanes leave RUN therefore does not return the controller to the
+common start, and the joining lanes and any lane left holding stay on the
+running grid. When every enabled lane has left RUN and none has been given
+align_go in the last three cycles (all out of step together, for instance after
+the front end restarts its groups on a new grid), the first rule applies again.
 
-With these rules a lane whose start reaches its pins up to 7 cycles after the
-first lane's joins the common start. At 8 to 10 cycles it is counted as an
-alignment miss and joins at the next group. At 11 cycles or more it abandons
-every hold at a fill of 28 and never joins. The lane skew allowed at the pins is
-4 cycles.
+With equal fwd_clk phases, a lane's read-side fill at align_go is 11
+less its lateness behind the first lane of the common start. A lane whose start
+reaches its pins up to 7 cycles after the first lane's joins the common start.
+At 8 or 9 cycles it is counted as an alignment miss and joins at the next
+group. At 10 cycles or more it never joins, because it holds with a fill under
+2 when align_go reaches it, or abandons its hold at a fill of 28. The lane skew
+allowed at the pins is 4 cycles.
 
 Clocks and resets
 =================
@@ -452,8 +473,9 @@ Clocks and resets
      - APB side of the register file
 
 fwd_clkN and core_clk have the same frequency and an unknown, slowly wandering
-phase. They are crossed as asynchronous. In shift mode every clock runs at
-100 MHz.
+phase. The phase may wander by less than one core_clk period either way from
+its value when the lane aligned. The clocks are crossed as asynchronous. In
+shift mode every clock runs at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -468,14 +490,14 @@ phase. They are crossed as asynchronous. In shift mode every clock runs at
      - 8 ns
    * - presetn
      - asynchronous assert, synchronized release in pclk
-     - APB side of the register file
+     - APB side of the register file, with req, apb_ready, apb_slverr and
+       apb_rdata low from the assert
      - 20 ns
 
 rst_n reaches the lanes as lane_rst_n, synchronous to core_clk and pipelined to
 the four lanes with equal depth. Inside a lane the capture domain takes its
-reset from lane_rst_n through a reset synchronizer on fwd_clk. A reset of one
-side of the register file alone is described in the register-file section of
-the interface document.
+reset from lane_rst_n through a reset synchronizer on fwd_clk. What a reset of
+one domain alone does is given under Register file, Resets of one domain.
 
 Register file
 =============
@@ -492,23 +514,30 @@ between pclk and core_clk over a four-phase handshake:
    snapshot on apb_rdata), and lowers req.
 4. The core side sees req low and lowers ack.
 
-presetn clears req, so a new request always waits for ack to fall. The
-pclk side starts an access on apb_sel and answers in a registered apb_ready, so
-apb_enable carries no information for it. The first access phase seen after
-presetn is served as a new access. ID and reads of CLEAR are answered on pclk
-without a transfer, in two pclk cycles; an access that crosses takes six. A
-write takes effect in the core about 21 core_clk cycles after its setup phase.
-Until every lane has made 65 writes to its SRAM after reset, the delay line
-reads zero. rst_n sets
-err and clears ack. The core side holds err for 32 core_clk cycles after rst_n
-rises and then until it sees req low, and accepts nothing meanwhile. The hold
-covers a request that the pclk side raised before its synchronizer showed err,
-which would otherwise be performed and still be answered with apb_slverr. An
-access that is waiting while err is high ends with apb_slverr. The core side
+The pclk side starts an access on apb_sel and answers in a registered
+apb_ready, so apb_enable carries no information for it. ID and reads of CLEAR
+are answered on pclk without a transfer, in two pclk cycles, and an access
+that crosses takes six. A write takes effect in the core 14 or 15 core_clk
+cycles after the pclk edge that ends its setup phase. Until every lane has
+made 65 writes to its SRAM after reset, the delay line reads zero.
+
+presetn clears req as soon as it falls, because the synchronized presetn
+asserts at once and resets req asynchronously. It masks apb_ready, apb_slverr
+and apb_rdata in the same way. A new request after presetn still waits for
+ack to fall, and the first access phase seen after presetn is served as a new
+access.
+
+rst_n sets err and clears ack. The core side holds err for 32 core_clk cycles
+after rst_n rises and then until it sees req low, and accepts nothing
+meanwhile. The hold covers a request that the pclk side raised before its
+synchronizer showed err, which would otherwise be performed and still be
+answered with apb_slverr. An access that is waiting while err is high ends
+with apb_slverr. The core side
 therefore never performs a transfer twice, and an access never waits forever.
 After rst_n rises, err takes up to 60 ns to clear on the pclk side, so an
-access that starts in that time can still end with apb_slverr and no effect. An unmapped or misaligned address ends with
-apb_slverr without a transfer.
+access that crosses and starts in that time can still end with apb_slverr and
+no effect. An unmapped or misaligned address ends with apb_slverr without a
+transfer.
 
 The register map is in the interface document.
 
@@ -522,17 +551,25 @@ Resets of one domain
      - effect
    * - rst_n
      - Lanes return to SEEK with empty FIFOs, taps return to 0, settings to
-       their reset values and counters to 0. fec_valid is low until the lanes
-       align again. The pclk side keeps running: an access that is waiting, or
-       that starts while the core side is in reset, ends with apb_slverr. The
-       SRAM contents are not cleared; they are overwritten within 128 cycles
-       and read only for valid words.
+       their reset values and counters to 0. The words in flight still leave
+       in the four core_clk cycles after the one in which rst_n falls, and
+       fec_valid is then low until the lanes align again. The pclk side keeps
+       running. An access that crosses and is waiting, or that starts while
+       the core side is in reset, ends with apb_slverr. Reads of ID and CLEAR
+       are answered as usual. The SRAM contents are not cleared, because they
+       are overwritten within 128 cycles and read only for valid words.
    * - presetn
-     - The APB side returns to idle and apb_ready is low. Settings, taps,
-       counters and traffic are not disturbed. A transfer whose request the
-       core side had already seen completes there once and its response is
-       dropped; otherwise it is not performed. A new access after presetn
-       waits until the core side has finished the last one.
+     - The APB side returns to idle. req, apb_ready, apb_slverr and
+       apb_rdata are low from the fall of presetn, so they are low throughout
+       presetn and at power-up. Settings, taps, counters and traffic are not
+       disturbed. A request counts as seen by the core side when a core_clk
+       edge sampled it high before presetn fell. That transfer completes in
+       the core once and its response is dropped. If it is a write, its core
+       register (CONTROL, CLEAR, or tap_write and tap_wdata to the lane)
+       changes at the latest at the third core_clk edge after presetn falls,
+       and the lane's tap register two edges later. A transfer that was not
+       seen is not performed. A new access after presetn waits until the core
+       side has finished the last one.
 
 Timing budgets
 ==============
@@ -613,8 +650,9 @@ size are integration assumptions.
 Idle standard-cell power, with every lane invalid and all clocks running, is at
 most 15% of the power at full load, both at SS, 0.63 V, 100 C. Leakage at that
 corner is roughly a tenth of full load, so the clock gates sit at the lane clock
-entry, flip-flops and clock buffers use RVT, logic uses LVT, and SLVT is kept
-for critical paths, at most 35% of cells.
+entry and most logic uses RVT. Flip-flops, clock-tree buffers and the root
+clock gates use LVT, and SLVT is kept for critical paths, at most 35% of
+cells.
 
 Idle clock gating
 -----------------
