@@ -323,13 +323,15 @@ start one cycle after its reset ends. The parent's sequence is:
    within 4 cycles of each other.
 3. The top waits ALIGN_WAIT = 7 cycles after the first lane holds a start
    word and starts every holding lane on one cycle. A lane whose start comes
-   later joins at the running lanes' next group.
+   8 or 9 cycles after the first lane's joins at the running lanes' next
+   group, and one 10 cycles or more after it never joins.
 4. fec_valid of a lane rises 74 core_clk cycles after its first group word
    is read from the FIFO. The delay line reads zero until every lane has made
    65 writes to its SRAM.
 
-An APB access that starts within 60 ns after rst_n rises can still end with
-apb_slverr and no effect. The behaviour of each reset alone is given in the
+An APB access that crosses to the core side and starts within 60 ns after
+rst_n rises can still end with apb_slverr and no effect. Reads of ID and
+CLEAR are answered as usual. The behaviour of each reset alone is given in the
 specification (Microburst-XTC specification, section Resets of one domain).
 
 Registers
