@@ -48,12 +48,20 @@ foreach clock $::env(BALANCED_CLOCKS) {
   }
   set target [mean_arrival $all_sinks]
 
+  # At the top the ungated registers are already delayed to the lanes'
+  # registers, so the gated branches are delayed to them and nothing is
+  # taken out (BRANCH_TARGET = ungated).
+  set to_ungated [expr {[info exists ::env(BRANCH_TARGET)] && $::env(BRANCH_TARGET) eq "ungated"}]
+  if {$to_ungated && [dict exists $branches ""]} {
+    set target [mean_arrival [dict get $branches ""]]
+  }
+
   # The tree builder delays the ungated registers to the latency it expects
   # behind the root gates, and overshot by 24 ps (lane with root gates): the
   # delay buffers ahead of their tree are taken out one at a time while
   # their mean lies more than the tolerance over the target (a buffer is
   # about 16 ps, so half the tolerance took one too many).
-  if {[dict exists $branches ""]} {
+  if {!$to_ungated && [dict exists $branches ""]} {
     set pins [dict get $branches ""]
     set mean [mean_arrival $pins]
     set before $mean

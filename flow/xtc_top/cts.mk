@@ -2,9 +2,14 @@
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/xtc_top_clock_detach.tcl
 export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
-# after the tree: a trunk to the lanes' core_clk pins, the SRAMs on the
-# register leaves, and the register tree delayed to the lanes' registers
-export CLOCK_SCRIPTS    = xtc_top_clock_trunk.tcl
+# after the tree: the gated branches delayed to the ungated registers, a
+# trunk to the lanes' core_clk pins, the SRAMs on the register leaves, and
+# the register tree delayed to the lanes' registers
+export CLOCK_SCRIPTS    = balance_gated_branches.tcl xtc_top_clock_trunk.tcl
+export BALANCED_CLOCKS   = core_clk
+export BRANCH_TARGET     = ungated
+export BRANCH_TOLERANCE  = 8
+export BRANCH_DELAY_CELL = BUFx2_ASAP7_75t_L
 export TRUNK_CLOCK      = core_clk
 export TRUNK_BLOCK      = xtc_lane
 export TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
