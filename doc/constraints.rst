@@ -33,7 +33,8 @@ the flow leaves it unset.
      - free, with an input delay of half a core_clk period; the paths from
        scan_en and scan_mode and into every SI pin are cut for setup
      - place and route, so that the shift paths get hold repair, and the
-       timing views of both levels
+       timing views of both levels, whose scan port check arcs come from
+       shift mode with scan_en left free
 
 With TIMING_VIEWS set, set_driving_cell is left out. The timing views of
 both levels must be written so, because write_timing_model counts the clock

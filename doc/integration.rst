@@ -54,7 +54,7 @@ three sessions at a time and ended HANDOFF PASS.
    * - ``reports/``
      - capture skew per lane, idle power per lane, scan chain summary, the
        comparisons of the top's views with flat timing and of the lane's
-       views with the lane's own timing
+       views with the lane's own timing, in func and shift mode
 
 The SDC files are the level's constraints resolved on its layout at SS. The
 budgets that count from a clock's mean arrival name the register nearest
@@ -71,6 +71,17 @@ lane and the flow's extracted parasitics, and the code that adds the derates
 and writes the early file is shared by both levels
 (``flow/scripts/view_arcs.tcl``). The release pair's lane views are older,
 as given under Open items.
+
+The views are written with the flow's constraints, which cut setup from
+scan_en and into every scan data pin. A session of the same corner in shift
+mode therefore writes the setup and hold arcs of scan_in and scan_en first,
+and they are merged into that corner's files. scan_en is left free in that
+session, because OpenSTA passes no clock edge through a clock gate whose SE
+is held at 1. The shift-mode arcs of scan_in carry the condition scan_en, so
+that a parent that holds scan_en at 0 in func does not time them, and
+scan_in keeps the flow's hold arcs without it. scan_en's arcs count against
+core_clk only, since it reaches the other clocks' registers only under the
+crossings' bounds, which a check arc cannot carry.
 
 Each output pin of the lane's Liberty views carries a max_capacitance equal
 to the load that the lane's SDC gives that output (10 to 70 fF), so the
@@ -274,8 +285,13 @@ driving cell and with zero source latency, while the views come from the
 flow's parasitics. It covers the front-end pins against fwd_clk, the core_clk
 inputs and outputs, and scan_out for hold, since scan_en, scan_mode and
 scan_in are held at 0 in func. A port outside these groups that still has a
-timed path fails it. The limit is again 5 ps, and ``make handoff`` fails
-when either compare fails.
+timed path fails it. Both compares run a second time in shift mode, with
+scan_en left free as the views were written
+(``reports/handoff_lane_compare_shift.rpt``,
+``reports/handoff_compare_shift.rpt``). They cover setup and hold of scan_in
+and scan_out against each chain's clock and of scan_en against core_clk, and
+a scan_in setup arc without the scan_en condition fails them. The limit is
+again 5 ps, and ``make handoff`` fails when any of the four compares fails.
 
 Clocks and modes
 ================

@@ -72,11 +72,18 @@ session() {
   jobs_started+=("$name")
 }
 
-# the top's views, one corner a session, timed flat with the lanes' netlists and parasitics
+# the top's views, one corner a session, timed flat with the lanes' netlists and parasitics,
+# after a session in shift mode that writes the scan ports' check arcs
+top_views() {
+  local corner=$1 mode
+  for mode in shift flow; do
+    env -u SDC_MODE VIEW_MODE=$mode VIEW_CORNER=$corner TIMING_VIEWS=1 VIEW_DIR="$out/xtc_top" \
+      VIEW_SHIFT_ARCS="$work/xtc_top_${corner}_shift.arcs" LANE_DIR="$signoff/xtc_lane" TOP_DIR="$signoff/xtc_top" \
+      sta -no_init -no_splash -exit -threads 1 scripts/handoff_views.tcl || return 1
+  done
+}
 for corner in slow typical fast; do
-  session "views_$corner" env -u SDC_MODE VIEW_CORNER=$corner TIMING_VIEWS=1 VIEW_DIR="$out/xtc_top" \
-    LANE_DIR="$signoff/xtc_lane" TOP_DIR="$signoff/xtc_top" \
-    sta -no_init -no_splash -exit -threads 1 scripts/handoff_views.tcl
+  session "views_$corner" top_views $corner
 done
 session abstract env VIEW_LEVEL=xtc_top VIEW_ODB="$(results xtc_top)/6_final.odb" VIEW_DIR="$out/xtc_top" \
   openroad -exit -no_init -no_splash -threads 1 scripts/handoff_abstract.tcl
@@ -156,27 +163,37 @@ if [ -n "${VIEWS_DIR:-}" ]; then
   done
 fi
 
-# the lane's views against the lane's own timing at its pins
-VIEW_DIR="$out/xtc_lane" REPORT_DIR="$work" LANE_DIR="$signoff/xtc_lane" SLOW_LIBS="${cells[slow]}" \
-  FAST_LIBS="${cells[fast]}" sta -no_init -no_splash -exit -threads 1 scripts/handoff_lane_compare.tcl \
-  >"$work/lane_compare.log" 2>&1 && lane_compared=0 || lane_compared=$?
-grep -v '^\[WARNING\|^Warning' "$work/lane_compare.log" | tail -20
-need "$work/handoff_lane_compare.rpt"
-cp "$work/handoff_lane_compare.rpt" "$out/reports/"
+# the lane's views against the lane's own timing at its pins, in each mode
+lane_compared=0
+for mode in func shift; do
+  case $mode in func) suffix= ;; shift) suffix=_shift ;; esac
+  COMPARE_MODE=$mode VIEW_DIR="$out/xtc_lane" REPORT_DIR="$work" LANE_DIR="$signoff/xtc_lane" \
+    SLOW_LIBS="${cells[slow]}" FAST_LIBS="${cells[fast]}" \
+    sta -no_init -no_splash -exit -threads 1 scripts/handoff_lane_compare.tcl \
+    >"$work/lane_compare$suffix.log" 2>&1 || lane_compared=1
+  grep -v '^\[WARNING\|^Warning' "$work/lane_compare$suffix.log" | tail -20
+  need "$work/handoff_lane_compare$suffix.rpt"
+  cp "$work/handoff_lane_compare$suffix.rpt" "$out/reports/"
+done
 
-# the top's views against flat timing at its ports
-VIEW_DIR="$out/xtc_top" REPORT_DIR="$work" LANE_DIR="$signoff/xtc_lane" TOP_DIR="$signoff/xtc_top" sta -no_init -no_splash -exit -threads 1 scripts/handoff_compare.tcl \
-  >"$work/compare.log" 2>&1 && compared=0 || compared=$?
-grep -v '^\[WARNING\|^Warning' "$work/compare.log" | tail -40
-need "$work/handoff_compare.rpt"
-cp "$work/handoff_compare.rpt" "$out/reports/"
+# the top's views against flat timing at its ports, in each mode
+compared=0
+for mode in func shift; do
+  case $mode in func) suffix= ;; shift) suffix=_shift ;; esac
+  COMPARE_MODE=$mode VIEW_DIR="$out/xtc_top" REPORT_DIR="$work" LANE_DIR="$signoff/xtc_lane" \
+    TOP_DIR="$signoff/xtc_top" sta -no_init -no_splash -exit -threads 1 scripts/handoff_compare.tcl \
+    >"$work/compare$suffix.log" 2>&1 || compared=1
+  grep -v '^\[WARNING\|^Warning' "$work/compare$suffix.log" | tail -40
+  need "$work/handoff_compare$suffix.rpt"
+  cp "$work/handoff_compare$suffix.rpt" "$out/reports/"
+done
 
 ( cd "$out" && find . -type f ! -name checksums.txt -printf '%P\n' | sort | xargs sha256sum ) >"$out/checksums.txt"
 echo "hand-off in $out: $(find "$out" -type f | wc -l) files, $(du -sh "$out" | cut -f1), $((SECONDS - start)) s"
 if [ "$lane_compared" != 0 ]; then
-  fail "the lane's views differ from the lane's timing (table in $out/reports/handoff_lane_compare.rpt)"
+  fail "the lane's views differ from the lane's timing (tables in $out/reports/handoff_lane_compare*.rpt)"
 fi
 if [ "$compared" != 0 ]; then
-  fail "the top's views differ from flat timing (table in $out/reports/handoff_compare.rpt)"
+  fail "the top's views differ from flat timing (tables in $out/reports/handoff_compare*.rpt)"
 fi
 echo "HANDOFF PASS"

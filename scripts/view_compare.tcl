@@ -41,7 +41,8 @@ proc view_compare::table_value {indices values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# {pin related type} -> the values of its rise and fall constraints or delays
+# {pin related type condition} -> the values of its rise and fall constraints
+# or delays, where condition is the group's when, or empty
 proc view_compare::read_arcs {path loads} {
   if {![file readable $path] || [file size $path] == 0} {
     fail "cannot read $path"
@@ -52,10 +53,18 @@ proc view_compare::read_arcs {path loads} {
   set pin ""
   set related ""
   set type ""
+  set condition ""
   set table ""
   set indices {}
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set condition ""
+      continue
+    }
+    if {[regexp {^\s*when\s*:\s*"([^"]*)"} $line -> condition]} {
       continue
     }
     if {[regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> value]} {
@@ -91,7 +100,7 @@ proc view_compare::read_arcs {path loads} {
         }
         set value [table_value $indices $values [expr {[dict get $loads $pin] + [dict get $capacitance $pin]}]]
       }
-      dict lappend arcs [list $pin $related $type] $value
+      dict lappend arcs [list $pin $related $type $condition] $value
     }
   }
   close $file
@@ -153,8 +162,11 @@ proc view_compare::add_figures {name paths clock direction side} {
 # The clock-to-output arcs carry none, and the parent derates them by 5% as it
 # does its own cells, the latest arc late for setup and the earliest arc
 # early for hold. Setup reads the latest file and hold the early one, and
-# of the rise and fall values of a pin the worse one counts.
-proc view_compare::liberty_figures {views ports clock direction check} {
+# of the rise and fall values of a pin the worse one counts. conditions are
+# those that hold in the mode. As in OpenSTA, a pin's arcs from a clock
+# without a condition count only while none of its arcs from that clock has
+# its condition met.
+proc view_compare::liberty_figures {views ports clock direction check conditions} {
   set found [dict create]
   set arcs [dict get $views [expr {$check eq "setup" ? "late" : "early"}]]
   set types [expr {$direction eq "output" ? "rising_edge" : "${check}_rising"}]
@@ -162,18 +174,49 @@ proc view_compare::liberty_figures {views ports clock direction check} {
   set worst [expr {$direction eq "input" || $check eq "setup" ? "max" : "min"}]
   foreach port [get_ports $ports] {
     set name [get_full_name $port]
-    set key [list $name $clock $types]
-    if {[dict exists $arcs $key]} {
-      dict set found $name [expr {$derate * [tcl::mathfunc::$worst {*}[dict get $arcs $key]]}]
+    set met {}
+    foreach condition $conditions {
+      foreach type {setup_rising hold_rising rising_edge} {
+        if {[dict exists $arcs [list $name $clock $type $condition]]} {
+          lappend met $condition
+          break
+        }
+      }
+    }
+    if {[llength $met] == 0} {
+      set met [list ""]
+    }
+    set values {}
+    foreach condition $met {
+      set key [list $name $clock $types $condition]
+      if {[dict exists $arcs $key]} {
+        lappend values {*}[dict get $arcs $key]
+      }
+    }
+    if {[llength $values] > 0} {
+      dict set found $name [expr {$derate * [tcl::mathfunc::$worst {*}$values]}]
     }
   }
   return $found
 }
 
+# the named pins that have a setup arc without the given condition
+proc view_compare::unconditioned_setup {views names condition} {
+  set found {}
+  foreach key [dict keys [dict get $views late]] {
+    lassign $key pin related type when
+    if {$pin in $names && [string match setup_* $type] && $when ne $condition} {
+      lappend found $pin
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Each interface is {name ports clock direction ?checks?}, checks setup and
-# hold unless given. Rows go to the report channel, one summary line an
-# interface, scene and check to stdout. Returns {failed missing}.
-proc view_compare::run {interfaces scenes liberty limit out} {
+# hold unless given. conditions are the arc conditions that hold in the
+# mode. Rows go to the report channel, one summary line an interface, scene
+# and check to stdout. Returns {failed missing}.
+proc view_compare::run {interfaces scenes liberty limit out {conditions {}}} {
   puts $out [format "%-12s %-6s %-5s %-22s %9s %9s %8s  %s" interface corner check pin liberty flat "lib-flat" ""]
   puts [format "%-12s %-6s %-5s %9s %9s %9s %6s %6s" interface corner check "liberty" "flat" "worst" "pins" "over"]
 
@@ -188,7 +231,7 @@ proc view_compare::run {interfaces scenes liberty limit out} {
       foreach check $checks {
         set side [expr {$check eq "setup" ? "max" : "min"}]
         set flat_found [flat_figures [get_ports $ports] $clock $direction $scene $side]
-        set lib_found [liberty_figures [dict get $liberty $scene] $ports $clock $direction $check]
+        set lib_found [liberty_figures [dict get $liberty $scene] $ports $clock $direction $check $conditions]
 
         # the worst pin of each side, and the pins that both sides time
         set larger [expr {$direction eq "input" || $side eq "max"}]

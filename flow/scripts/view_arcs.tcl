@@ -30,9 +30,12 @@ proc view_arcs::clocked_paths {scene side through port clock_property} {
 # the share of the derates that the timer finds on its worst path, measured
 # as the change of the check's figure when the derates are taken away; clock
 # edges and uncertainty cancel in that difference.
-proc view_arcs::check_figures {scene} {
+proc view_arcs::check_figures {scene {ports {}}} {
   set found [dict create]
-  foreach port [all_inputs] {
+  if {[llength $ports] == 0} {
+    set ports [all_inputs]
+  }
+  foreach port $ports {
     if {[sta::is_clock_src [sta::get_port_pin $port]]} {
       continue
     }
@@ -233,6 +236,159 @@ proc view_arcs::sorted_groups {text} {
   return [join $out \n]
 }
 
+# scan ports' check arcs in shift mode
+# The flow's constraints cut setup from scan_en and into every scan data pin,
+# so the scan ports' setup and hold arcs come from a second session in shift
+# mode, with the derate share measured there. A scan_in check holds only
+# while scan_en is 1, so its arcs carry that condition, and a parent that
+# holds scan_en at 0 in func does not time them at the func period. scan_in
+# keeps the flow's hold arcs as well, without the condition: OpenSTA drops
+# an arc without a condition while another arc between the same pins has
+# its condition met, and func needs the hold check.
+# Only arcs against the clock of the port's own budget are kept. scan_en
+# reaches the other clocks' registers under the asynchronous crossing bounds
+# (set_max_delay -ignore_clock_latency), which a check arc cannot carry: the
+# model writes them as clocked checks, 125 ps short of the bound on the
+# lane's fwd_clk registers at SS (global route).
+proc view_arcs::shift_arcs {scene model_file arcs_file ports condition} {
+  variable derated
+  variable underated
+  variable untimed
+  set clocks [dict create]
+  foreach port $ports {
+    foreach path [find_timing_paths -scenes $scene -path_delay max -from $port -group_path_count 1 -endpoint_path_count 1] {
+      set clock [get_property $path startpoint_clock]
+      if {$clock ne "NULL" && $clock ne ""} {
+        dict set clocks [get_full_name $port] [clock_pin_name $clock]
+      }
+    }
+  }
+  set derated [check_figures $scene $ports]
+  unset_timing_derate
+  set underated [check_figures $scene $ports]
+  set untimed {}
+  set names {}
+  foreach port $ports {
+    lappend names [get_full_name $port]
+  }
+
+  set file [open $model_file]
+  set lines [split [read $file] \n]
+  close $file
+  set arcs {}
+  set found {}
+  set pin ""
+  set group {}
+  set close ""
+  foreach line $lines {
+    if {$close ne ""} {
+      lappend group $line
+      if {$line ne $close} {
+        continue
+      }
+      set close ""
+      set text [join $group \n]
+      if {![regexp {timing_type\s*:\s*(setup|hold)_} $text -> check]
+          || ![regexp {related_pin\s*:\s*"([^"]+)"} $text -> related]
+          || ![dict exists $clocks $pin] || $related ne [dict get $clocks $pin]} {
+        continue
+      }
+      set out {}
+      set table ""
+      foreach entry $group {
+        regexp {^\s*(\w+)\(\w*\)\s*\{} $entry -> table
+        if {[regexp {^\s*values\(} $entry] && [string match *_constraint $table]} {
+          set edge [expr {[string match rise* $table] ? "rise" : "fall"}]
+          set entry [shifted $entry [check_shift [list $pin $related $check $edge]]]
+        }
+        lappend out $entry
+        if {$pin ne $condition && [regexp {^(\s*)timing_type\s*:} $entry -> indent]} {
+          lappend out "${indent}when : \"$condition\";"
+        }
+      }
+      lappend arcs $pin [join $out \n]
+      lappend found $pin
+      continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      continue
+    }
+    if {$pin in $names && [regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      set group [list $line]
+      set close "$indent\}"
+    }
+  }
+  foreach name $names {
+    if {[lsearch -exact $found $name] < 0} {
+      error "views: no check arc on $name in shift mode"
+    }
+  }
+
+  set file [open $arcs_file w]
+  puts $file $arcs
+  close $file
+  set untimed [lsort -unique $untimed]
+  puts "views: [expr {[llength $arcs] / 2}] shift-mode check arcs of [llength $names] scan ports with their derate share"
+  puts "views: [llength $untimed] of them without a timed path, left as written: [join $untimed {, }]"
+}
+
+proc view_arcs::group_key {text} {
+  set related ""
+  set type ""
+  set condition ""
+  regexp {related_pin\s*:\s*"([^"]*)"} $text -> related
+  regexp {timing_type\s*:\s*(\w+)} $text -> type
+  regexp {when\s*:\s*"([^"]*)"} $text -> condition
+  return [list $related $type $condition]
+}
+
+# The shift-mode groups go in ahead of each pin's closing brace, and replace
+# the pin's groups of the same clock, type and condition.
+proc view_arcs::merged {text arcs} {
+  set groups [dict create]
+  set keys [dict create]
+  foreach {pin group} $arcs {
+    dict lappend groups $pin $group
+    dict lappend keys $pin [group_key $group]
+  }
+  set out {}
+  set pin ""
+  set pin_close ""
+  set group {}
+  set close ""
+  set merged {}
+  foreach line [split $text \n] {
+    if {$close ne ""} {
+      lappend group $line
+      if {$line eq $close} {
+        if {[group_key [join $group \n]] ni [dict get $keys $pin]} {
+          lappend out {*}$group
+        }
+        set close ""
+      }
+      continue
+    }
+    if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{} $line -> indent pin]} {
+      set pin_close "$indent\}"
+    } elseif {[dict exists $groups $pin] && [regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      set group [list $line]
+      set close "$indent\}"
+      continue
+    } elseif {[dict exists $groups $pin] && $line eq $pin_close} {
+      lappend out {*}[dict get $groups $pin]
+      lappend merged $pin
+      set pin ""
+    }
+    lappend out $line
+  }
+  foreach pin [dict keys $groups] {
+    if {$pin ni $merged} {
+      error "views: no pin $pin to take its shift-mode arcs"
+    }
+  }
+  return [join $out \n]
+}
+
 # latest and earliest views
 # The setup and hold arcs carry the SDC's OCV derates, because a parent's
 # cell_delay derate does not reach a check arc. The clock-to-output arcs carry
@@ -243,10 +399,11 @@ proc view_arcs::sorted_groups {text} {
 # takes no second one. The parent reads the early file as its min library
 # (read_liberty -min, or define_scene -liberty_min).
 #
-# late_file is write_timing_model's output and is rewritten in place, and
-# output_loads is empty or gives each output's load in fF. The session must
-# hold one corner with the SDC's derates set, which this takes away.
-proc view_arcs::finish {scene late_file early_file {output_loads {}}} {
+# late_file is write_timing_model's output and is rewritten in place,
+# output_loads is empty or gives each output's load in fF, and shift_file
+# holds the scan ports' arcs from shift_arcs. The session must hold one
+# corner with the SDC's derates set, which this takes away.
+proc view_arcs::finish {scene late_file early_file output_loads shift_file} {
   variable derated
   variable underated
   variable arrivals
@@ -261,6 +418,11 @@ proc view_arcs::finish {scene late_file early_file {output_loads {}}} {
 
   lassign [rewrite $late_file 0] late checks late_delays
   lassign [rewrite $late_file 1] early - delays
+  set file [open $shift_file]
+  set arcs [read $file]
+  close $file
+  set late [merged $late $arcs]
+  set early [merged $early $arcs]
   set late [sorted_groups $late]
   set early [sorted_groups $early]
   regsub {library \((\w+)\)} $early {library (\1_early)} early
@@ -273,4 +435,5 @@ proc view_arcs::finish {scene late_file early_file {output_loads {}}} {
   set untimed [lsort -unique $untimed]
   puts "views: [file tail $late_file], $checks check values with their derate share, $delays early and $late_delays late delay tables moved"
   puts "views: [llength $untimed] check arcs without a timed path, left as written: [join $untimed {, }]"
+  puts "views: [expr {[llength $arcs] / 2}] shift-mode check arcs of the scan ports merged from [file tail $shift_file]"
 }

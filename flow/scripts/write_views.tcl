@@ -4,6 +4,21 @@
 # TIMING_VIEWS set, so the ports' driving cell stays out of the arcs.
 set results $::env(RESULTS_DIR)
 set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+set shift_file $views/$::env(DESIGN_NAME)_${corner}_shift.arcs
+
+# scan ports in shift mode
+# The flow's constraints leave the scan ports without setup arcs, so a
+# session of the same corner in shift mode writes their check arcs first,
+# and this one merges them into its views.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "flow"}]
+if {$mode eq "shift"} {
+  set ::env(SDC_MODE) shift
+} else {
+  unset -nocomplain ::env(SDC_MODE)
+  file delete $shift_file
+  exec env VIEW_MODE=shift openroad -exit -no_init -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
+}
 
 # an early view for the top's placement may come from the global route
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
@@ -15,6 +30,12 @@ foreach lib $::env(VIEW_LIBS) {
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC_FILES) {
   source $sdc
+}
+if {$mode eq "shift"} {
+  # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+  # which would leave every chain untimed, so scan_en is left free at the
+  # shift period. That times its own setup to the scan flops and gates too.
+  unset_case_analysis [get_ports scan_en]
 }
 if {$source eq "6_final"} {
   set spef $results/6_final.spef
@@ -32,7 +53,15 @@ set_propagated_clock [all_clocks]
 # the top's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
 
-set views $::env(VIEW_DIR)
+if {$mode eq "shift"} {
+  set model_file $views/$::env(DESIGN_NAME)_${corner}_shift.lib
+  write_timing_model -library_name $::env(DESIGN_NAME)_${corner}_shift -cell_name $::env(DESIGN_NAME) $model_file
+  source [file join [file dirname [info script]] view_arcs.tcl]
+  view_arcs::shift_arcs [get_scenes] $model_file $shift_file [get_ports {scan_en scan_in*}] scan_en
+  file delete $model_file
+  exit
+}
+
 set lib_file $views/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $lib_file
 
@@ -101,4 +130,4 @@ if {$corner eq "slow"} {
 read_spef $spef
 source [file join [file dirname [info script]] view_arcs.tcl]
 set early_file $views/$::env(DESIGN_NAME)_${corner}_early.lib
-view_arcs::finish [get_scenes] $lib_file $early_file $loads
+view_arcs::finish [get_scenes] $lib_file $early_file $loads $shift_file
