@@ -44,18 +44,57 @@ if {[regexp -line {^.*(not found|Error).*$} $spef_log missing]} {
   fail "the parasitics do not fit the netlist: $missing"
 }
 
-# port drivers and loads, as the constraints state them
+# port loads from the level's constraints
+# Each set_load line of the SDC is applied as it stands, in fF as the SDC
+# gives it, so that the figures have one source. A line of another form, a
+# pattern that matches no port, or an output that no line reaches stops the run.
+set constraints [file join [file dirname [info script]] .. constraints]
+set sdc_files [list $constraints/$::env(POWER_TOP).sdc $constraints/$::env(POWER_TOP).scan.sdc]
+if {[info exists ::env(POWER_SDC)]} {
+  set sdc_files $::env(POWER_SDC)
+}
+set_cmd_units -capacitance fF
+set loaded {}
+foreach sdc $sdc_files {
+  if {[catch {open $sdc} file]} {
+    fail "cannot read $sdc"
+  }
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    if {![regexp {^\s*set_load\M} $line]} {
+      continue
+    }
+    if {[regexp {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]\s*$} $line -> value]} {
+      set ports [all_outputs]
+    } elseif {[regexp {^\s*set_load\s+([0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]\s*$} $line -> value patterns]} {
+      set ports {}
+      foreach pattern $patterns {
+        set matched [get_ports -quiet $pattern]
+        if {[llength $matched] == 0} {
+          fail "$sdc line $number: $pattern matches no port"
+        }
+        lappend ports {*}$matched
+      }
+    } else {
+      fail "$sdc line $number: cannot read '[string trim $line]'"
+    }
+    set_load $value $ports
+    foreach port $ports {
+      dict set loaded [plain $port] $value
+    }
+  }
+  close $file
+}
+foreach port [all_outputs] {
+  if {![dict exists $loaded [plain $port]]} {
+    fail "no load for the output [plain $port] in $sdc_files"
+  }
+}
+
+# port drivers, as the constraints state them
 set_cmd_units -time ns -capacitance pF
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-if {$::env(POWER_TOP) eq "xtc_top"} {
-  set_load 0.002 [all_outputs]
-  set_load 0.005 [get_ports {fec_* apb_*} -filter "direction == output"]
-} else {
-  set_load 0.004 [all_outputs]
-  set_load 0.044 [get_ports {live_out* scan_out*}]
-  set_load 0.030 [get_ports {align_* tap_rdata*}]
-  set_load 0.022 [get_ports {stat_* out_data* out_valid dl_wen}]
-}
 
 # cells without Liberty must be macros or physical cells, which have no signal pin
 set counted {}
