@@ -105,12 +105,7 @@ load_ff = 22
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_fifo*write_gray"]
-reason = "FIFO write pointer, Gray coded, into a two-flop synchronizer on core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_fifo*write_pointer[5]"]
-reason = "the Gray pointer's top bit, which equals the binary pointer's and is merged with it in synthesis"
+reason = "FIFO write pointer, Gray coded, into a two-flop synchronizer on core_clk; the binary pointer's top bit equals the Gray pointer's and synthesis keeps it as write_gray[5]"
 
 [[crossing]]
 scheme = "qualified"
