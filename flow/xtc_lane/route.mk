@@ -53,12 +53,19 @@ export ECO_CAPTURE_MATCH = 10
 # missed setup by up to 16.6 ps on 14 LMS port registers whose hold buffers
 # left 24 to 31 ps of hold; on its routed database this pass took 22 hold
 # buffers out and read the worst score at +0.8 ps. The resizer then repairs
-# only hold misses: its setup repair resized 6 cells by the stat_corrected
-# outputs without mending them, and the detailed route after it stopped on a
-# decoder flop's pin without access (DRT-1231). Only the changed nets are
-# routed again, and a last round of swaps follows.
+# slew and hold misses, not setup: its setup repair resized 6 cells by the
+# stat_corrected outputs without mending them, and the detailed route after
+# it stopped on a decoder flop's pin without access (DRT-1231). lane-19 left
+# the swaps with 83 pins over 300 ps of slew, and sign-off read 42 scan-enable
+# pins of the FIFO entries up to 346 ps at SS against 320, so the slew repair
+# aims ECO_SLEW_MARGIN percent under the limit. The resizer reads these nets
+# on its own estimate, which at 10% found 2 of them, so the margin is the
+# top's 30. The changed nets lose their
+# wires and are routed again, and a last round of swaps follows.
 export ECO_REPAIR_TCL          = $(FLOW_SCRIPTS)/eco_repair.tcl
-export ECO_REPAIR_STEPS        = hold
+export ECO_REPAIR_STEPS        = design hold
+export ECO_SLEW_MARGIN         = 30
+export ECO_CAP_MARGIN          = 0
 export ECO_WINDOW_RANGE        = 10
 export ECO_WINDOW_WIRE         = 1
 export ECO_WINDOW_GAIN         = 2
