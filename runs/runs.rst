@@ -418,9 +418,29 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - equal
      - not run
      - every stage output equal to top-19's (6_1_merged.gds in its dates only)
+   * - lane-19
+     - synthesis to GDS on the RTL of commit db613cb, flow of commit ea01967 (ECO run three times: swaps only, slew repair at 10%, at 30%), 8 and 11 threads
+     - xtc_lane
+     - sign-off, full
+     - +3.0 (SS)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - die 6,414.7 um2, cell area 4,003.9 um2, 13.43 mW; drop 0.31%; SIGNOFF PASS (28 checks, figures recorded)
+   * - top-20
+     - synthesis to GDS on lane-19's views and GDS, flow of commit ea01967, 10 threads
+     - xtc_top
+     - sign-off, full
+     - +20.5 (SS)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0
+     - die 55,040 um2, 6,966 cells, 105.39 mW; drop 1.54%; SIGNOFF PASS (30 checks, rebuilt and levels among them, figures recorded); flat func +15.6/+2.6 ps, shift +233.5/+10.9 ps; skew 69.0 ps
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) ``closure-lane17.rst`` (lane-17, top-17, top-18), ``repeat-1.1.rst`` (the repeat of lane-18 and top-19) and ``closure-views.rst`` (lane-18, top-19). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) ``closure-lane17.rst`` (lane-17, top-17, top-18), ``repeat-1.1.rst`` (the repeat of lane-18 and top-19) ``closure-views.rst`` (lane-18, top-19) and ``closure-faults.rst`` (lane-19, top-20). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

@@ -20,15 +20,23 @@ SIGNOFF PASS (31 checks, levels among them, commit 144eab2), with setup
 +17.9 ps at SS and hold +7.6 ps at FF. Every miss is listed in
 `signoff/pending` or under Open below.
 
-Release 1.1 is under way and **not signed off**. The flow now repeats
-exactly: two builds of each level from one commit compare equal at every
-stage (`runs/repeat-1.1.rst`). The repair ECO's route keeps the wires of
-the nets that its markers do not reach, and the lane's views carry the
-derates in their check arcs and an early file a corner, so the top's own
-sign-off times the lane boundary as flat timing does
-(`runs/closure-views.rst`). Its first pair, lane-18 with top-19, misses
-lane setup by 0.3 ps at SS and has four misses at the top, each in
-`signoff/pending`.
+Release 1.1 is under way and **not yet signed off**. Its second pair,
+lane-19 with top-20, is built from synthesis on the RTL of commit db613cb,
+which mends four faults: a lane given align_go in the cycles in which the
+last running lanes left RUN was started again on a second grid; lanes
+joined running lanes with a start word held at a fill of 1, so that after a
+grid restart a lane with an allowed skew never rejoined; a group that a
+lane left part way was decoded with zeros, which changed words that had
+arrived error-free; and presetn acted on the APB side only at the next pclk
+edge. Each mend has a test that failed before it (`runs/closure-faults.rst`).
+The hand-off views of both levels carry the scan ports' shift-mode check
+arcs, and the idle-power report takes the port loads from the constraints.
+lane-19 ends SIGNOFF PASS (28 checks) and top-20 SIGNOFF PASS (30
+checks, the committed views compared with their rebuild and the lane's
+verdict read by the levels check), both in func and shift, on commit
+ea01967 with the views, pending rows and records that land after it; every
+project check of its own holds on the pair (table below). The only pending
+row left is the model's listed miss at step 4.
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
 
@@ -41,78 +49,53 @@ arcs only); the release
 notes (`doc/release-1.0.rst`) list the contents, figures, open items and
 the checksums of the hand-off's GDS, netlists and SPEF. Commit 35d1970,
 the last of release 1.0, still builds it (its clean `make signoff` is in
-the notes); `views/` and `runs/signoff.csv` still hold its views and
-figures.
+the notes).
 
-Version 1.1 has no release pair yet. lane-18 (flow of commit 304a69f, views
-of c3f26e4) and top-19 (flow of c3f26e4) are its first build:
-
-| figure | limit | lane-18 with top-19 | state |
-|---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 passed; slack and rebuilt open under their rows, commit 041a642) | open |
-| lane setup, hold | slack at least 0 | -0.3 ps (SS, agg_delayed[69] into u_lms.delayed_c73[69]); hold +4.8 ps (FF) | open |
-| lane power, IR drop | 0.5% | 13.63 mW, 0.29% | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; electrical, rebuilt and record open under their rows, levels failed before its row, commit ed29f41); levels alone is open with it | open |
-| top setup, hold (own, on the derated lane views) | slack at least 0 | +12.4 ps (SS), +0.8 ps (FF, shift) | met |
-| top capacitance | the lane view's 34 fF | u_lane3/align_running 41.4 fF | open |
-| top power, IR drop | 2.5% | 106.39 mW as sign-off reads it (estimate, see Open), 1.48% | met |
-| flat timing, func and shift | slack at least 0 | func +8.6 ps, +2.4 ps; shift +206.7 ps, +2.6 ps | met |
-| core_clk insertion, skew | 595 ps, 100 ps | 469.3 ps, 114.8 ps (top registers 354.5 to 462.9 ps) | skew open |
-| lane core_clk pins | within 30 ps | 5.4 ps | met |
-| port registers | 30 ps | 42.5 ps (u_reset.u_core_sync.sync_rst_n) | open |
-| capture insertion, spread, data | 150, 25, 40 ps | 140.2, 2.7, +27.4 ps | met |
-| lane output loads | every net within | 1 of 516 over (align_running) | open |
-| SLVT share, utilization | 35%; 58%, 52% | 9.6, 12.0, 9.8%; 58.1%, 51.9% | met |
-| idle power | 15% | 14.42% | met |
-| scan shift, four-state reset | pass | lane 4 of 4, top 8 of 8; pass | met |
-| lane views against the lane's timing | within 5 ps | 0.0 ps, every arc at SS and FF | met |
-| repeat | equal outputs | both levels: every stage equal, GDS, netlist, SPEF and DEF | met |
+Version 1.1 has no release pair yet. lane-19 (commit ea01967) with top-20
+(the same commit) is its second build, and both end SIGNOFF PASS; `views/`
+and `runs/signoff.csv` hold their views and figures, the table below gives
+their figures, and `doc/release-1.0.rst` keeps release 1.0's.
 
 ## Targets and results
 
-This table is release 1.0's. Figures name their run in `runs/runs.rst` and the records it lists
-(`runs/closure-lane17.rst` for lane-17, top-17 and top-18). lane-17 is
-lane-16's routed database (flow of commit 9a6ae07 up to routing) with the
-ECO of commit 5dd8122; top-17 is built from synthesis on lane-17's views and
-GDS with the flow of commit 0274f9a, and top-18 is top-17's routed database
-with the ECO of commit 116caac. The project's own checks ran on the sign-off
-outputs of the pair they name (lane-17 with top-18 on commit 9f99fc7). Figures marked as
-estimates rest on placed netlists or on the SRAM's typical-only view.
+Figures name their run in `runs/runs.rst` and the records it lists
+(`runs/closure-faults.rst` for lane-19 and top-20). The project's own
+checks ran on the sign-off outputs of lane-19 with top-20. Figures marked as
+estimates rest on the SRAM's typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks (27 before the views were committed), figures recorded | lane-17 sign-off, commit 592b1b1 | met |
-| lane setup, hold | slack at least 0 | setup +2.6 ps (SS; lane-16 -16.6 on 14 LMS port paths), outputs met; hold +3.8 ps (SS), +4.6 ps (FF) | lane-17 sign-off | met |
-| lane slew | 320 ps | pass at every corner | lane-17 sign-off | met |
-| lane routing, DRC, LVS | no violation | pass | lane-17 sign-off | met |
-| lane static IR drop | 0.5% | 0.29% at full load (13.62 mW) | lane-17 sign-off | met |
-| lane power, traffic window at SS | | 13.62 mW (0.45 mW leakage) | lane-17 sign-off | |
-| lane die area | at most 6,500 um2 | 6,366 um2 | lane-17 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks with rebuilt and levels, figures recorded | top-18 sign-off, commit 144eab2 (30 checks on 9f99fc7) | met |
-| top setup, hold | slack at least 0 | +17.9 ps (SS), +7.6 ps | top-18 sign-off | met |
-| top slew, clock slew, port buffers | 320 ps; 60 ps on clock pins; a buffer at each switching port | pass (clock slew 45.7 ps); top-17 had one pin at 326.6 ps | top-18 sign-off | met |
-| top equivalence and RTL comparison | every register and macro pin | pass | top-18 sign-off | met |
-| top routing, DRC, LVS | no violation | pass | top-18 sign-off | met |
-| top global route | no overflow | 0 (6.7% of routing used) | top-17 (top-18 keeps its route) | met |
-| top static IR drop | 2.5% | 1.48% | top-18 sign-off | met |
-| top die area | at most 55,700 um2 | 54,646 um2 | top-18 sign-off | met |
-| block power, traffic window at SS | | 106.2 mW as sign-off reads it, which counts each SRAM twice (view and macro power); about 82.8 mW with the specification's 6.0 mW an SRAM (estimates: the SRAM's typical-only view) | top-18 sign-off | |
-| idle standard-cell power | at most 15% of full load | 14.38%, lanes 13.95% to 14.08%, top own 19.31% | `scripts/idle_power.sh`, lane-17 with top-18 | met |
-| flat timing, both levels, both modes | slack at least 0 | func setup +16.6 ps, hold +0.3 ps (u_lane2 to SRAM 2, FF); shift setup +206.3 ps, hold +10.2 ps | own checks, lane-17 with top-18 | met |
-| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 469.2 ps, 52.7 ps over 9,524 registers | own checks, lane-17 with top-18 | met |
-| lane core_clk pins | within 30 ps | 2.1 ps | own checks, lane-17 with top-18 | met |
-| port registers against their level's mean | 30 ps | 32.2 ps (the top's u_output.fec_data[1]; 32.1 in top-17, 39.6 in top-16); lanes 23.2 ps | own checks, lane-17 with top-18 | missed after three attempts |
-| capture insertion, spread, data against clock | 150, 25, 40 ps | 140.5, 2.4, +27.5 ps (both data edges) | own checks, lane-17 with top-18 | met |
-| lane output loads against the lane's SDC | every net within | 0 of 516 over; the lane's views carry each load as max_capacitance | own checks, lane-17 with top-18 | met |
-| SLVT share | at most 35% of cells | lane 9.5%, top 12.5%, block 9.7% | own checks, lane-17 with top-18 | met |
-| utilization | 58% lane, 52% top | 58.1%, 51.9% at the floorplan | own checks, lane-17 with top-18 | met |
-| scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` on lane-17 and top-18 | met |
-| four-state reset | no unknown control output | pass (RTL of this commit) | `make reset-four-state` | met |
-| bench | every run passes | 12 of 12, with the idle-gap, APB protocol and clock-gate checks | `make bench`, sign-off bench | met |
-| coverage | 90% of lines and branches | pass at both levels | sign-off coverage, lane-16 and top-16 | met |
-| mutants | 26 of 30, 14 of 20 in control | lane 29 and 19, top 30 and 19 (survivor 108, equivalent at the ports) | sign-off mutants, lane-16 and top-16 | met |
+| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks, func and shift, figures recorded (on commit ea01967 with the views, pending rows and records that land after it) | lane-19 sign-off | met |
+| lane setup, hold | slack at least 0 | setup +3.0 ps (SS, agg_live[68] into the FIR), outputs +5.6 ps; hold +4.5 ps | lane-19 sign-off | met |
+| lane slew | 320 ps | 224.7 ps worst (SS); 42 pins over before the slew ECO | lane-19 sign-off | met |
+| lane routing, DRC, LVS, crossings | no violation | pass | lane-19 sign-off | met |
+| lane static IR drop | 0.5% | 0.31% at full load | lane-19 sign-off | met |
+| lane power, traffic window at SS | | 13.43 mW | lane-19 sign-off | |
+| lane die area | at most 6,500 um2 | 6,414.7 um2 | lane-19 sign-off | met |
+| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with rebuilt and levels, func and shift, figures recorded (on commit ea01967 with the views, pending rows and records that land after it) | top-20 sign-off | met |
+| top setup, hold | slack at least 0 | +20.5 ps (SS, u_lane3/dl_wdata[55] to the delay line's gate), +2.6 ps (FF, read address into SRAM 0) | top-20 sign-off | met |
+| top slew, capacitance, clock slew | 320 ps; the lane view's loads; 60 ps | pass (top-19 had u_lane3/align_running at 41.4 fF against 34) | top-20 sign-off | met |
+| top routing, DRC, LVS, equivalence | no violation | pass | top-20 sign-off | met |
+| top static IR drop | 2.5% | 1.54% | top-20 sign-off | met |
+| top die area | at most 55,700 um2 | 55,040 um2 | top-20 sign-off | met |
+| block power, traffic window at SS | | 105.39 mW as sign-off reads it, which counts each SRAM twice (view and macro power); estimate | top-20 sign-off | |
+| idle standard-cell power | at most 15% of full load | 14.31%, lanes 13.96% to 14.07%, top own 18.34% (release 1.0 with the old loads: 14.38%) | `scripts/idle_power.sh` on lane-19 with top-20, loads from the SDC | met |
+| flat timing, both levels, both modes | slack at least 0 | func setup +15.6 ps, hold +2.6 ps (FF); shift setup +233.5 ps, hold +10.9 ps | own checks | met |
+| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 451.4 ps, 69.0 ps over 9,560 registers (top-19: 114.8 ps) | own checks | met |
+| lane core_clk pins | within 30 ps | 2.2 ps | own checks | met |
+| port registers against their level's mean | 30 ps | 24.2 ps (the top's u_reset.u_core_sync.sync_rst_n; top-19: 42.5 ps) | own checks | met |
+| capture insertion, spread, data against clock | 150, 25, 40 ps | 139.9, 2.9, -26.3 ps | own checks | met |
+| lane output loads against the lane's SDC | every net within | 0 of 516 over (top-19: 1) | own checks | met |
+| SLVT share | at most 35% of cells | lane 10.0%, top 8.2%, block 9.9% | own checks | met |
+| utilization | 58% lane, 52% top | 57.7%, 51.9% at the floorplan | own checks | met |
+| scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` | met |
+| four-state reset | no unknown control output | pass | `make reset-four-state` | met |
+| hand-off | HANDOFF PASS, views within 5 ps in func and shift | HANDOFF PASS: lane views against the lane's timing and top views against flat timing, each in func and shift, every arc within 5 ps; views/ written by it after the sign-off runs, which compared an earlier hand-off run's views (not checked equal) | `make handoff` | met |
+| bench | every run passes | 12 of 12, with the new tests of the four mends | `make bench`, sign-off bench | met |
+| coverage | 90% of lines and branches | lane 100% and 98.99% | lane-19 sign-off | met |
+| mutants | 85% of all, 70% in control | lane 29 of 30, 19 of 20 | lane-19 sign-off | met |
 
 ## Status
 
@@ -161,6 +144,16 @@ Closed:
   lane-18) and the top's own sign-off timing the lane boundary on them
   (`runs/closure-views.rst`); `make signoff` writes the hand-off before the
   sign-off verdicts, which compare the committed views with it.
+- the four RTL faults of release 1.0 (a join racing the exit of the last
+  running lanes, joins with no FIFO lead after a grid restart, the decode of
+  a group that a lane left part way, presetn on the APB side), each with a
+  bench test that fails on the previous RTL; the hand-off views' shift-mode
+  scan arcs and their compares; the idle-power loads from the constraints
+  (`runs/closure-faults.rst`);
+- on lane-19 with top-20: core_clk skew through the hierarchy (69.0 ps, the
+  top's gated branches delayed to its ungated registers at the tree), the
+  top's port registers (24.2 ps), the lane output loads and the top's
+  capacitance, and the lane's slew (a slew repair in its ECO).
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
@@ -168,28 +161,11 @@ Open (each with its row in `signoff/pending` where the command judges it):
   fill, since a hold keeps its extra fill while the lane runs; the bench
   empties the FIFOs between its rounds, and the specification's FIFO depth
   table covers only an alignment from an empty FIFO;
-- port registers: the top's u_output.fec_data[1] is clocked 32.2 ps later
-  than the mean of the top's 38 port registers in top-18 (30 allowed), and
-  top-19's u_reset.u_core_sync.sync_rst_n 42.5 ps. Three attempts have
-  missed it: the repair ECO's move of port registers to another leaf under
-  the same gate (39.6 ps in top-16), a lower threshold for that move, and
-  split clock leaves with their own feeders (32.1 ps in top-17); it stands
-  in `signoff/pending` as the project's own row port_registers_top;
-- release 1.1's first pair (lane-18 with top-19) is not signed off: lane
-  setup -0.3 ps at SS on one port path, where the port buffer's faster
-  flavour would leave 4.6 ps of hold at SS against the ECO's 9 ps margin;
-  at the top, core_clk skew 114.8 ps through the hierarchy (the top's own
-  registers 354.5 to 462.9 ps, the earliest on the delay line's gated
-  branches, which the top's tree does not delay to the mean), the port registers above, one
-  lane output net (u_lane3/align_running) at 41.4 fF against 34, and the
-  record check's cell area (+2.4%). `views/` keeps release 1.0's views, so
-  both levels' rebuilt checks differ until a pair is signed off;
+- release 1.1 has no release notes, `signoff run --release` has not been
+  run on lane-19 with top-20, and the version is not raised;
 - the ECO's route also reroutes untouched nets next to its markers (lane-18:
   101 besides the 26 that the ECO changed); no router setting tried on the
-  kit's example design kept them, and the comment in
-  `flow/xtc_lane/route.mk` still says that only the changed nets are routed
-  again (an input of four stages, left as it is so that lane-18's stages
-  stay valid);
+  kit's example design kept them;
 - the top's flow and sign-off read the lanes' late views only, since each
   takes one Liberty file a corner for a macro; the early files serve a
   parent's min library;
@@ -207,8 +183,14 @@ Open (each with its row in `signoff/pending` where the command judges it):
   at the ports, because any rst_n pulse holds the lanes in reset for at least
   two core_clk cycles, and the first clears the c6 valid that the entry loads
   in the second;
-- a lane whose start reaches its pins 11 or more cycles after the first
+- a lane whose start reaches its pins 10 or more cycles after the first
   lane's never joins; the allowed lane skew is 4 cycles;
+- the join rule keeps out starts held with too little lead, not early
+  ones: a stray start held from group cycle 48 on is taken with the next
+  align_go at a fill of up to 27, the lane joins with a start word that is
+  early for the running grid and leaves RUN again at the next group start
+  (seen in the bench); restarts of the front end on a new grid can leave the
+  lanes running at fills of 23 to 27, above the depth table's 25;
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
   makes steps below 6 unstable, and the reset step is 7;
 - release 1.0's `make signoff` from a clean checkout (a clone of 9f99fc7)
@@ -218,7 +200,7 @@ Open (each with its row in `signoff/pending` where the command judges it):
   not been run, and its two builds were made in this checkout's build
   folders, not in clean clones;
 
-CI (`.ci/run` on clean clones of commits 8a6dc16 and ed29f41 with an empty HOME) passed 8 of 8 each in about 22 minutes; the later commits change the README, records and pending rows only.
+CI (`.ci/run` on a clean clone of commit ea01967 with an empty HOME, at a low priority beside the layout runs) passed 8 of 8 in about 26 minutes; the later commits change the README, records, pending rows and the generated bump list only.
 
 ## RTL freeze
 
@@ -228,7 +210,8 @@ write that was performed after rst_n and still answered with apb_slverr. Later
 RTL changes need a reason from a report, a review or a failing test. The
 idle gating of the lane and the top (merged at commit 24017f2) is such a
 change, with the idle-power report of lane-13 with top-11 (24.60%) as its
-reason.
+reason. The four mends of commit db613cb are such changes too, each with a
+bench test that failed before it as its reason.
 
 ## Tools
 
@@ -241,8 +224,8 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` on a clean clone of commit ed29f41 with an
-empty HOME: 8 passed, 0 failed (about 22 minutes).
+`N passed, M failed`. `.ci/run` on a clean clone of commit ea01967 with an
+empty HOME: 8 passed, 0 failed (about 26 minutes).
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
 for a second build of a level beside the first, at the thread counts of the
