@@ -338,12 +338,19 @@ start one cycle after its reset ends. The parent's sequence is:
    64-word group. The group starts of the four lanes must reach the pins
    within 4 cycles of each other.
 3. The top waits ALIGN_WAIT = 7 cycles after the first lane holds a start
-   word and starts every holding lane on one cycle. A lane whose start comes
-   8 or 9 cycles after the first lane's joins at the running lanes' next
-   group, and one 10 cycles or more after it never joins.
+   word and starts on one cycle every lane whose start came up to 5 cycles
+   after the first lane's. A lane whose start comes 6 to 9 cycles after the
+   first lane's joins at the running lanes' next group, and one 10 cycles or
+   more after it never joins.
 4. fec_valid of a lane rises 74 core_clk cycles after its first group word
    is read from the FIFO. The delay line reads zero until every lane has made
    65 writes to its SRAM.
+
+A restart of the front end's groups on a new grid, with the four lanes'
+starts again within 4 cycles of each other, needs no action from the parent.
+The lanes leave RUN on their first words of the new grid and align again as
+the specification gives (Microburst-XTC specification, section Top alignment
+controller).
 
 An APB access that crosses to the core side and starts within 60 ns after
 rst_n rises can still end with apb_slverr and no effect. Reads of ID and
@@ -571,9 +578,3 @@ Open items
      - the model test of DR6 at step 4 is a listed miss, in which the taps
        swing by 404 LSB against 8 with no coupling. The 74-word loop delay
        leaves steps 6 and 7 usable, and the reset step is 7.
-   * - late lane start
-     - a lane whose start reaches its pins 11 or more cycles after the
-       first lane's never joins (4 cycles are allowed)
-   * - repeated stray starts
-     - a second stray start without a SEEK between reaches the FIFO's
-       abandon fill, since a hold keeps its extra fill while the lane runs

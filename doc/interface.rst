@@ -285,8 +285,9 @@ bits [28a+27:28a].
      - 1
      - north
      - start RUN with the held word. It is taken only while the lane holds
-       with a read-side fill of at least 2, and the held word is then at c0 as
-       group cycle 0 two cycles after align_go is high at the pin.
+       at a read-side fill from 6 to 16, or from 2 to 21 at the second
+       align_go in a row that finds it holding, and the held word is then at
+       c0 as group cycle 0 two cycles after align_go is high at the pin.
    * - scan_en, scan_mode
      - in
      - 1

@@ -369,10 +369,9 @@ set.
 
 A 32-entry FIFO leaves 7 entries of margin. The wait of 7 cycles also keeps
 the latest lane at a read-side fill of at least 2 at 4 cycles of skew, so that
-wander cannot empty it, and a holding lane takes align_go only with that lead.
-A holding lane abandons its start when the read-side fill reaches 28 (32 less
-the synchronizer lag of 4), flushes and seeks again, so a held word is never
-overwritten.
+wander cannot empty it. A start word is therefore taken only at a read-side
+fill from 2 to 21 (a wait of 6 to 25 cycles). A holding lane abandons its
+start when the fill reaches 22, flushes and seeks again.
 
 Lane control
 ------------
@@ -388,25 +387,26 @@ Each lane has four states.
      - cfg_enable is 0. The read pointer follows the synchronized write pointer,
        so the FIFO stays empty, and every word in the pipeline is invalid.
    * - SEEK
-     - Entered after reset with cfg_enable 1, when cfg_enable rises, and after
-       an abandoned hold. On entry the read pointer is loaded from the
-       synchronized write pointer, which empties the FIFO. The lane then pops
+     - Entered after reset with cfg_enable 1, when cfg_enable rises, after
+       an abandoned hold and when the lane goes out of step. On entry the read
+       pointer is loaded from the synchronized write pointer, which empties
+       the FIFO. The lane then pops
        every word as it arrives and drops it, until a valid word with the start
        bit stands in the read register.
    * - HOLD
      - The start word stays in the read register and align_holding is 1. The
        lane pops nothing until it takes align_go, which starts RUN with the
-       start word as group cycle 0. It takes align_go only while its read-side
-       fill (the words behind the start word) is at least 2, the lead that the
-       FIFO depth table assumes. A start word with less lead reached the pins
-       too late to be on the running lanes' grid and would leave wander no
-       room. A fill of 28 returns the lane to SEEK.
+       start word as group cycle 0. With a read-side fill (the words behind
+       the start word) from 6 to 16 it takes the first align_go. With a fill
+       from 2 to 5 or from 17 to 21 it takes align_go only if the align_go
+       before also found it holding at a fill in those ranges. A fill of 22
+       returns the lane to SEEK.
    * - RUN
      - One word is popped every cycle and the group counter advances modulo 64.
-       A valid word with the start bit at a group cycle other than 0 makes the
-       lane out of step: it enters HOLD with that word, and stat_misalign
-       pulses. A valid word without the start bit at group cycle 0, or an empty
-       FIFO, also makes it out of step, and it enters SEEK.
+       A valid word with the start bit at a group cycle other than 0 (a stray
+       start), a valid word without the start bit at group cycle 0, or an empty
+       FIFO makes the lane out of step. It enters SEEK, which drops the stray
+       start word with the rest of the FIFO, and stat_misalign pulses.
    * - any
      - cfg_enable low enters DISABLED in the next cycle. This is not counted
        as out of step. Reset leaves the lane in DISABLED, so SEEK starts one
@@ -415,23 +415,35 @@ Each lane has four states.
 While a lane is not in RUN, its c0 word is invalid and its group counter
 counts on modulo 64.
 
+The fill window of 6 to 16 keeps every grid that a lane sets up reachable for
+the other lanes. A lane that starts a grid at a fill of 6 leaves a lane 4
+cycles later a fill of 2, and one at 16 leaves a lane 4 cycles earlier a fill
+of 20. Outside the window a start is taken only at the second align_go in a
+row, one group later. By then a running lane whose front end has restarted on
+another grid has met its own new start and left RUN, so a new grid is not
+taken up on the old one at a fill that its later or earlier lanes cannot
+reach. A lane that is out of step seeks a fresh start word, so every hold
+begins in SEEK and its fill counts the cycles since its start word was written.
+
 Top alignment controller
 ------------------------
 
-With no lane in RUN, the top waits for the first enabled lane to report
-align_holding, then waits ALIGN_WAIT = 7 more cycles and gives align_go to every
-lane that holds at that moment, in one cycle. These lanes start RUN together
-and the top's group counter starts with them. Each enabled lane that was not
-holding then counts one alignment miss. Whether a lane whose enable changes
+With no lane in RUN, the top waits for an enabled lane's align_holding to
+rise, then waits ALIGN_WAIT = 7 more cycles and gives align_go to every enabled
+lane in one cycle. A hold that was already standing when the last lane left
+RUN does not start the wait, since its start word has used part of it. The
+lanes that take this align_go start RUN together and the top's group counter
+starts with them. Each enabled lane whose holding report the top does not see
+at that moment counts one alignment miss. Whether a lane whose enable changes
 within two cycles of a common start counts an alignment miss is free.
 
 With at least one lane in RUN, align_go is given to every enabled lane that is
 not in RUN, timed so that a held start word is at c0 in the cycle in which the
 running lanes' word at group cycle 0 is at c0. The holding report is two cycles
-old at the top, so the lane decides. It takes align_go only if it holds when
-align_go reaches it, with a read-side fill of at least 2, and then joins
-without disturbing the running lanes. An abandon at fill 28 wins over align_go
-in the same cycle. A lane that does not take align_go waits for the next group.
+old at the top, so the lane decides by its fill as given under Lane control,
+and joins without disturbing the running lanes. An abandon at fill 22 wins
+over align_go in the same cycle. A lane that does not take align_go waits for
+the next group.
 
 The top counts a lane given align_go as running until that lane's running
 report arrives, three cycles after align_go. A join in the cycles in which the
@@ -441,13 +453,22 @@ running grid. When every enabled lane has left RUN and none has been given
 align_go in the last three cycles (all out of step together, for instance after
 the front end restarts its groups on a new grid), the first rule applies again.
 
-With equal fwd_clk phases, a lane's read-side fill at align_go is 11
-less its lateness behind the first lane of the common start. A lane whose start
-reaches its pins up to 7 cycles after the first lane's joins the common start.
-At 8 or 9 cycles it is counted as an alignment miss and joins at the next
-group. At 10 cycles or more it never joins, because it holds with a fill under
-2 when align_go reaches it, or abandons its hold at a fill of 28. The lane skew
-allowed at the pins is 4 cycles.
+With equal fwd_clk phases, a lane's read-side fill at align_go is 11 less its
+lateness behind the first lane of the common start. A lane whose start reaches
+its pins up to 5 cycles after the first lane's joins the common start. At 6 to
+9 cycles it joins at the next group, and the top counts an alignment miss for
+it at 8 or 9 cycles, where its hold is too recent to be seen. At 10 cycles or
+more it never joins, because it holds with a fill under 2 when align_go
+reaches it. The lane skew allowed at the pins is 4 cycles.
+
+After the front end restarts its groups on a new grid with the lanes' starts
+within 4 cycles of each other, every enabled lane runs again on one grid. A
+lane that leaves RUN on its first word of the new grid seeks the next start.
+If no lane runs by then, the lanes make a common start at the fills above. A
+lane whose new start fits the running grid at a fill from 6 to 16 joins it,
+and the other lanes of the new grid join at the next group at fills from 2
+to 21. Every enabled lane therefore runs again from the third group of the
+new grid at the latest.
 
 Clocks and resets
 =================

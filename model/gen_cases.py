@@ -15,9 +15,9 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 # a start that reaches the pins up to ALIGN_SKEW cycles after the first lane's makes the common start, and one
-# JOIN_SKEW - 1 to JOIN_SKEW cycles after it is left out and joins the next group. Other lateness is refused,
+# JOIN_SKEW - 2 to JOIN_SKEW cycles after it is left out and joins the next group. Other lateness is refused,
 # since its outcome depends on the clock phases or the lane never joins.
-ALIGN_SKEW = 6
+ALIGN_SKEW = 4
 JOIN_SKEW = 9
 
 # taps per aggressor of the design, the default of xtc_lane
@@ -57,6 +57,7 @@ def run_slots(words, lane_enable, late=(0, 0, 0, 0), align_margin=8):
     run_start = [None] * LANES
     run_stop = [None] * LANES
     grid = None
+    second_go = set()
     for n in range(slots):
         running = [run_start[i] is not None and run_stop[i] is None for i in range(LANES)]
         for lane in range(LANES):
@@ -64,8 +65,6 @@ def run_slots(words, lane_enable, late=(0, 0, 0, 0), align_margin=8):
                 continue
             cycle = (n - run_start[lane]) % GROUP_CYCLES
             if valid[n, lane] and start[n, lane] and cycle != 0:
-                if cycle > 24:
-                    raise ValueError(f"lane {lane} slot {n}: a late stray start could be joined before it is abandoned")
                 run_stop[lane] = n
             elif valid[n, lane] and not start[n, lane] and cycle == 0:
                 run_stop[lane] = n
@@ -83,7 +82,9 @@ def run_slots(words, lane_enable, late=(0, 0, 0, 0), align_margin=8):
                 behind = late[lane] - first
                 if behind <= ALIGN_SKEW:
                     run_start[lane] = n
-                elif behind < JOIN_SKEW - 1 or behind > JOIN_SKEW:
+                    continue
+                second_go.add(lane)
+                if behind < JOIN_SKEW - 2 or behind > JOIN_SKEW:
                     raise ValueError(f"lane {lane} slot {n}: {behind} cycles late at the common start")
             grid = n % GROUP_CYCLES
             close = begins[n + 1:n + 1 + align_margin] & np.array([run_start[i] is None for i in range(LANES)])
@@ -95,8 +96,14 @@ def run_slots(words, lane_enable, late=(0, 0, 0, 0), align_margin=8):
         for lane in seeking:
             if n % GROUP_CYCLES != grid:
                 raise ValueError(f"lane {lane} slot {n}: start word off the running lanes' grid")
-            if late[lane] - first > JOIN_SKEW:
-                raise ValueError(f"lane {lane} slot {n}: too late to join a running group")
+            behind = late[lane] - first
+            if behind < -ALIGN_SKEW or behind > JOIN_SKEW or ALIGN_SKEW < behind < JOIN_SKEW - 2:
+                raise ValueError(f"lane {lane} slot {n}: {behind} cycles off the running group")
+
+            # outside the fill window a lane takes the second go that finds it holding
+            if behind > ALIGN_SKEW and lane not in second_go:
+                second_go.add(lane)
+                continue
             run_start[lane] = n
     return run_start, run_stop
 

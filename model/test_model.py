@@ -285,7 +285,7 @@ def test_late_lane_joins_next_group(cases, results):
     assert on_time[0] == [FIRST] * LANES
 
 
-@pytest.mark.parametrize("behind", [7, 10])
+@pytest.mark.parametrize("behind", [5, 6, 10])
 def test_lateness_with_unsure_outcome_refused(cases, behind):
     with pytest.raises(ValueError):
         gen_cases.run_slots(cases["late"].words, 0xF, (0, 0, 0, behind))

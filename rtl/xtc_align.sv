@@ -30,6 +30,8 @@ module xtc_align (
   align_state_t state;
   logic [2:0]   count;
   logic [3:0]   holding_enabled;
+  logic [3:0]   holding_seen;
+  logic [3:0]   holding_rise;
   logic [3:0]   joining;
   logic [1:0][3:0] go_delayed;
   logic         seek_start;
@@ -37,6 +39,10 @@ module xtc_align (
   logic         align_clk;
 
   assign holding_enabled = holding & lane_enable;
+
+  // a common start is timed from a hold that begins while no lane runs, since an older hold
+  // has already used part of the wait
+  assign holding_rise = holding_enabled & ~holding_seen;
 
   // a lane given go counts as running until its running report arrives,
   // three cycles later, so that a join does not look like every lane leaving
@@ -47,7 +53,7 @@ module xtc_align (
 
   // in IDLE with no lane holding only count and group move, and both are
   // loaded again on the way to RUN
-  assign align_enable = !rst_n || state != IDLE || holding_enabled != 4'd0;
+  assign align_enable = !rst_n || state != IDLE || holding_enabled != 4'd0 || holding_seen != 4'd0;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -58,22 +64,24 @@ module xtc_align (
 
   always_ff @(posedge align_clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      count      <= '0;
-      go         <= '0;
+      state        <= IDLE;
+      count        <= '0;
+      holding_seen <= '0;
+      go           <= '0;
       go_delayed <= '0;
       align_miss <= '0;
       group      <= '0;
     end else begin
-      go         <= '0;
-      go_delayed <= {go_delayed[0], go};
+      holding_seen <= holding_enabled;
+      go           <= '0;
+      go_delayed   <= {go_delayed[0], go};
       align_miss <= '0;
       group      <= group + 6'd1;
 
       if (seek_start) begin
         state <= IDLE;
         count <= 3'd1;
-        if (holding_enabled != 4'd0) begin
+        if (holding_rise != 4'd0) begin
           state <= WAIT;
         end
       end else begin
@@ -83,9 +91,11 @@ module xtc_align (
             if (count == ALIGN_WAIT) begin
               state <= IDLE;
               if (holding_enabled != 4'd0) begin
+                // every enabled lane gets go, so that a hold too recent to be seen here learns
+                // that it missed the start
                 state      <= START;
                 count      <= '0;
-                go         <= holding_enabled;
+                go         <= lane_enable;
                 align_miss <= lane_enable & ~holding;
                 group      <= GO_GROUP;
               end

@@ -32,6 +32,8 @@ module xtc_lane_control (
   logic        fifo_empty;
   logic        fifo_high;
   logic        fifo_lead;
+  logic        fifo_window;
+  logic        late_go;
   logic        head_valid;
   logic        head_start;
   logic [5:0]  group_next;
@@ -59,8 +61,9 @@ module xtc_lane_control (
   // empty compares gray pointers so that the subtraction stays off the pop path
   assign fill       = write_pointer - read_pointer;
   assign fifo_empty = write_gray_sync == read_gray;
-  assign fifo_high  = fill >= 6'd28;
-  assign fifo_lead  = fill >= 6'd2;
+  assign fifo_high   = fill >= 6'd22;
+  assign fifo_lead   = fill >= 6'd2;
+  assign fifo_window = fill >= 6'd6 && fill <= 6'd16;
 
   // head of the fifo
   assign read_address      = read_pointer[4:0];
@@ -98,8 +101,9 @@ module xtc_lane_control (
           if (fifo_high) begin
             state_next   = SEEK;
             load_pointer = 1'b1;
-          end else if (align_go && fifo_lead) begin
-            // a start with less lead is not on the running grid
+          end else if (align_go && fifo_lead && (fifo_window || late_go)) begin
+            // outside the window a start is taken only at the second go in a row, because a grid
+            // taken up there could leave a lane 4 cycles later or earlier no fill to join with
             state_next = RUN;
             start_run  = 1'b1;
           end
@@ -112,8 +116,10 @@ module xtc_lane_control (
             load_pointer = 1'b1;
             out_of_step  = 1'b1;
           end else if (head_start && group_next != 6'd0) begin
-            state_next  = HOLD;
-            out_of_step = 1'b1;
+            // the stray start word is dropped, since its age is that of the running fill
+            state_next   = SEEK;
+            load_pointer = 1'b1;
+            out_of_step  = 1'b1;
           end else if (head_valid && !head_start && group_next == 6'd0) begin
             state_next   = SEEK;
             load_pointer = 1'b1;
@@ -135,6 +141,7 @@ module xtc_lane_control (
       holding      <= 1'b0;
       running      <= 1'b0;
       misalign     <= 1'b0;
+      late_go      <= 1'b0;
     end else begin
       state <= state_next;
 
@@ -151,6 +158,12 @@ module xtc_lane_control (
       holding    <= state_next == HOLD;
       running    <= state_next == RUN;
       misalign   <= out_of_step;
+
+      if (!cfg_enable || start_run) begin
+        late_go <= 1'b0;
+      end else if (align_go) begin
+        late_go <= state == HOLD && !fifo_high && fifo_lead && !fifo_window;
+      end
     end
   end
 
