@@ -445,6 +445,17 @@ and joins without disturbing the running lanes. An abandon at fill 22 wins
 over align_go in the same cycle. A lane that does not take align_go waits for
 the next group.
 
+A running lane started inside the fill window is an anchor of its grid. The
+top counts a lane as an anchor when its hold had been seen for 3 to 11 cycles
+(a fill of 7 to 15) when its align_go was decided, and when it is still running
+three cycles after a probe. If no running lane is counted as an anchor at the
+time of a join, the top gives align_go to the running lanes instead of the
+others (a probe). A running lane that started outside the window leaves RUN
+on it, out of step, and seeks again, while an anchor ignores it. A grid that
+only lanes at fills of 2 to 5 or 17 to 21 carry could leave a lane of the same
+grid within the allowed skew no fill to join with, so it is given up and the
+lanes make a common start.
+
 The top counts a lane given align_go as running until that lane's running
 report arrives, three cycles after align_go. A join in the cycles in which the
 last running lanes leave RUN therefore does not return the controller to the
@@ -453,22 +464,24 @@ running grid. When every enabled lane has left RUN and none has been given
 align_go in the last three cycles (all out of step together, for instance after
 the front end restarts its groups on a new grid), the first rule applies again.
 
-With equal fwd_clk phases, a lane's read-side fill at align_go is 11 less its
-lateness behind the first lane of the common start. A lane whose start reaches
-its pins up to 5 cycles after the first lane's joins the common start. At 6 to
-9 cycles it joins at the next group, and the top counts an alignment miss for
-it at 8 or 9 cycles, where its hold is too recent to be seen. At 10 cycles or
-more it never joins, because it holds with a fill under 2 when align_go
-reaches it. The lane skew allowed at the pins is 4 cycles.
+With equal fwd_clk phases, a lane's read-side fill at the common start is 11
+less its lateness behind the lane whose hold started the wait. A lane whose
+start reaches its pins up to 5 cycles after that lane's joins the common
+start. At 6 to 9 cycles it joins at the next group, and the top counts an
+alignment miss for it at 8 or 9 cycles, where its hold is too recent to be
+seen. At 10 cycles or more it never joins, because it holds with a fill under
+2 when align_go reaches it. A hold that was already standing when the wait
+started is taken at a higher fill, up to 16 (or 21 at its second align_go). The
+lane skew allowed at the pins is 4 cycles.
 
 After the front end restarts its groups on a new grid with the lanes' starts
 within 4 cycles of each other, every enabled lane runs again on one grid. A
 lane that leaves RUN on its first word of the new grid seeks the next start.
 If no lane runs by then, the lanes make a common start at the fills above. A
-lane whose new start fits the running grid at a fill from 6 to 16 joins it,
-and the other lanes of the new grid join at the next group at fills from 2
-to 21. Every enabled lane therefore runs again from the third group of the
-new grid at the latest.
+lane whose new start fits the running grid at a fill from 6 to 16 joins it at
+the next group, and one at 2 to 5 or 17 to 21 a group later. A running lane
+whose own group start the new grid happens to keep stays in RUN, and if it
+started outside the window and no anchor is left, the probe ends the grid.
 
 Clocks and resets
 =================

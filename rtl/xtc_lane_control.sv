@@ -34,6 +34,7 @@ module xtc_lane_control (
   logic        fifo_lead;
   logic        fifo_window;
   logic        late_go;
+  logic        anchor;
   logic        head_valid;
   logic        head_start;
   logic [5:0]  group_next;
@@ -124,6 +125,11 @@ module xtc_lane_control (
             state_next   = SEEK;
             load_pointer = 1'b1;
             out_of_step  = 1'b1;
+          end else if (align_go && !anchor) begin
+            // go in RUN means that no lane started inside the window is left to carry the grid
+            state_next   = SEEK;
+            load_pointer = 1'b1;
+            out_of_step  = 1'b1;
           end
         end
       endcase
@@ -142,6 +148,7 @@ module xtc_lane_control (
       running      <= 1'b0;
       misalign     <= 1'b0;
       late_go      <= 1'b0;
+      anchor       <= 1'b0;
     end else begin
       state <= state_next;
 
@@ -163,6 +170,10 @@ module xtc_lane_control (
         late_go <= 1'b0;
       end else if (align_go) begin
         late_go <= state == HOLD && !fifo_high && fifo_lead && !fifo_window;
+      end
+
+      if (start_run) begin
+        anchor <= fifo_window;
       end
     end
   end
