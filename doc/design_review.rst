@@ -51,10 +51,11 @@ First review
      - serious
      - Lane skew is limited to 4 cycles at the pins, the depth is derived in
        the specification (now 32 entries, see R2-4), and a hold is abandoned
-       at a read-side fill of 28.
-     - ``test=align``: 4 and 6 cycles of skew with random fwd_clk phases
-       align; at 10 cycles the late lane is counted and joins a group later
-       (the plan's expectation for 6 cycles came from its 16-entry FIFO)
+       at a read-side fill of 22.
+     - ``test=align``: 4 and 5 cycles of skew with random fwd_clk phases
+       align; at 9 cycles the late lane is counted and joins a group later,
+       and at 10 it never joins (the plan's expectation for 6 cycles came
+       from its 16-entry FIFO)
    * - DR5
      - One enabled lane without fe_start kept every lane out of traffic, and
        enabling a lane made all lanes pop again.

@@ -454,7 +454,8 @@ others (a probe). A running lane that started outside the window leaves RUN
 on it, out of step, and seeks again, while an anchor ignores it. A grid that
 only lanes at fills of 2 to 5 or 17 to 21 carry could leave a lane of the same
 grid within the allowed skew no fill to join with, so it is given up and the
-lanes make a common start.
+lanes make a common start. This happens too when software disables every
+anchor while lanes that started outside the window run on.
 
 The top counts a lane given align_go as running until that lane's running
 report arrives, three cycles after align_go. A join in the cycles in which the
@@ -481,7 +482,11 @@ If no lane runs by then, the lanes make a common start at the fills above. A
 lane whose new start fits the running grid at a fill from 6 to 16 joins it at
 the next group, and one at 2 to 5 or 17 to 21 a group later. A running lane
 whose own group start the new grid happens to keep stays in RUN, and if it
-started outside the window and no anchor is left, the probe ends the grid.
+started outside the window and no anchor is left, the probe ends the grid. A
+probe takes the place of that group's joins, and the top counts anchors only
+at fills of 7 to 15, so a grid carried by lanes at 6 or 16 costs a probe too.
+Every enabled lane therefore runs again from the fourth group of the new grid
+at the latest.
 
 Clocks and resets
 =================

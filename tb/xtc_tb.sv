@@ -11,8 +11,14 @@ module xtc_tb;
   localparam int DATA_CYCLES = 60;
   localparam int BUFFER_ENTRIES = 66;
   localparam int OUTPUT_LATENCY = 74;
-  localparam int LATEST_JOIN = 7;
+  localparam int LATEST_JOIN = 5;
+  localparam int LATEST_SEEN = 7;
   localparam int NEVER_JOIN = 10;
+  localparam int SKEW_LIMIT = 4;
+  localparam int START_FILL = 11;
+  localparam int LEAST_FILL = 2;
+  localparam int MOST_FILL = 21;
+  localparam int SETTLE_GROUPS = 3;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int PCLK_PERIOD = 10000;
   localparam int APB_TIMEOUT = 400;
@@ -529,13 +535,17 @@ module xtc_tb;
     grid_origin = -1;
   endtask
 
-  function automatic bit burst_at(int lane, longint cycle);
-    for (int i = 0; i < burst_starts[lane].size(); i++) begin
-      if (burst_starts[lane][i] == cycle) begin
+  function automatic bit burst_within(int lane, longint from, longint to);
+    foreach (burst_starts[lane][i]) begin
+      if (burst_starts[lane][i] >= from && burst_starts[lane][i] <= to) begin
         return 1'b1;
       end
     end
     return 1'b0;
+  endfunction
+
+  function automatic bit burst_at(int lane, longint cycle);
+    return burst_within(lane, cycle, cycle);
   endfunction
 
   function automatic longint burst_first_last(int lane);
@@ -549,6 +559,100 @@ module xtc_tb;
       end
     end
     return 0;
+  endfunction
+
+  // every align_go that a lane takes, with its read-side fill and whether it was a common start. Only the
+  // RTL bench probes them, so the bench on a netlist checks no fill.
+  longint take_cycles [$];
+  int     take_lanes [$];
+  int     take_fills [$];
+  bit     take_common [$];
+
+  function automatic void take_seen(int lane, int fill, bit common);
+    take_cycles.push_back(core_cycle);
+    take_lanes.push_back(lane);
+    take_fills.push_back(fill);
+    take_common.push_back(common);
+    if (fill < LEAST_FILL || fill > MOST_FILL) begin
+      fail($sformatf("lane %0d took align_go at a read-side fill of %0d", lane, fill));
+    end
+  endfunction
+
+  // in every common start from cycle from on, the lane whose hold started the wait takes align_go at START_FILL.
+  // A lane that already held when the last lane left RUN does not start the wait and can take it above that.
+  function automatic void check_start_fills(longint from, string what);
+    string fills;
+    bit timed;
+    fills = "";
+    for (int i = 0; i < take_cycles.size(); i++) begin
+      if (take_cycles[i] < from) begin
+        continue;
+      end
+      fills = {fills, $sformatf(" %0d:%s%0d", take_lanes[i], take_common[i] ? "s" : "j", take_fills[i])};
+      if (take_common[i] && (i == 0 || take_cycles[i - 1] != take_cycles[i])) begin
+        timed = 1'b0;
+        for (int j = i; j < take_cycles.size() && take_cycles[j] == take_cycles[i]; j++) begin
+          timed = timed || take_fills[j] == START_FILL;
+        end
+        if (!timed) begin
+          fail($sformatf("%s: no lane of the common start at cycle %0d took align_go at a fill of %0d", what,
+                         take_cycles[i], START_FILL));
+        end
+      end
+    end
+    note($sformatf("%s: align_go taken (lane:start or join, fill)%s", what, fills));
+  endfunction
+
+  // every lane gives each group of a new grid from group SETTLE_GROUPS on, at the same cycles as lane 0. The
+  // grid's earliest start word is at slot first, and the window ends when the last group's start word has
+  // come out after the longest wait in the FIFO. Returns the group from which every lane gave every group.
+  function automatic int check_new_grid(longint first, int groups, string what);
+    longint base;
+    longint earliest;
+    longint latest;
+    longint starts [LANES][$];
+    int settled;
+    base = stim_start + first + OUTPUT_LATENCY;
+    earliest = base + SETTLE_GROUPS * GROUP;
+    latest = base + longint'(groups - 1) * GROUP + SKEW_LIMIT + MOST_FILL + 6;
+
+    // first group from which every lane ran
+    settled = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int group = groups - 1; group >= 0; group--) begin
+        if (!burst_within(lane, base + longint'(group) * GROUP, base + longint'(group + 1) * GROUP - 1)) begin
+          settled = (group + 1 > settled) ? group + 1 : settled;
+          break;
+        end
+      end
+    end
+    note($sformatf("%s: every lane ran from group %0d of the new grid on", what, settled));
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (burst_starts[lane][i]) begin
+        if (burst_starts[lane][i] >= earliest && burst_starts[lane][i] <= latest) begin
+          starts[lane].push_back(burst_starts[lane][i]);
+        end
+      end
+      if (starts[lane].size() != groups - SETTLE_GROUPS) begin
+        fail($sformatf("%s: lane %0d gave %0d of the %0d groups of the new grid from group %0d on", what, lane,
+                       starts[lane].size(), groups - SETTLE_GROUPS, SETTLE_GROUPS));
+        continue;
+      end
+      if (starts[0].size() != starts[lane].size()) begin
+        continue;
+      end
+      foreach (starts[lane][i]) begin
+        if (starts[lane][i] != starts[0][i] || burst_length_at(lane, starts[lane][i]) != DATA_CYCLES
+            || (i > 0 && starts[lane][i] - starts[lane][i - 1] != GROUP)) begin
+          fail($sformatf("%s: lane %0d began group %0d of the new grid at cycle %0d with %0d words, lane 0 at %0d",
+                         what, lane, SETTLE_GROUPS + i, starts[lane][i], burst_length_at(lane, starts[lane][i]),
+                         starts[0][i]));
+          break;
+        end
+      end
+    end
+    return settled;
   endfunction
 
   task automatic check_idle(check_t mode);
@@ -953,6 +1057,14 @@ module xtc_tb;
     return start;
   endfunction
 
+  // a lone start word one group ahead of the case's first starts. Lanes that run on another grid meet it as a
+  // stray start and drop it, so that they leave RUN and start the case's grid with its first group.
+  function automatic void lone_start();
+    for (int lane = 0; lane < LANES; lane++) begin
+      stimulus[4 * (run_start[lane] - GROUP) + lane][29:28] = 2'b11;
+    end
+  endfunction
+
   task automatic case_begin(string name);
     case_prepare(name, 1'b1);
     case_start();
@@ -996,6 +1108,57 @@ module xtc_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       expect_register(counter_address(lane, offset), 32'(values[lane]), $sformatf("%s lane %0d", what, lane));
     end
+  endtask
+
+  // misalign counts, an alignment miss for each lane in missed and every lane in RUN
+  task automatic expect_realigned(int misaligned [LANES], string what, logic [LANES-1:0] missed = '0);
+    int misses [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      misses[lane] = int'(missed[lane]);
+    end
+    expect_counters(8, misaligned, $sformatf("misalign after %s", what));
+    expect_counters(12, misses, $sformatf("alignment misses after %s", what));
+    expect_register(STATUS_ADDRESS, 32'hF, $sformatf("status after %s", what));
+  endtask
+
+  // lanes enabled again with cleared counters, seeking from empty FIFOs
+  task automatic fresh_lanes();
+    quiesce();
+    apb_write_register(CLEAR_ADDRESS, 32'hF);
+    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
+    wait_core(40);
+  endtask
+
+  function automatic void no_skew();
+    for (int lane = 0; lane < LANES; lane++) begin
+      skew[lane] = 0;
+      wander[lane] = 0;
+    end
+  endfunction
+
+  // lanes in step, enabled again, and an empty pattern
+  task automatic fresh_pattern();
+    no_skew();
+    fresh_lanes();
+    pattern_clear();
+  endtask
+
+  // the pattern from the next cycles on, its bursts recorded from an empty record
+  task automatic play_pattern();
+    clear_bursts();
+    check_idle(CHECK_ANY);
+    stim_start = core_cycle + 8;
+    all_lanes(DRIVE_PATTERN);
+    wait_slot(pattern_slots + DRAIN_CYCLES);
+    check_idle(CHECK_ZERO);
+  endtask
+
+  // the pattern with each burst held to a whole group, from being the cycle at which it began
+  task automatic play_bursts(output longint from);
+    burst_check = 1'b1;
+    from = core_cycle;
+    play_pattern();
+    burst_check = 1'b0;
   endtask
 
   task automatic play_case(string name);
@@ -1157,6 +1320,7 @@ module xtc_tb;
     skew[order[3]] = $urandom_range(4, 0);
     play_case("preset");
     expect_counters(12, '{0, 0, 0, 0}, "alignment misses at 4 cycles of skew");
+    expect_counters(8, '{0, 0, 0, 0}, "misalign at 4 cycles of skew");
 
     // an enabled lane that never sends a start
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1168,24 +1332,26 @@ module xtc_tb;
     case_start();
     case_end(1'b1, 1'b0);
     expect_counters(12, '{0, 0, 0, 1}, "alignment misses with lane 3 never starting");
+    expect_counters(8, '{0, 0, 0, 0}, "misalign with lane 3 never starting");
 
-    // 6 cycles late at the common start, then joining a running group 6 cycles late
+    // absent at the common start, then joining a running group 5 cycles late
     for (int lane = 0; lane < LANES; lane++) begin
-      skew[lane] = (lane == 2) ? 6 : 0;
+      skew[lane] = (lane == 2) ? LATEST_JOIN : 0;
     end
     case_begin("join");
     case_end(1'b1, 1'b0);
     expect_counters(12, '{0, 0, 1, 0}, "alignment misses with lane 2 absent at the start");
+    expect_counters(8, '{0, 0, 0, 0}, "misalign with lane 2 absent at the start");
 
-    // 6 cycles late: still inside the alignment wait
+    // 5 cycles late: still in the common start
     order.shuffle();
     base = $urandom_range(2, 0);
     for (int lane = 0; lane < LANES; lane++) begin
-      skew[lane] = (lane == order[0]) ? base + 6 : base;
+      skew[lane] = (lane == order[0]) ? base + LATEST_JOIN : base;
     end
     play_case("preset");
-    expect_counters(12, '{0, 0, 0, 0}, "alignment misses at 6 cycles of skew");
-    expect_counters(8, '{0, 0, 0, 0}, "misalign at 6 cycles of skew");
+    expect_counters(12, '{0, 0, 0, 0}, "alignment misses at 5 cycles of skew");
+    expect_counters(8, '{0, 0, 0, 0}, "misalign at 5 cycles of skew");
 
     // 9 cycles late: left out of the common start, joins the next group with a fill of 2
     base = $urandom_range(2, 0);
@@ -1228,21 +1394,26 @@ module xtc_tb;
     wait_slot(enable_slot);
     apb_write_register(CONTROL_ADDRESS, case_control);
     case_end(1'b1, 1'b0);
+    expect_counters(8, '{0, 0, 0, 0}, "misalign with lane 2 enabled late and latest");
 
-    // every lane once 7 cycles behind, and two lanes once 8 behind, each time just enabled
+    // every lane once 5 cycles behind, and pairs of lanes 6, 7 and 8 behind, each time just enabled
     order = '{0, 1, 2, 3};
     order.shuffle();
     align_after_enable((1 << order[0]) | (1 << order[1]), LATEST_JOIN);
     align_after_enable((1 << order[2]) | (1 << order[3]), LATEST_JOIN);
     align_after_enable((1 << order[1]) | (1 << order[2]), LATEST_JOIN + 1);
+    align_after_enable((1 << order[0]) | (1 << order[3]), LATEST_SEEN);
+    align_after_enable((1 << order[0]) | (1 << order[2]), LATEST_SEEN + 1);
   endtask
 
-  // lanes enabled over APB seek from an empty FIFO, so without wander the alignment limit holds to the
-  // cycle: a start 7 cycles after the first lane's joins the common start, one 8 or 9 cycles after it joins
-  // the next group, and one 10 cycles after it never joins. Wander is stopped before the lanes are disabled,
-  // since a crossing that gains a cycle while a lane seeks leaves a word in its FIFO.
+  // lanes enabled over APB seek from an empty FIFO, so without wander the alignment limits hold to the
+  // cycle: a start up to 5 cycles after the first lane's joins the common start, one 6 to 9 cycles after it
+  // joins the next group, with an alignment miss from 8 cycles on, and one 10 cycles after it never joins.
+  // Wander is stopped before the lanes are disabled, since a crossing that gains a cycle while a lane seeks
+  // leaves a word in its FIFO.
   task automatic align_after_enable(int late_lanes, int lateness, int groups = 2);
     int misses [LANES];
+    int skipped [LANES];
     int joined [LANES];
     bit late;
     longint common;
@@ -1250,8 +1421,9 @@ module xtc_tb;
       late = late_lanes[lane];
       skew[lane] = late ? lateness : 0;
       wander[lane] = 0;
-      misses[lane] = (late && lateness > LATEST_JOIN) ? 1 : 0;
-      joined[lane] = (late && lateness >= NEVER_JOIN) ? 0 : groups - misses[lane];
+      misses[lane] = (late && lateness > LATEST_SEEN) ? 1 : 0;
+      skipped[lane] = (late && lateness > LATEST_JOIN) ? 1 : 0;
+      joined[lane] = (late && lateness >= NEVER_JOIN) ? 0 : groups - skipped[lane];
     end
     quiesce();
     apb_write_register(CLEAR_ADDRESS, 32'hF);
@@ -1280,16 +1452,16 @@ module xtc_tb;
         fail($sformatf("lane %0d, %0d cycles late after its enable, gave %0d groups, not %0d", lane,
                        late_lanes[lane] ? lateness : 0, burst_count[lane], joined[lane]));
       end
-      if (joined[lane] > 0 && (common < 0 || burst_first[lane] != common + GROUP * misses[lane])) begin
+      if (joined[lane] > 0 && (common < 0 || burst_first[lane] != common + GROUP * skipped[lane])) begin
         fail($sformatf("lane %0d, %0d cycles late after its enable, began its output at cycle %0d, not %0d", lane,
-                       late_lanes[lane] ? lateness : 0, burst_first[lane], common + GROUP * misses[lane]));
+                       late_lanes[lane] ? lateness : 0, burst_first[lane], common + GROUP * skipped[lane]));
       end
     end
     expect_counters(12, misses, $sformatf("alignment misses %0d cycles late after the enable", lateness));
     expect_counters(8, '{0, 0, 0, 0}, $sformatf("misalign %0d cycles late after the enable", lateness));
   endtask
 
-  // every lane restarts its groups off the running grid, once and then in every group
+  // every lane restarts its groups off the running grid, once with a lone start and then in every group
   task automatic test_realign();
     for (int lane = 0; lane < LANES; lane++) begin
       skew[lane] = $urandom_range(4, 0);
@@ -1299,6 +1471,7 @@ module xtc_tb;
     case_end(1'b1, 1'b0);
     expect_register(STATUS_ADDRESS, 32'hF, "status after the first case");
     case_prepare("saturate", 1'b0);
+    lone_start();
     case_start(grid_start(20));
     case_end(1'b1);
     expect_counters(8, '{1, 1, 1, 1}, "misalign after the restart off the grid");
@@ -1346,12 +1519,11 @@ module xtc_tb;
     stray_starts();
   endtask
 
-  // a whole group, then invalid words and a stray start at each group cycle from 1 to 24. The lanes leave RUN
-  // together at each stray start and align again on it, so ALIGN_MISS counts none; it is read after each one,
-  // while the decode of the group before may still be counting. The group that the stray start begins is
-  // followed by a valid word without a start, which puts the lanes out of step again, so MISALIGN counts two
-  // a round. That also empties the FIFOs before the next common start: the fill that a hold adds stays while
-  // the lane runs, and a second stray start on top of it could reach the abandon fill of 28.
+  // a whole group, then invalid words and a stray start at each group cycle from 1 to 24, and one more group on
+  // the stray start's grid. The lanes leave RUN together at each stray start, drop it and align again on the
+  // next start, so ALIGN_MISS counts none; it is read after each one, while the decode of the group before may
+  // still be counting. The group after the stray start is followed by a valid word without a start, which
+  // puts the lanes out of step again, so MISALIGN counts two a round.
   task automatic stray_starts();
     int cycles [$];
     int misaligned [LANES];
@@ -1366,8 +1538,9 @@ module xtc_tb;
       stray.push_back(origin + GROUP + cycles[i]);
       for (int lane = 0; lane < LANES; lane++) begin
         pattern_words(lane, int'(origin), int'(origin) + GROUP, 1'b1);
-        pattern_words(lane, int'(stray[i]), int'(stray[i]) + GROUP + 1, 1'b0);
+        pattern_words(lane, int'(stray[i]), int'(stray[i]) + 2 * GROUP + 1, 1'b0);
         pattern_start[lane][stray[i]] = 1'b1;
+        pattern_start[lane][stray[i] + GROUP] = 1'b1;
       end
       origin = stray[i] + 5 * GROUP;
     end
@@ -1428,6 +1601,7 @@ module xtc_tb;
     case_end(1'b1);
     expect_counters(8, '{0, 0, 0, 0}, "misalign after a gap on the old grid");
     case_prepare("gap_regroup", 1'b0);
+    lone_start();
     case_start(grid_start(37));
     case_end(1'b1);
     expect_counters(8, '{1, 1, 1, 1}, "misalign after a gap and a new grid");
@@ -2357,41 +2531,38 @@ module xtc_tb;
     end
   endtask
 
-  // lanes that leave RUN between a go and its running report. The controller gives lane 0 a go at group 61
-  // after it met its new start at group cycle 60, and lanes 1 to 3 meet theirs three cycles later, before
-  // lane 0's running report is back. Lane 0 must still count as running, so that lanes 1 to 3 join its grid
-  // one group later instead of starting a grid of their own.
+  // lanes that leave RUN between a go and its running report. Lane 0 leaves RUN on a valid word without a start
+  // at the group start after four groups and holds its next start, one group later on the same grid, so the
+  // controller gives it a go at group 61. Lanes 1 to 3 run on through invalid words and meet their new starts,
+  // one cycle ahead of lane 0's, as stray starts before lane 0's running report is back. Lane 0 must still
+  // count as running, so that lanes 1 to 3 join its grid one group later instead of starting a grid of their own.
   task automatic join_race_restart();
     int restart;
     int first;
     int expected [LANES];
-    quiesce();
-    apb_write_register(CLEAR_ADDRESS, 32'hF);
-    apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
-    wait_core(40);
+    fresh_lanes();
 
-    // four groups and half a group, invalid words, then new groups from group cycle 60 of the old grid
+    // four groups, then a group of valid words without a start on lane 0, half a group and invalid words on
+    // lanes 1 to 3, then new groups
     restart = 4 * GROUP;
     pattern_clear();
     for (int lane = 0; lane < LANES; lane++) begin
-      first = restart + 60 + ((lane == 0) ? 0 : 3);
-      pattern_words(lane, 0, restart + GROUP / 2, 1'b1);
+      first = restart + GROUP - ((lane == 0) ? 0 : 1);
+      pattern_words(lane, 0, (lane == 0) ? restart : restart + GROUP / 2, 1'b1);
+      if (lane == 0) begin
+        pattern_words(lane, restart, first, 1'b0);
+      end
       pattern_words(lane, first, first + 6 * GROUP, 1'b1);
     end
-    clear_bursts();
     grid_check = 1'b1;
-    check_idle(CHECK_ANY);
-    stim_start = core_cycle + 8;
-    all_lanes(DRIVE_PATTERN);
-    wait_slot(pattern_slots + DRAIN_CYCLES);
+    play_pattern();
     grid_check = 1'b0;
-    check_idle(CHECK_ZERO);
     note($sformatf("restart against a join: %0d %0d %0d %0d groups, the last from cycles %0d %0d %0d %0d",
                    burst_count[0], burst_count[1], burst_count[2], burst_count[3], burst_first_last(0),
                    burst_first_last(1), burst_first_last(2), burst_first_last(3)));
 
-    // lane 0 runs every group; lanes 1 to 3 hold a start three cycles off its grid until the fill of 28
-    expected = '{11, 10, 10, 10};
+    // lane 0 runs every group after its own restart, lanes 1 to 3 drop their first new group
+    expected = '{10, 10, 10, 10};
     for (int lane = 0; lane < LANES; lane++) begin
       if (burst_count[lane] != expected[lane]) begin
         fail($sformatf("lane %0d gave %0d groups around a restart that met a join, not %0d", lane, burst_count[lane],
@@ -2402,9 +2573,7 @@ module xtc_tb;
                        burst_first_last(0)));
       end
     end
-    expect_counters(8, '{1, 1, 1, 1}, "misalign after a restart that met a join");
-    expect_counters(12, '{0, 0, 0, 0}, "alignment misses after a restart that met a join");
-    expect_register(STATUS_ADDRESS, 32'hF, "status after a restart that met a join");
+    expect_realigned('{1, 1, 1, 1}, "a restart that met a join");
   endtask
 
   // lanes 0 and 1 enabled. Lane 1, disabled and enabled again, is given its go for group G while lane 0, the
@@ -2478,76 +2647,216 @@ module xtc_tb;
   endtask
 
   task automatic test_join_race();
-    for (int lane = 0; lane < LANES; lane++) begin
-      skew[lane] = 0;
-      wander[lane] = 0;
-    end
+    no_skew();
     join_race_restart();
     join_race_stray();
   endtask
 
   // the front end restarts its groups on a new grid after a common start at a fill of 11. Lanes 0 and 3 send
   // valid words without a start through the old grid's next group start, so they seek, and lanes 1 and 2 send
-  // invalid words and run on. The new starts of lanes 0, 2 and 3 reach the pins five cycles before the old
-  // grid's group start after that reaches c0, lane 1's 2 to 4 cycles later. Lanes 0 and 3 then hold with a
-  // fill of 1 or less when the old grid's go arrives, too little to join it, and every lane must start again
-  // on one new grid.
-  task automatic test_regrid_skew();
+  // invalid words and run on. The new starts of lanes 0, 2 and 3 reach the pins so that lanes 0 and 3 hold them
+  // with a fill of lead when the old grid's go arrives, lane 1's 2 to 4 cycles later. A lead under 6 is not
+  // taken at that go, lanes 1 and 2 drop their new starts as stray starts, and every lane must start again on
+  // the new grid's second group.
+  task automatic regrid_round(int lead, int lateness);
     int last_old;
     int new_start;
     int new_groups;
-    int lateness;
     int first;
-    for (int lane = 0; lane < LANES; lane++) begin
-      skew[lane] = 0;
-      wander[lane] = 0;
-    end
+    longint from;
+    string what;
     last_old = 3 * GROUP;
-    new_start = last_old + 2 * GROUP + 10;
+    new_start = last_old + 2 * GROUP + START_FILL - lead;
     new_groups = 5;
-    for (int round = 0; round < 8; round++) begin
-      lateness = 2 + round % 3;
-      quiesce();
-      apb_write_register(CLEAR_ADDRESS, 32'hF);
-      apb_write_register(CONTROL_ADDRESS, CONTROL_RESET);
-      wait_core(40);
-      pattern_clear();
-      for (int lane = 0; lane < LANES; lane++) begin
-        first = new_start + ((lane == 1) ? lateness : 0);
-        pattern_words(lane, 0, last_old + GROUP, 1'b1);
-        if (lane == 0 || lane == 3) begin
-          pattern_words(lane, last_old + GROUP, new_start, 1'b0);
-        end
-        pattern_words(lane, first, first + new_groups * GROUP, 1'b1);
+    what = $sformatf("restart with lanes 0 and 3 at a fill of %0d, lane 1 %0d cycles late", lead, lateness);
+    fresh_pattern();
+    for (int lane = 0; lane < LANES; lane++) begin
+      first = new_start + ((lane == 1) ? lateness : 0);
+      pattern_words(lane, 0, last_old + GROUP, 1'b1);
+      if (lane == 0 || lane == 3) begin
+        pattern_words(lane, last_old + GROUP, new_start, 1'b0);
       end
-      clear_bursts();
-      burst_check = 1'b1;
-      check_idle(CHECK_ANY);
-      stim_start = core_cycle + 8;
-      all_lanes(DRIVE_PATTERN);
-      wait_slot(pattern_slots + DRAIN_CYCLES);
-      burst_check = 1'b0;
-      check_idle(CHECK_ZERO);
-      note($sformatf("restart %0d, lane 1 %0d cycles late: %0d %0d %0d %0d groups, the last from cycles %0d %0d %0d %0d",
-                     round, lateness, burst_count[0], burst_count[1], burst_count[2], burst_count[3],
-                     burst_first_last(0), burst_first_last(1), burst_first_last(2), burst_first_last(3)));
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (burst_count[lane] != 4 + new_groups) begin
-          fail($sformatf("restart %0d, lane 1 %0d cycles late: lane %0d gave %0d groups, not %0d", round, lateness,
-                         lane, burst_count[lane], 4 + new_groups));
-        end else begin
-          for (int group = 4; group < 4 + new_groups; group++) begin
-            if (burst_starts[lane][group] != burst_starts[0][group]) begin
-              fail($sformatf("restart %0d, lane 1 %0d cycles late: lane %0d began new group %0d %0d cycles after lane 0",
-                             round, lateness, lane, group - 4, burst_starts[lane][group] - burst_starts[0][group]));
-            end
+      pattern_words(lane, first, first + new_groups * GROUP, 1'b1);
+    end
+    play_bursts(from);
+    note($sformatf("%s: %0d %0d %0d %0d groups, the last from cycles %0d %0d %0d %0d", what, burst_count[0],
+                   burst_count[1], burst_count[2], burst_count[3], burst_first_last(0), burst_first_last(1),
+                   burst_first_last(2), burst_first_last(3)));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_count[lane] != 3 + new_groups) begin
+        fail($sformatf("%s: lane %0d gave %0d groups, not %0d", what, lane, burst_count[lane], 3 + new_groups));
+      end else begin
+        for (int group = 4; group < 3 + new_groups; group++) begin
+          if (burst_starts[lane][group] != burst_starts[0][group]) begin
+            fail($sformatf("%s: lane %0d began new group %0d %0d cycles after lane 0", what, lane, group - 3,
+                           burst_starts[lane][group] - burst_starts[0][group]));
           end
         end
       end
-      expect_counters(8, '{1, 1, 1, 1}, $sformatf("misalign after restart %0d", round));
-      expect_counters(12, '{0, 0, 0, 0}, $sformatf("alignment misses after restart %0d", round));
-      expect_register(STATUS_ADDRESS, 32'hF, $sformatf("status after restart %0d", round));
     end
+    void'(check_new_grid(new_start, new_groups, what));
+    check_start_fills(from, what);
+    expect_realigned('{1, 1, 1, 1}, {"the ", what});
+  endtask
+
+  // lanes 0 and 3 hold their new starts with a fill of 1, lane 1 later still
+  task automatic test_regrid_skew();
+    for (int round = 0; round < 8; round++) begin
+      regrid_round(1, 2 + round % 3);
+    end
+  endtask
+
+  // lanes 0 and 3 hold their new starts with a fill of 2 or 3, which a lane 2 or 4 cycles later cannot reach
+  task automatic test_regrid_lead();
+    for (int lead = 2; lead <= 3; lead++) begin
+      regrid_round(lead, 2);
+      regrid_round(lead, 4);
+    end
+  endtask
+
+  // two restarts with every lane's words between the grids invalid. Lane 2's first new start reaches the pins at
+  // the running grid's group cycle 58 and the other lanes' 3 cycles later; its second new start is 2 cycles
+  // ahead of theirs, which lanes 0, 1 and 3 meet at their group cycle 58. Every lane meets its new start as a
+  // stray start and seeks, so each new grid starts on its second group with lane 2 at the fill of 11.
+  task automatic test_regrid_early();
+    int groups;
+    int lead [2];
+    int first [2];
+    int start;
+    longint from;
+    groups = 5;
+    lead = '{3, 2};
+    first[0] = 3 * GROUP + 58;
+    first[1] = first[0] + lead[0] + groups * GROUP + 58 - lead[1];
+    fresh_pattern();
+    for (int lane = 0; lane < LANES; lane++) begin
+      pattern_words(lane, 0, 3 * GROUP, 1'b1);
+      foreach (first[grid]) begin
+        start = first[grid] + ((lane == 2) ? 0 : lead[grid]);
+        pattern_words(lane, start, start + groups * GROUP, 1'b1);
+      end
+    end
+    play_bursts(from);
+    note($sformatf("two restarts with lane 2 ahead: %0d %0d %0d %0d groups", burst_count[0], burst_count[1],
+                   burst_count[2], burst_count[3]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_count[lane] != 3 + 2 * (groups - 1)) begin
+        fail($sformatf("lane %0d gave %0d groups around two restarts with lane 2 ahead, not %0d", lane,
+                       burst_count[lane], 3 + 2 * (groups - 1)));
+      end
+    end
+    foreach (first[grid]) begin
+      void'(check_new_grid(first[grid], groups, $sformatf("restart %0d with lane 2 %0d cycles ahead", grid,
+                                                          lead[grid])));
+    end
+    check_start_fills(from, "two restarts with lane 2 ahead");
+    expect_realigned('{2, 2, 2, 2}, "two restarts with lane 2 ahead");
+  endtask
+
+  // lane 2 leaves RUN on a valid word without a start after one group and seeks starts that it holds at a fill
+  // of lead when the running lanes' go arrives, so it joins their grid at its second go in a row, in group 3.
+  // The front end then restarts lanes 0, 1 and 3 on lane 2's grid, lane 3 lateness cycles behind the others;
+  // invalid words carry them to their first new start, which they drop as a stray start. Lane 2 alone runs on
+  // with no anchor, and lane 3 would hold its next start at a fill under 2 on that grid, so the probe must end
+  // the grid and every lane run again from the new grid's third group.
+  task automatic alone_round(int lead, int lateness);
+    int restart;
+    int first;
+    int groups;
+    int start;
+    int finish;
+    bit want;
+    longint from;
+    string what;
+    restart = 4 * GROUP;
+    first = restart + START_FILL - lead;
+    groups = 4;
+    what = $sformatf("lane 2 alone after a join at a fill of %0d, lane 3 %0d cycles late", lead, lateness);
+    fresh_pattern();
+    for (int lane = 0; lane < LANES; lane++) begin
+      start = first + ((lane == 3) ? lateness : 0);
+      finish = start + groups * GROUP;
+      if (lane == 2) begin
+        start = first - 2 * GROUP;
+        pattern_words(lane, 0, GROUP, 1'b1);
+        pattern_words(lane, GROUP, start, 1'b0);
+      end else begin
+        pattern_words(lane, 0, restart, 1'b1);
+      end
+      pattern_words(lane, start, finish, 1'b1);
+    end
+    play_bursts(from);
+    note($sformatf("%s: %0d %0d %0d %0d groups", what, burst_count[0], burst_count[1], burst_count[2],
+                   burst_count[3]));
+
+    // lane 2 runs the old grid's groups 0 and 3 with lane 0
+    for (int group = 0; group < 4 && group < burst_starts[0].size(); group++) begin
+      want = group == 0 || group == 3;
+      if (burst_at(2, burst_starts[0][group]) != want) begin
+        fail($sformatf("%s: lane 2 %s group %0d of the old grid", what, want ? "missed" : "ran", group));
+      end
+    end
+    if (check_new_grid(first, groups, what) != 2) begin
+      fail($sformatf("%s: the lanes did not all run again from the new grid's third group", what));
+    end
+    check_start_fills(from, what);
+
+    // a lane 3 that holds nothing yet when the probe ends the grid starts the wait itself, and lane 2, seeking
+    // from an empty FIFO, misses that common start and joins a group later
+    expect_realigned('{1, 1, 2, 1}, {"the ", what}, (lateness < lead) ? 4'b0000 : 4'b0100);
+  endtask
+
+  // lane 2 joins at a fill of 2 to 5, and lane 3 is late enough to hold under a fill of 2 on its grid
+  task automatic test_regrid_alone();
+    for (int lead = LEAST_FILL; lead < 6; lead++) begin
+      alone_round(lead, (lead > 3) ? lead - 1 : 2);
+    end
+  endtask
+
+  // restarts on random new grids, the lanes' starts up to SKEW_LIMIT cycles apart. Between two grids a lane sends
+  // invalid words, valid words without a start, or invalid and then valid words, so that at the new starts some
+  // lanes still run on the old grid and others seek. Half of the new grids begin within 12 cycles of a group
+  // start of the old one, where a seeking lane can join the running lanes.
+  task automatic test_regrid_random();
+    int grids;
+    int groups;
+    int first [$];
+    int start [LANES];
+    int finish [LANES];
+    int valid_from;
+    longint from;
+    grids = 8;
+    groups = 5;
+    fresh_pattern();
+    first.push_back(0);
+    for (int grid = 0; grid < grids; grid++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        start[lane] = first[grid] + $urandom_range(SKEW_LIMIT, 0);
+        if (grid > 0) begin
+          case ($urandom_range(2, 0))
+            0: valid_from = start[lane];
+            1: valid_from = finish[lane];
+            default: valid_from = $urandom_range(start[lane], finish[lane]);
+          endcase
+          pattern_words(lane, valid_from, start[lane], 1'b0);
+        end
+        finish[lane] = start[lane] + groups * GROUP;
+        pattern_words(lane, start[lane], finish[lane], 1'b1);
+      end
+      if ($urandom_range(1, 0) == 1) begin
+        first.push_back(first[grid] + (groups + 1) * GROUP + int'($urandom_range(24, 0)) - 12);
+      end else begin
+        first.push_back(first[grid] + groups * GROUP + SKEW_LIMIT + $urandom_range(2 * GROUP - 1, 0));
+      end
+    end
+    from = core_cycle;
+    play_pattern();
+    for (int grid = 0; grid < grids; grid++) begin
+      note($sformatf("random grid %0d from slot %0d", grid, first[grid]));
+      void'(check_new_grid(first[grid], groups, $sformatf("random grid %0d", grid)));
+    end
+    check_start_fills(from, "random restarts");
+    expect_register(STATUS_ADDRESS, 32'hF, "status after random restarts");
   endtask
 
   // clean coded traffic with the LMS off, so every valid output is the word as sent
@@ -2640,10 +2949,8 @@ module xtc_tb;
   endtask
 
   // one valid word with a start at group cycle 20 to 50 of one lane. The lane leaves RUN there, so that group
-  // gives exactly the words before it. It holds the stray word until the fill of 28, about 17 cycles, and
-  // that abandon also flushes the next group's start once it has reached the FIFO, from about group cycle 53
-  // on; a stray after about group cycle 35 therefore makes the lane join one group later. A stray held
-  // when the next go arrives is taken with it instead, which the lane leaves again at the next group start.
+  // gives exactly the words before it, drops the stray word with the rest of its FIFO and joins at the next
+  // group.
   task automatic stray_cuts(int count);
     int lane;
     int group;
@@ -2672,30 +2979,22 @@ module xtc_tb;
     group_cut_end("stray starts");
     foreach (stray_lane[i]) begin
       cut = grid_origin + longint'(stray_group[i]) * GROUP;
-      joined = "neither group after it";
-      if (burst_at(stray_lane[i], cut + GROUP)) begin
-        joined = "the next group";
-      end else if (burst_at(stray_lane[i], cut + 2 * GROUP)) begin
-        joined = "one group later";
-      end
+      joined = burst_at(stray_lane[i], cut + GROUP) ? "the next group" : "not the next group";
       note($sformatf("lane %0d stray start at group cycle %0d of group %0d: %0d words, joined %s", stray_lane[i],
                      stray_cycle[i], stray_group[i], burst_length_at(stray_lane[i], cut), joined));
       if (burst_length_at(stray_lane[i], cut) != stray_cycle[i]) begin
         fail($sformatf("lane %0d gave %0d words of the group with a stray start at group cycle %0d", stray_lane[i],
                        burst_length_at(stray_lane[i], cut), stray_cycle[i]));
       end
-      if (!burst_at(stray_lane[i], cut + GROUP) && !burst_at(stray_lane[i], cut + 2 * GROUP)) begin
-        fail($sformatf("lane %0d joined neither of the two groups after its stray start at group cycle %0d",
-                       stray_lane[i], stray_cycle[i]));
+      if (!burst_at(stray_lane[i], cut + GROUP)) begin
+        fail($sformatf("lane %0d did not join the group after its stray start at group cycle %0d", stray_lane[i],
+                       stray_cycle[i]));
       end
     end
-
-    // a stray start late in a group can still be held when the next go arrives and is then taken, which
-    // leaves RUN a second time at the next group start
     for (int index = 0; index < LANES; index++) begin
       apb_read_register(counter_address(index, 8), misaligned);
       note($sformatf("lane %0d: %0d stray starts, misalign %0d", index, strays[index], misaligned));
-      if (int'(misaligned) < strays[index] || int'(misaligned) > 2 * strays[index]) begin
+      if (int'(misaligned) != strays[index]) begin
         fail($sformatf("lane %0d left RUN out of step %0d times for %0d stray starts", index, misaligned,
                        strays[index]));
       end
@@ -3046,6 +3345,33 @@ module xtc_tb;
   `XTC_LANE_PROBES(2)
   `XTC_LANE_PROBES(3)
 
+  // takes of align_go. The controller is in START (encoded 2) while the go of a common start reaches the lanes.
+  wire [LANES-1:0] probe_take;
+  wire [LANES-1:0] probe_running_go;
+  wire [5:0]       probe_fill [LANES];
+  wire             probe_common = dut.u_align.state == 2'd2;
+  int              running_gos = 0;
+
+`define XTC_TAKE_PROBES(LANE) \
+  assign probe_take[LANE] = dut.u_lane``LANE.u_front.u_control.start_run; \
+  assign probe_running_go[LANE] = dut.u_lane``LANE.u_front.u_control.align_go \
+                                  && dut.u_lane``LANE.u_front.u_control.running; \
+  assign probe_fill[LANE] = dut.u_lane``LANE.u_front.u_control.fill;
+
+  `XTC_TAKE_PROBES(0)
+  `XTC_TAKE_PROBES(1)
+  `XTC_TAKE_PROBES(2)
+  `XTC_TAKE_PROBES(3)
+
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (probe_take[lane]) begin
+        take_seen(lane, int'(probe_fill[lane]), probe_common);
+      end
+    end
+    running_gos += (probe_running_go != '0) ? 1 : 0;
+  end
+
   // pipeline seen from c0, bit k of the history being the word k cycles ago
   bit [HISTORY-1:0] valid_history [LANES];
   bit               reset_pin_before [LANES];
@@ -3258,6 +3584,7 @@ module xtc_tb;
   end
 
   task automatic gate_check_report();
+    note($sformatf("align_go given to running lanes %0d times", running_gos));
     for (int lane = 0; lane < LANES; lane++) begin
 `ifdef XTC_ROOT_GATES
       note($sformatf("lane %0d gate checks: %0d flagged buffer writes, idle in %0d cycles", lane, flagged_writes[lane],
@@ -3302,7 +3629,7 @@ module xtc_tb;
     end
 
     // these runs are written for forwarded clocks in step
-    if (test_name == "join_race" || test_name == "regrid_skew" || test_name == "group_cut") begin
+    if (test_name == "join_race" || test_name.substr(0, 6) == "regrid_" || test_name == "group_cut") begin
       for (int lane = 1; lane < LANES; lane++) begin
         phase[lane] = phase[0];
       end
@@ -3338,6 +3665,10 @@ module xtc_tb;
         clocks_in_step();
         test_join_race();
         test_regrid_skew();
+        test_regrid_lead();
+        test_regrid_early();
+        test_regrid_alone();
+        test_regrid_random();
       end
       "lane1_idle": begin
         test_lane1_idle();
@@ -3355,6 +3686,10 @@ module xtc_tb;
       "reset_both": test_reset_both();
       "join_race": test_join_race();
       "regrid_skew": test_regrid_skew();
+      "regrid_lead": test_regrid_lead();
+      "regrid_early": test_regrid_early();
+      "regrid_alone": test_regrid_alone();
+      "regrid_random": test_regrid_random();
       "group_cut": test_group_cut();
       "preset_response": test_preset_response();
       "preset_request": test_preset_request();
@@ -3376,7 +3711,7 @@ module xtc_tb;
   // watchdog
   initial begin
     longint limit_ns;
-    limit_ns = 60000;
+    limit_ns = 80000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1000);
     $display("watchdog: no verdict after %0d ns", limit_ns);
