@@ -104,8 +104,8 @@ load_ff = 22
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_fifo*write_gray"]
-reason = "FIFO write pointer, Gray coded, into a two-flop synchronizer on core_clk; the binary pointer's top bit equals the Gray pointer's and synthesis keeps it as write_gray[5]"
+from = ["*u_fifo*write_*"]
+reason = "FIFO write pointer, Gray coded, into a two-flop synchronizer on core_clk; the binary pointer's top bit equals the Gray pointer's, and synthesis keeps that flop as write_gray[5] or as write_pointer[5]"
 
 [[crossing]]
 scheme = "qualified"
