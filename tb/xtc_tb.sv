@@ -2813,6 +2813,79 @@ module xtc_tb;
     end
   endtask
 
+  // lane 2 leaves RUN on a valid word without a start after one group and starts its groups lead cycles ahead of
+  // the running lanes, so it holds at a fill of START_FILL plus lead when their go for group 3 arrives. A fill of 17
+  // to 21 lets that go pass, the hold is abandoned at 22, and the next hold takes the go for group 4 at that fill.
+  task automatic ahead_round(int fill);
+    int lead;
+    int groups;
+    int join_group;
+    int start;
+    int joins;
+    longint common;
+    longint from;
+    bit want;
+    string what;
+    lead = fill - START_FILL;
+    groups = 6;
+    join_group = 4;
+    start = (join_group - 1) * GROUP - lead;
+    what = $sformatf("lane 2 holding %0d cycles ahead at a fill of %0d", lead, fill);
+    fresh_pattern();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == 2) begin
+        pattern_words(lane, 0, GROUP, 1'b1);
+        pattern_words(lane, GROUP, start, 1'b0);
+        pattern_words(lane, start, groups * GROUP - lead, 1'b1);
+      end else begin
+        pattern_words(lane, 0, groups * GROUP, 1'b1);
+      end
+    end
+    play_bursts(from);
+    check_start_fills(from, what);
+
+    // one join of lane 2, timed in whole groups from the common start
+    common = -1;
+    joins = 0;
+    for (int i = 0; i < take_cycles.size(); i++) begin
+      if (take_cycles[i] < from) begin
+        continue;
+      end
+      if (take_common[i] && common < 0) begin
+        common = take_cycles[i];
+      end else if (!take_common[i] && take_lanes[i] == 2) begin
+        joins++;
+        if (common < 0 || take_cycles[i] != common + longint'(join_group) * GROUP || take_fills[i] != fill) begin
+          fail($sformatf("%s: lane 2 joined %0d cycles after the common start at a fill of %0d, not group %0d at %0d",
+                         what, take_cycles[i] - common, take_fills[i], join_group, fill));
+        end
+      end
+    end
+    if (joins != 1) begin
+      fail($sformatf("%s: lane 2 joined %0d times, not once", what, joins));
+    end
+
+    // lane 2 runs groups 0 and 4 on with the others, which run every group
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_count[lane] != ((lane == 2) ? 1 + groups - join_group : groups)) begin
+        fail($sformatf("%s: lane %0d gave %0d groups", what, lane, burst_count[lane]));
+      end
+    end
+    for (int group = 0; group < groups && group < burst_starts[0].size(); group++) begin
+      want = group == 0 || group >= join_group;
+      if (burst_at(2, burst_starts[0][group]) != want) begin
+        fail($sformatf("%s: lane 2 %s group %0d", what, want ? "missed" : "ran", group));
+      end
+    end
+    expect_realigned('{0, 0, 1, 0}, {"the ", what});
+  endtask
+
+  // lane 2 holds ahead of the running grid at both ends of the upper fill range
+  task automatic test_regrid_ahead();
+    ahead_round(17);
+    ahead_round(MOST_FILL);
+  endtask
+
   // restarts on random new grids, the lanes' starts up to SKEW_LIMIT cycles apart. Between two grids a lane sends
   // invalid words, valid words without a start, or invalid and then valid words, so that at the new starts some
   // lanes still run on the old grid and others seek. Half of the new grids begin within 12 cycles of a group
@@ -3668,6 +3741,7 @@ module xtc_tb;
         test_regrid_lead();
         test_regrid_early();
         test_regrid_alone();
+        test_regrid_ahead();
         test_regrid_random();
       end
       "lane1_idle": begin
@@ -3689,6 +3763,7 @@ module xtc_tb;
       "regrid_lead": test_regrid_lead();
       "regrid_early": test_regrid_early();
       "regrid_alone": test_regrid_alone();
+      "regrid_ahead": test_regrid_ahead();
       "regrid_random": test_regrid_random();
       "group_cut": test_group_cut();
       "preset_response": test_preset_response();
