@@ -2844,7 +2844,9 @@ module xtc_tb;
     play_bursts(from);
     check_start_fills(from, what);
 
-    // one join of lane 2, timed in whole groups from the common start
+    // one join of lane 2, timed in whole groups from the common start; the take probes exist only in the RTL
+    // bench, so the bench on netlists judges the join by the groups below
+`ifdef XTC_GATE_CHECKS
     common = -1;
     joins = 0;
     for (int i = 0; i < take_cycles.size(); i++) begin
@@ -2864,6 +2866,7 @@ module xtc_tb;
     if (joins != 1) begin
       fail($sformatf("%s: lane 2 joined %0d times, not once", what, joins));
     end
+`endif
 
     // lane 2 runs groups 0 and 4 on with the others, which run every group
     for (int lane = 0; lane < LANES; lane++) begin
