@@ -438,9 +438,29 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 0
      - die 55,040 um2, 6,966 cells, 105.39 mW; drop 1.54%; SIGNOFF PASS (30 checks, rebuilt and levels among them, figures recorded); flat func +15.6/+2.6 ps, shift +233.5/+10.9 ps; skew 69.0 ps
+   * - lane-20
+     - synthesis to GDS on the RTL of commit 0fb40eb, flow of commit ea01967, 8 and 11 threads
+     - xtc_lane
+     - sign-off, full
+     - +8.4 (SS)
+     - 0
+     - +0.3 (SS), +2.6 (FF)
+     - 0
+     - 0
+     - die 6,434.1 um2, cell area 3,979.7 um2, 13.16 mW; drop 0.30%; SIGNOFF OPEN (27 of 28 checks; routing: one Corner Spacing marker on M4, pending)
+   * - top-21
+     - synthesis to GDS on lane-20's views and GDS, flow of commit ea01967, 10 threads (eco and final keys stamped, see closure-align.rst)
+     - xtc_top
+     - sign-off, full
+     - +60.7 (SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - die 55,377 um2, 7,442 cells, 104.39 mW; drop 1.58%; SIGNOFF OPEN (29 of 30 checks; levels pending with the lane); flat func +19.5/+5.3 ps, shift +208.5/+13.1 ps; skew 78.0 ps
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) ``closure-lane17.rst`` (lane-17, top-17, top-18), ``repeat-1.1.rst`` (the repeat of lane-18 and top-19) ``closure-views.rst`` (lane-18, top-19) and ``closure-faults.rst`` (lane-19, top-20). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) ``closure-lane17.rst`` (lane-17, top-17, top-18), ``repeat-1.1.rst`` (the repeat of lane-18 and top-19) ``closure-views.rst`` (lane-18, top-19) ``closure-faults.rst`` (lane-19, top-20) and ``closure-align.rst`` (lane-20, top-21). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.

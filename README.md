@@ -20,23 +20,22 @@ SIGNOFF PASS (31 checks, levels among them, commit 144eab2), with setup
 +17.9 ps at SS and hold +7.6 ps at FF. Every miss is listed in
 `signoff/pending` or under Open below.
 
-Release 1.1 is under way and **not yet signed off**. Its second pair,
-lane-19 with top-20, is built from synthesis on the RTL of commit db613cb,
-which mends four faults: a lane given align_go in the cycles in which the
-last running lanes left RUN was started again on a second grid; lanes
-joined running lanes with a start word held at a fill of 1, so that after a
-grid restart a lane with an allowed skew never rejoined; a group that a
-lane left part way was decoded with zeros, which changed words that had
-arrived error-free; and presetn acted on the APB side only at the next pclk
-edge. Each mend has a test that failed before it (`runs/closure-faults.rst`).
-The hand-off views of both levels carry the scan ports' shift-mode check
-arcs, and the idle-power report takes the port loads from the constraints.
-lane-19 ends SIGNOFF PASS (28 checks) and top-20 SIGNOFF PASS (30
-checks, the committed views compared with their rebuild and the lane's
-verdict read by the levels check), both in func and shift, on commit
-ea01967 with the views, pending rows and records that land after it; every
-project check of its own holds on the pair (table below). The only pending
-row left is the model's listed miss at step 4.
+Release 1.1 is under way and **not yet signed off**. Its third pair,
+lane-20 with top-21, is built from synthesis on the RTL of commit 0fb40eb,
+which mends lane alignment after a restart of the front end's groups: a
+holding lane took align_go at any fill from 2 to 27, so a new grid's start
+joined the old grid at a fill that the new grid's later or earlier lanes
+could not reach, and a lane that left RUN on a stray start held that word
+with its running fill behind it. A start is now taken in a fill window tied
+to the grid, a stray start re-seeks, the common start is timed from a new
+hold, and the top probes a grid that no lane started inside the window
+carries (`runs/closure-align.rst`, with five bench tasks that fail on the
+RTL before the mend). lane-20 ends SIGNOFF OPEN: 27 of its 28 checks pass
+in func and shift, and routing lists one Corner Spacing marker on M4 that
+the router's own check does not report (`signoff/pending`). top-21 ends
+SIGNOFF OPEN: 29 of its 30 checks pass in func and shift, and its levels
+check, which reads the lane's verdict, is pending with the lane. Every
+project check of its own holds on the pair (table below).
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
 
@@ -51,51 +50,51 @@ the checksums of the hand-off's GDS, netlists and SPEF. Commit 35d1970,
 the last of release 1.0, still builds it (its clean `make signoff` is in
 the notes).
 
-Version 1.1 has no release pair yet. lane-19 (commit ea01967) with top-20
-(the same commit) is its second build, and both end SIGNOFF PASS; `views/`
-and `runs/signoff.csv` hold their views and figures, the table below gives
+Version 1.1 has no release pair yet. lane-20 (commit 0fb40eb, the flow of
+commit ea01967) with top-21 is its third build; `views/` and
+`runs/signoff.csv` hold their views and figures, the table below gives
 their figures, and `doc/release-1.0.rst` keeps release 1.0's.
 
 ## Targets and results
 
 Figures name their run in `runs/runs.rst` and the records it lists
-(`runs/closure-faults.rst` for lane-19 and top-20). The project's own
-checks ran on the sign-off outputs of lane-19 with top-20. Figures marked as
+(`runs/closure-align.rst` for lane-20 and top-21). The project's own
+checks ran on the sign-off outputs of lane-20 with top-21. Figures marked as
 estimates rest on the SRAM's typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks, func and shift, figures recorded (on commit ea01967 with the views, pending rows and records that land after it) | lane-19 sign-off | met |
-| lane setup, hold | slack at least 0 | setup +3.0 ps (SS, agg_live[68] into the FIR), outputs +5.6 ps; hold +4.5 ps | lane-19 sign-off | met |
-| lane slew | 320 ps | 224.7 ps worst (SS); 42 pins over before the slew ECO | lane-19 sign-off | met |
-| lane routing, DRC, LVS, crossings | no violation | pass | lane-19 sign-off | met |
-| lane static IR drop | 0.5% | 0.31% at full load | lane-19 sign-off | met |
-| lane power, traffic window at SS | | 13.43 mW | lane-19 sign-off | |
-| lane die area | at most 6,500 um2 | 6,414.7 um2 | lane-19 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with rebuilt and levels, func and shift, figures recorded (on commit ea01967 with the views, pending rows and records that land after it) | top-20 sign-off | met |
-| top setup, hold | slack at least 0 | +20.5 ps (SS, u_lane3/dl_wdata[55] to the delay line's gate), +2.6 ps (FF, read address into SRAM 0) | top-20 sign-off | met |
-| top slew, capacitance, clock slew | 320 ps; the lane view's loads; 60 ps | pass (top-19 had u_lane3/align_running at 41.4 fF against 34) | top-20 sign-off | met |
-| top routing, DRC, LVS, equivalence | no violation | pass | top-20 sign-off | met |
-| top static IR drop | 2.5% | 1.54% | top-20 sign-off | met |
-| top die area | at most 55,700 um2 | 55,040 um2 | top-20 sign-off | met |
-| block power, traffic window at SS | | 105.39 mW as sign-off reads it, which counts each SRAM twice (view and macro power); estimate | top-20 sign-off | |
-| idle standard-cell power | at most 15% of full load | 14.31%, lanes 13.96% to 14.07%, top own 18.34% (release 1.0 with the old loads: 14.38%) | `scripts/idle_power.sh` on lane-19 with top-20, loads from the SDC | met |
-| flat timing, both levels, both modes | slack at least 0 | func setup +15.6 ps, hold +2.6 ps (FF); shift setup +233.5 ps, hold +10.9 ps | own checks | met |
-| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 451.4 ps, 69.0 ps over 9,560 registers (top-19: 114.8 ps) | own checks | met |
-| lane core_clk pins | within 30 ps | 2.2 ps | own checks | met |
-| port registers against their level's mean | 30 ps | 24.2 ps (the top's u_reset.u_core_sync.sync_rst_n; top-19: 42.5 ps) | own checks | met |
-| capture insertion, spread, data against clock | 150, 25, 40 ps | 139.9, 2.9, -26.3 ps | own checks | met |
-| lane output loads against the lane's SDC | every net within | 0 of 516 over (top-19: 1) | own checks | met |
-| SLVT share | at most 35% of cells | lane 10.0%, top 8.2%, block 9.9% | own checks | met |
-| utilization | 58% lane, 52% top | 57.7%, 51.9% at the floorplan | own checks | met |
+| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN, 27 of 28 checks pass in func and shift, routing pending (one marker), figures recorded | lane-20 sign-off | open |
+| lane setup, hold | slack at least 0 | setup +8.4 ps (SS, agg_delayed[53] into the LMS), outputs +9.6 ps; hold +0.3 ps (SS), +2.6 ps (FF) | lane-20 sign-off | met |
+| lane slew | 320 ps | 224.6 ps worst (SS) | lane-20 sign-off | met |
+| lane routing, DRC, LVS, crossings | no violation | DRC, LVS and crossings pass; routing: one Corner Spacing marker on M4 (delaynet_6_core_clk against net5162) | lane-20 sign-off | open |
+| lane static IR drop | 0.5% | 0.30% at full load | lane-20 sign-off | met |
+| lane power, traffic window at SS | | 13.16 mW | lane-20 sign-off | |
+| lane die area | at most 6,500 um2 | 6,434.1 um2 | lane-20 sign-off | met |
+| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN, 29 of 30 checks pass with rebuilt, func and shift, levels pending (it read lane-20's verdict), figures recorded | top-21 sign-off | open |
+| top setup, hold | slack at least 0 | +60.7 ps (SS, u_lane3/dl_wdata[54] to the delay line's gate), +5.1 ps (FF, SRAM read data into u_lane2/dl_rdata[29]) | top-21 sign-off | met |
+| top slew, capacitance, clock slew | 320 ps; the lane view's loads; 60 ps | pass (worst slew 257 ps, u_lane3/tap_rdata[0] at 31.4 fF against 34) | top-21 sign-off | met |
+| top routing, DRC, LVS, equivalence | no violation | pass | top-21 sign-off | met |
+| top static IR drop | 2.5% | 1.58% | top-21 sign-off | met |
+| top die area | at most 55,700 um2 | 55,377 um2 | top-21 sign-off | met |
+| block power, traffic window at SS | | 104.39 mW as sign-off reads it, which counts each SRAM twice (view and macro power); estimate | top-21 sign-off | |
+| idle standard-cell power | at most 15% of full load | 14.21%, lanes 13.89% to 14.02%, top own 17.51% | `scripts/idle_power.sh` on lane-20 with top-21, loads from the SDC | met |
+| flat timing, both levels, both modes | slack at least 0 | func setup +19.5 ps, hold +5.3 ps (FF); shift setup +208.5 ps, hold +13.1 ps | own checks | met |
+| core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 457.0 ps, 78.0 ps over 9,596 registers | own checks | met |
+| lane core_clk pins | within 30 ps | 5.1 ps | own checks | met |
+| port registers against their level's mean | 30 ps | 29.1 ps (the top's u_output.fec_data[3]) | own checks | met |
+| capture insertion, spread, data against clock | 150, 25, 40 ps | 143.0, 3.2, 25.3 ps | own checks | met |
+| lane output loads against the lane's SDC | every net within | 0 of 516 over | own checks | met |
+| SLVT share | at most 35% of cells | lane 8.7%, top 6.2%, block 8.5% | own checks | met |
+| utilization | 58% lane, 52% top | 57.8%, 51.8% at the floorplan | own checks | met |
 | scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` | met |
 | four-state reset | no unknown control output | pass | `make reset-four-state` | met |
-| hand-off | HANDOFF PASS, views within 5 ps in func and shift | HANDOFF PASS: lane views against the lane's timing and top views against flat timing, each in func and shift, every arc within 5 ps; views/ written by it after the sign-off runs, which compared an earlier hand-off run's views (not checked equal) | `make handoff` | met |
-| bench | every run passes | 12 of 12, with the new tests of the four mends | `make bench`, sign-off bench | met |
-| coverage | 90% of lines and branches | lane 100% and 98.99% | lane-19 sign-off | met |
-| mutants | 85% of all, 70% in control | lane 29 of 30, 19 of 20 | lane-19 sign-off | met |
+| hand-off | HANDOFF PASS, views within 5 ps in func and shift | HANDOFF PASS: lane views against the lane's timing and top views against flat timing, each in func and shift, every arc within 5 ps; `views/` written by this run, which the sign-off runs compared | `make handoff` | met |
+| bench | every run passes | 12 of 12, with the five new alignment tasks in the realign run | `make bench`, sign-off bench | met |
+| coverage | 90% of lines and branches | lane 100% and 99.05% | lane-20 sign-off | met |
+| mutants | 85% of all, 70% in control | lane 29 of 30, 19 of 20 | lane-20 sign-off | met |
 
 ## Status
 
@@ -154,15 +153,16 @@ Closed:
   top's gated branches delayed to its ungated registers at the tree), the
   top's port registers (24.2 ps), the lane output loads and the top's
   capacitance, and the lane's slew (a slew repair in its ECO).
+- lane alignment after a restart of the front end's groups (commits
+  baecbf5 and 0fb40eb): a start is taken in a fill window tied to the grid,
+  a stray start re-seeks, the common start is timed from a new hold, and the
+  top probes a grid that no lane started inside the window carries; five
+  bench tasks fail on the RTL before the mend (`runs/closure-align.rst`).
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
-- a second stray start without a SEEK between reaches the FIFO's abandon
-  fill, since a hold keeps its extra fill while the lane runs; the bench
-  empties the FIFOs between its rounds, and the specification's FIFO depth
-  table covers only an alignment from an empty FIFO;
 - release 1.1 has no release notes, `signoff run --release` has not been
-  run on lane-19 with top-20, and the version is not raised;
+  run on lane-20 with top-21, and the version is not raised;
 - the ECO's route also reroutes untouched nets next to its markers (lane-18:
   101 besides the 26 that the ECO changed); no router setting tried on the
   kit's example design kept them;
@@ -174,23 +174,21 @@ Open (each with its row in `signoff/pending` where the command judges it):
   (four lanes at 13.62 mW, 23.5 mW of SRAM views and 24.0 mW of macro
   power make its 101.94 mW of macro power), so the block draws about
   82.8 mW with the specification's SRAM figure (estimate);
-- surviving mutants: top 105 and 109 are caught only by the bench's inside
-  checks, which sign-off's bench does not run; lane 9 and 104 keep a gate
-  open (power only); top 90 and 101 (a count bit, an SRAM zero flag),
-  survivors of sign-off's run on top-15, are caught by the realign run's
-  stray starts and by case lone_words (30 of 30 and 19 of 20 in a mutants
-  run on this bench); top 108 (a group-buffer entry's reset) changes nothing
-  at the ports, because any rst_n pulse holds the lanes in reset for at least
-  two core_clk cycles, and the first clears the c6 valid that the entry loads
-  in the second;
-- a lane whose start reaches its pins 10 or more cycles after the first
-  lane's never joins; the allowed lane skew is 4 cycles;
-- the join rule keeps out starts held with too little lead, not early
-  ones: a stray start held from group cycle 48 on is taken with the next
-  align_go at a fill of up to 27, the lane joins with a start word that is
-  early for the running grid and leaves RUN again at the next group start
-  (seen in the bench); restarts of the front end on a new grid can leave the
-  lanes running at fills of 23 to 27, above the depth table's 25;
+- surviving mutants of the sign-off runs on the current RTL: lane 9 and
+  107 keep a clock gate open (power only) and are caught by the bench's
+  inside root-gate checks, which sign-off's bench does not define; top 24
+  (a lane leaving DISABLED without loading its read pointer keeps one more
+  word) survives because the specification does not fix to the word which
+  words a newly enabled lane drops, and the bench saw the extra word in 58
+  of 100 enables, never a start word; top 102 (the APB WAIT state not waiting
+  for the acknowledge to fall) and 111 (a group-buffer entry's reset) change
+  nothing at the ports under the specified clocks and reset lengths. Each
+  was applied by hand and run through the bench;
+- the top counts a running lane as an anchor at hold ages of 3 to 11
+  cycles, a cycle inside the lanes' window on each side, so a grid carried
+  by lanes at fills of 6 or 16 costs a probe and its joins a group; over 480
+  random grids of the bench every lane ran again from the new grid's fourth
+  group at the latest (a -O0 build of the bench, seeds 1 to 60);
 - the model test of DR6 at step 4 is a listed miss: the 74-word loop delay
   makes steps below 6 unstable, and the reset step is 7;
 - release 1.0's `make signoff` from a clean checkout (a clone of 9f99fc7)
@@ -200,7 +198,19 @@ Open (each with its row in `signoff/pending` where the command judges it):
   not been run, and its two builds were made in this checkout's build
   folders, not in clean clones;
 
-CI (`.ci/run` on a clean clone of commit ea01967 with an empty HOME, at a low priority beside the layout runs) passed 8 of 8 in about 26 minutes; the later commits change the README, records, pending rows and the generated bump list only.
+- lane-20's routing check reads one Corner Spacing marker on M4
+  (delaynet_6_core_clk against net5162) that the router's own check does
+  not report; a metal ECO that routed the two nets again diverged on a
+  copy and was not kept, so lane-20 and, through its levels check, top-21
+  end SIGNOFF OPEN (`signoff/pending`). top-21's levels check read the
+  report of lane-20's first full run (FAIL on that marker, before the
+  pending row); the lane's second run ends OPEN on it alone;
+- the top's eco and final stage keys were stamped for an edit of
+  `eco_repair.tcl` that was added and taken out again while the stage ran
+  (an unused reroute hook, with the same behaviour), so no run in this
+  checkout has built the top from the committed eco script.
+
+CI (`.ci/run` on a clean clone of commit e81533a with an empty HOME, beside the sign-off runs): running at the time of writing; see the closing run table.
 
 ## RTL freeze
 
@@ -210,8 +220,9 @@ write that was performed after rst_n and still answered with apb_slverr. Later
 RTL changes need a reason from a report, a review or a failing test. The
 idle gating of the lane and the top (merged at commit 24017f2) is such a
 change, with the idle-power report of lane-13 with top-11 (24.60%) as its
-reason. The four mends of commit db613cb are such changes too, each with a
-bench test that failed before it as its reason.
+reason. The four mends of commit db613cb and the alignment mend of commits
+baecbf5 and 0fb40eb are such changes too, each with a bench test that failed
+before it as its reason.
 
 ## Tools
 
