@@ -210,7 +210,7 @@ Open (each with its row in `signoff/pending` where the command judges it):
   (an unused reroute hook, with the same behaviour), so no run in this
   checkout has built the top from the committed eco script.
 
-CI (`.ci/run` on a clean clone of commit e81533a with an empty HOME, beside the sign-off runs): running at the time of writing; see the closing run table.
+CI (`.ci/run` on a clean clone of commit e81533a with an empty HOME, beside the sign-off runs) passed 8 of 8 in about 34 minutes; the later commits change the README, records, pending rows, views and recorded figures only.
 
 ## RTL freeze
 
@@ -235,8 +235,8 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` on a clean clone of commit ea01967 with an
-empty HOME: 8 passed, 0 failed (about 26 minutes).
+`N passed, M failed`. `.ci/run` on a clean clone of commit e81533a with an
+empty HOME: 8 passed, 0 failed (about 34 minutes).
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
 for a second build of a level beside the first, at the thread counts of the
