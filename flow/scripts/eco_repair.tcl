@@ -321,17 +321,49 @@ for {set attempt 0} {1} {incr attempt} {
 }
 
 # trunk rules and wires back
+# The router also moves untouched wires to clear the new ones, trunks among
+# them. A trunk whose wire it changed keeps the router's wire and stays
+# without its rule: the saved wire would come back under the new neighbours,
+# where the router no longer looks (lane-20: sign-off's routing check read a
+# corner spacing miss on M4 between a clock delay net's restored wire and the
+# patch of a scan-enable net that this repair had made). A wire is compared
+# by its geometry entries; rule, colour and junction indices are left out,
+# since the router writes a wire back without its taper flags.
+proc eco_wire_signature {wire} {
+  set items {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    set op [expr {[$wire getOpcode $i] & 0x1f}]
+    if {$op in {3 15 16 17}} {
+      continue
+    }
+    if {$op in {1 2}} {
+      lappend items $op
+    } else {
+      lappend items "$op:[$wire getData $i]"
+    }
+  }
+  return [lsort $items]
+}
+set kept 0
+set moved {}
 dict for {name entry} $trunk_rules {
   lassign $entry net rule copy
-  $net setNonDefaultRule $rule
   if {$copy ne "NULL"} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [eco_wire_signature $wire] ne [eco_wire_signature $copy]} {
+      lappend moved $name
+      odb::dbWire_destroy $copy
+      continue
+    }
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
     $copy attach $net
   }
+  $net setNonDefaultRule $rule
+  incr kept
 }
-puts "eco repair: [dict size $trunk_rules] clock trunk nets kept their wires"
+puts "eco repair: $kept clock trunk nets kept their wires and rules, [llength $moved] keep the router's wires without their rules: $moved"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
