@@ -458,9 +458,29 @@ deck's judged markers. Top timing on a lane abstract is an estimate.
      - 0
      - 0
      - die 55,377 um2, 7,442 cells, 104.39 mW; drop 1.58%; SIGNOFF OPEN (29 of 30 checks; levels pending with the lane); flat func +19.5/+5.3 ps, shift +208.5/+13.1 ps; skew 78.0 ps
+   * - lane-21
+     - lane-20's routed database with the ECO stage and all after it run again on the flow of commit 98f16ff (a trunk that the router moved keeps its new wire), 8 threads
+     - xtc_lane
+     - sign-off, full
+     - +8.4 (SS)
+     - 0
+     - +0.3 (SS), +2.6 (FF)
+     - 0
+     - 0
+     - die 6,434.1 um2, cell area 3,979.7 um2, 13.16 mW; drop 0.30%; SIGNOFF PASS (28 checks, rebuilt among them, figures recorded; 29 with record in a run without --record)
+   * - top-22
+     - synthesis to GDS on lane-21's views and GDS, flow of commit 98f16ff, 10 threads
+     - xtc_top
+     - sign-off, full
+     - +60.7 (SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - die 55,377 um2, 7,442 cells, 104.39 mW; drop 1.58%; SIGNOFF PASS (30 checks, rebuilt and levels among them, figures recorded); flat func +19.5/+5.3 ps, shift +208.5/+13.1 ps; skew 78.0 ps
 
 Records: ``first-placement.rst`` (lane-1, lane-2, top-1),
 ``taps-choice.rst`` (taps), ``two-tap-placement.rst`` (lane-3, top-2),
 ``lane-clock-tree.rst`` (lane-5 to lane-9) and ``first-routed-pass.rst``
-(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) ``closure-lane17.rst`` (lane-17, top-17, top-18), ``repeat-1.1.rst`` (the repeat of lane-18 and top-19) ``closure-views.rst`` (lane-18, top-19) ``closure-faults.rst`` (lane-19, top-20) and ``closure-align.rst`` (lane-20, top-21). ``signoff.csv`` holds the figures of the
+(lane-9, top-4, lane-10, top-5 to top-8) ``closure-pass.rst`` (lane-11 to top-12) ``closure-idle.rst`` (top-13 to top-14) ``closure-ports.rst`` (lane-15, top-15) ``closure-lane16.rst`` (lane-16, top-16) ``closure-lane17.rst`` (lane-17, top-17, top-18), ``repeat-1.1.rst`` (the repeat of lane-18 and top-19) ``closure-views.rst`` (lane-18, top-19) ``closure-faults.rst`` (lane-19, top-20) ``closure-align.rst`` (lane-20, top-21) and ``closure-layout.rst`` (lane-21, top-22). ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which the command's record check compares.
