@@ -20,22 +20,16 @@ SIGNOFF PASS (31 checks, levels among them, commit 144eab2), with setup
 +17.9 ps at SS and hold +7.6 ps at FF. Every miss is listed in
 `signoff/pending` or under Open below.
 
-Release 1.1 is under way and **not yet signed off**. Its third pair,
-lane-20 with top-21, is built from synthesis on the RTL of commit 0fb40eb,
-which mends lane alignment after a restart of the front end's groups: a
-holding lane took align_go at any fill from 2 to 27, so a new grid's start
-joined the old grid at a fill that the new grid's later or earlier lanes
-could not reach, and a lane that left RUN on a stray start held that word
-with its running fill behind it. A start is now taken in a fill window tied
-to the grid, a stray start re-seeks, the common start is timed from a new
-hold, and the top probes a grid that no lane started inside the window
-carries (`runs/closure-align.rst`, with five bench tasks that fail on the
-RTL before the mend). lane-20 ends SIGNOFF OPEN: 27 of its 28 checks pass
-in func and shift, and routing lists one Corner Spacing marker on M4 that
-the router's own check does not report (`signoff/pending`). top-21 ends
-SIGNOFF OPEN: 29 of its 30 checks pass in func and shift, and its levels
-check, which reads the lane's verdict, is pending with the lane. Every
-project check of its own holds on the pair (table below).
+Release 1.1 adds lane alignment after a restart of the front end's groups
+(RTL of commit 0fb40eb): a holding lane takes a start only in a fill window
+tied to the running grid, a stray start makes the lane seek again, the
+common start is timed from a new hold, and the top probes a grid that no
+lane started inside the window carries, so that every lane runs again on
+the new grid by its fourth group. Its build is **signed off**: lane-21 with top-22 (flow of
+commit 98f16ff) ends SIGNOFF PASS at both levels: lane-21 with 28 checks
+in func and shift, setup +8.4 ps and hold +0.3 ps at SS, and top-22 with 30
+checks, levels and rebuilt among them, setup +60.7 ps at SS and hold
++5.1 ps at FF. Release 1.1 has no release notes yet.
 
 <img src="runs/xtc_top_congestion.png" width="600" alt="xtc_top global-route congestion">
 
@@ -50,37 +44,37 @@ the checksums of the hand-off's GDS, netlists and SPEF. Commit 35d1970,
 the last of release 1.0, still builds it (its clean `make signoff` is in
 the notes).
 
-Version 1.1 has no release pair yet. lane-20 (commit 0fb40eb, the flow of
-commit ea01967) with top-21 is its third build; `views/` and
-`runs/signoff.csv` hold their views and figures, the table below gives
-their figures, and `doc/release-1.0.rst` keeps release 1.0's.
+Version 1.1: lane-21 (RTL of commit 0fb40eb, flow of commit 98f16ff) with
+top-22 is its build; `views/` and `runs/signoff.csv` hold their views and
+figures and the table below gives them. Release notes, `signoff run
+--release` and a second build for checksums are not done for 1.1.
 
 ## Targets and results
 
 Figures name their run in `runs/runs.rst` and the records it lists
-(`runs/closure-align.rst` for lane-20 and top-21). The project's own
-checks ran on the sign-off outputs of lane-20 with top-21. Figures marked as
+(`runs/closure-layout.rst` for lane-21 and top-22). The project's own
+checks ran on the sign-off outputs of lane-21 with top-22. Figures marked as
 estimates rest on the SRAM's typical-only view.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
 | throughput | at most 16 cycles a codeword | 15.989 | bench `test=workload` | met |
 | FIFO read to output | at most 84 cycles | 74 | pipeline, held by the bench against the model | met |
-| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN, 27 of 28 checks pass in func and shift, routing pending (one marker), figures recorded | lane-20 sign-off | open |
-| lane setup, hold | slack at least 0 | setup +8.4 ps (SS, agg_delayed[53] into the LMS), outputs +9.6 ps; hold +0.3 ps (SS), +2.6 ps (FF) | lane-20 sign-off | met |
-| lane slew | 320 ps | 224.6 ps worst (SS) | lane-20 sign-off | met |
-| lane routing, DRC, LVS, crossings | no violation | DRC, LVS and crossings pass; routing: one Corner Spacing marker on M4 (delaynet_6_core_clk against net5162) | lane-20 sign-off | open |
-| lane static IR drop | 0.5% | 0.30% at full load | lane-20 sign-off | met |
-| lane power, traffic window at SS | | 13.16 mW | lane-20 sign-off | |
-| lane die area | at most 6,500 um2 | 6,434.1 um2 | lane-20 sign-off | met |
-| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF OPEN, 29 of 30 checks pass with rebuilt, func and shift, levels pending (it read lane-20's verdict), figures recorded | top-21 sign-off | open |
-| top setup, hold | slack at least 0 | +60.7 ps (SS, u_lane3/dl_wdata[54] to the delay line's gate), +5.1 ps (FF, SRAM read data into u_lane2/dl_rdata[29]) | top-21 sign-off | met |
-| top slew, capacitance, clock slew | 320 ps; the lane view's loads; 60 ps | pass (worst slew 257 ps, u_lane3/tap_rdata[0] at 31.4 fF against 34) | top-21 sign-off | met |
-| top routing, DRC, LVS, equivalence | no violation | pass | top-21 sign-off | met |
-| top static IR drop | 2.5% | 1.58% | top-21 sign-off | met |
-| top die area | at most 55,700 um2 | 55,377 um2 | top-21 sign-off | met |
-| block power, traffic window at SS | | 104.39 mW as sign-off reads it, which counts each SRAM twice (view and macro power); estimate | top-21 sign-off | |
-| idle standard-cell power | at most 15% of full load | 14.21%, lanes 13.89% to 14.02%, top own 17.51% | `scripts/idle_power.sh` on lane-20 with top-21, loads from the SDC | met |
+| lane sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass in func and shift, rebuilt among them, figures recorded by this run (a run without --record also passes record: 29) | lane-21 sign-off | met |
+| lane setup, hold | slack at least 0 | setup +8.4 ps (SS, agg_delayed[53] into the LMS), outputs +9.6 ps; hold +0.3 ps (SS), +2.6 ps (FF) | lane-21 sign-off | met |
+| lane slew | 320 ps | 224.6 ps worst (SS) | lane-21 sign-off | met |
+| lane routing, DRC, LVS, crossings | no violation | pass | lane-21 sign-off | met |
+| lane static IR drop | 0.5% | 0.30% at full load | lane-21 sign-off | met |
+| lane power, traffic window at SS | | 13.16 mW | lane-21 sign-off | |
+| lane die area | at most 6,500 um2 | 6,434.1 um2 | lane-21 sign-off | met |
+| top sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass in func and shift, levels and rebuilt among them, figures recorded by this run | top-22 sign-off | met |
+| top setup, hold | slack at least 0 | +60.7 ps (SS, u_lane3/dl_wdata[54] to the delay line's gate), +5.1 ps (FF, SRAM read data into u_lane2/dl_rdata[29]) | top-22 sign-off | met |
+| top slew, capacitance, clock slew | 320 ps; the lane view's loads; 60 ps | pass (worst slew 257 ps, u_lane3/tap_rdata[0] at 31.4 fF against 34) | top-22 sign-off | met |
+| top routing, DRC, LVS, equivalence | no violation | pass | top-22 sign-off | met |
+| top static IR drop | 2.5% | 1.58% | top-22 sign-off | met |
+| top die area | at most 55,700 um2 | 55,377 um2 | top-22 sign-off | met |
+| block power, traffic window at SS | | 104.39 mW as sign-off reads it, which counts each SRAM twice (view and macro power); estimate | top-22 sign-off | |
+| idle standard-cell power | at most 15% of full load | 14.21%, lanes 13.89% to 14.02%, top own 17.51% | `scripts/idle_power.sh` on lane-21 with top-22, loads from the SDC | met |
 | flat timing, both levels, both modes | slack at least 0 | func setup +19.5 ps, hold +5.3 ps (FF); shift setup +208.5 ps, hold +13.1 ps | own checks | met |
 | core_clk insertion, skew through the hierarchy | 595 ps, 100 ps | 457.0 ps, 78.0 ps over 9,596 registers | own checks | met |
 | lane core_clk pins | within 30 ps | 5.1 ps | own checks | met |
@@ -92,9 +86,9 @@ estimates rest on the SRAM's typical-only view.
 | scan shift | every chain passes | lane 4 of 4, top 8 of 8 | `scripts/scan_shift.py` | met |
 | four-state reset | no unknown control output | pass | `make reset-four-state` | met |
 | hand-off | HANDOFF PASS, views within 5 ps in func and shift | HANDOFF PASS: lane views against the lane's timing and top views against flat timing, each in func and shift, every arc within 5 ps; `views/` written by this run, which the sign-off runs compared | `make handoff` | met |
-| bench | every run passes | 12 of 12, with the five new alignment tasks in the realign run | `make bench`, sign-off bench | met |
-| coverage | 90% of lines and branches | lane 100% and 99.05% | lane-20 sign-off | met |
-| mutants | 85% of all, 70% in control | lane 29 of 30, 19 of 20 | lane-20 sign-off | met |
+| bench | every run passes | 12 of 12 | `make bench`, sign-off bench | met |
+| coverage | 90% of lines and branches | lane 100% and 99.05% | lane-21 sign-off | met |
+| mutants | 85% of all, 70% in control | lane 29 of 30, 19 of 20 | lane-21 sign-off | met |
 
 ## Status
 
@@ -137,7 +131,8 @@ Closed:
   off the untouched nets for the route and their wires are kept, so the
   lane's ECO route converged in 4 iterations (254 markers, then 0) in under
   5 minutes, where release 1.0's clean build started at 775 and took 20 to
-  30 minutes a pass;
+  30 minutes a pass; a trunk whose wire the router moved keeps the router's
+  wire and stays without its rule (commit 98f16ff);
 - the lane's views with derated check arcs and early files, the lane's
   views compared with the lane's own timing in `make handoff` (0.0 ps on
   lane-18) and the top's own sign-off timing the lane boundary on them
@@ -152,28 +147,30 @@ Closed:
 - on lane-19 with top-20: core_clk skew through the hierarchy (69.0 ps, the
   top's gated branches delayed to its ungated registers at the tree), the
   top's port registers (24.2 ps), the lane output loads and the top's
-  capacitance, and the lane's slew (a slew repair in its ECO).
+  capacitance, and the lane's slew (a slew repair in its ECO);
 - lane alignment after a restart of the front end's groups (commits
   baecbf5 and 0fb40eb): a start is taken in a fill window tied to the grid,
   a stray start re-seeks, the common start is timed from a new hold, and the
   top probes a grid that no lane started inside the window carries; five
-  bench tasks fail on the RTL before the mend (`runs/closure-align.rst`).
+  bench tasks in the realign run check it (`runs/closure-align.rst`);
+- the layout of that RTL: lane-21 with top-22 end SIGNOFF PASS in func and
+  shift (`runs/closure-layout.rst`).
 
 Open (each with its row in `signoff/pending` where the command judges it):
 
 - release 1.1 has no release notes, `signoff run --release` has not been
-  run on lane-20 with top-21, and the version is not raised;
+  run on lane-21 with top-22, and the version is not raised;
 - the ECO's route also reroutes untouched nets next to its markers (lane-18:
   101 besides the 26 that the ECO changed); no router setting tried on the
   kit's example design kept them;
 - the top's flow and sign-off read the lanes' late views only, since each
   takes one Liberty file a corner for a macro; the early files serve a
   parent's min library;
-- block power: sign-off's 106.25 mW for top-18 counts each SRAM twice,
-  5.87 mW from its Liberty view and the specification's 6.0 mW macro power
-  (four lanes at 13.62 mW, 23.5 mW of SRAM views and 24.0 mW of macro
-  power make its 101.94 mW of macro power), so the block draws about
-  82.8 mW with the specification's SRAM figure (estimate);
+- block power: sign-off's 104.39 mW for top-22 counts each SRAM twice,
+  from its Liberty view and as the specification's 6.0 mW macro power
+  (four lanes at 13.16 mW, about 23.5 mW of SRAM views and 24.0 mW of
+  macro power make its 100.11 mW of macro power), so the block draws about
+  80.9 mW with the specification's SRAM figure (estimate);
 - surviving mutants of the sign-off runs on the current RTL: lane 9 and
   107 keep a clock gate open (power only) and are caught by the bench's
   inside root-gate checks, which sign-off's bench does not define; top 24
@@ -196,21 +193,9 @@ Open (each with its row in `signoff/pending` where the command judges it):
   and top-18's, since that flow did not repeat (table in
   `doc/release-1.0.rst`); a clean `make signoff` of release 1.1's flow has
   not been run, and its two builds were made in this checkout's build
-  folders, not in clean clones;
+  folders, not in clean clones.
 
-- lane-20's routing check reads one Corner Spacing marker on M4
-  (delaynet_6_core_clk against net5162) that the router's own check does
-  not report; a metal ECO that routed the two nets again diverged on a
-  copy and was not kept, so lane-20 and, through its levels check, top-21
-  end SIGNOFF OPEN (`signoff/pending`). top-21's levels check read the
-  report of lane-20's first full run (FAIL on that marker, before the
-  pending row); the lane's second run ends OPEN on it alone;
-- the top's eco and final stage keys were stamped for an edit of
-  `eco_repair.tcl` that was added and taken out again while the stage ran
-  (an unused reroute hook, with the same behaviour), so no run in this
-  checkout has built the top from the committed eco script.
-
-CI (`.ci/run` on a clean clone of commit e81533a with an empty HOME, beside the sign-off runs) passed 8 of 8 in about 34 minutes; the later commits change the README, records, pending rows, views and recorded figures only.
+CI (`.ci/run` on a clean clone of commit 98f16ff with an empty HOME, beside the flow runs) passed 8 of 8 in about 29 minutes; the later commits change the README, records, pending rows, views and recorded figures only.
 
 ## RTL freeze
 
@@ -235,8 +220,8 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` on a clean clone of commit e81533a with an
-empty HOME: 8 passed, 0 failed (about 34 minutes).
+`N passed, M failed`. `.ci/run` on a clean clone of commit 98f16ff with an
+empty HOME: 8 passed, 0 failed (about 29 minutes).
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
 for a second build of a level beside the first, at the thread counts of the
