@@ -195,7 +195,7 @@ Open (each with its row in `signoff/pending` where the command judges it):
   not been run, and its two builds were made in this checkout's build
   folders, not in clean clones.
 
-CI (`.ci/run` on a clean clone of commit 98f16ff with an empty HOME, beside the flow runs) passed 8 of 8 in about 29 minutes; the later commits change the README, records, pending rows, views and recorded figures only.
+CI (`.ci/run` on a clean clone of commit 3132dd9 with an empty HOME) passed 8 of 8 in about 22 minutes; the later commits change the README only.
 
 ## RTL freeze
 
@@ -220,8 +220,8 @@ The test command is `make ci`. It runs the model tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane through
 placement, the floorplan target check, the top's synthesis on the placed
 lane's abstract and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` on a clean clone of commit 98f16ff with an
-empty HOME: 8 passed, 0 failed (about 29 minutes).
+`N passed, M failed`. `.ci/run` on a clean clone of commit 3132dd9 with an
+empty HOME: 8 passed, 0 failed (about 22 minutes).
 
 `flow/scripts/stage.sh` builds in `build/flow`, or under `XTC_FLOW_DIR`
 for a second build of a level beside the first, at the thread counts of the
